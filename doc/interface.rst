@@ -1,0 +1,219 @@
+Ettringite-HSA interface
+========================
+
+Ettringite-HSA takes segment candidates from four drift-tube stations, cancels the candidates of each station that claim the same hits (ghosts), and sends the survivors of every bunch crossing, sorted by quality, to the track finder. This document gives what is seen at the ports of the top level ``hsa_top`` and of the station partition ``hsa_station``, cycle by cycle, and the outcome wherever requests meet on one address or resource. A reference model written from it must match the east link on every beat.
+
+Cycles and crossings
+--------------------
+
+There is one clock, ``clk`` (120.24 MHz, three times the 40.08 MHz bunch-crossing clock). Cycles are counted from the first cycle after reset, which is cycle 0. Crossing X is made of cycles 3X, 3X+1 and 3X+2. A word at the west port in cycle a belongs to crossing a div 3 and has the arrival phase a mod 3.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It is sampled by a reset register at the top, whose output resets every register of both levels asynchronously. The block has one clock domain and one reset.
+
+============================  ===============================================================
+Event                         Effect
+============================  ===============================================================
+``rst_n`` low in cycle t      From cycle t+1 on, every register is at its reset value. Every
+                              word of cycle t and earlier that is still in the block is
+                              discarded. ``east_frame`` and ``east_data`` are 0 from cycle t+1.
+``rst_n`` first high in r     The block is still in reset in cycle r. A word in cycle r is
+                              ignored.
+cycle r+1                     Cycle 0 of crossing 0. A word in this cycle is accepted.
+cycles 0 to 68                ``east_frame`` and ``east_data`` are 0.
+cycle 69                      First beat of the frame of crossing 0.
+============================  ===============================================================
+
+No port accepts a word while the logic behind it is in reset. After reset every station has threshold 4 and is enabled, no hit has an owner and every candidate slot is free. The contents of the SRAMs are not cleared and have no effect after reset.
+
+Top-level ports
+---------------
+
+==========================  =====  =====  ===========================================
+Port                        Dir    Width  Function
+==========================  =====  =====  ===========================================
+``clk``                     in     1      clock
+``rst_n``                   in     1      reset, active low
+``west0_valid`` .. ``3``    in     1      link word valid, station s
+``west0_data`` .. ``3``     in     132    link word, station s
+``east_data``               out    128    frame beat
+``east_frame``              out    1      high on beat 0 of every frame
+``scan_en``                 in     1      scan shift enable (0 in functional mode)
+``test_mode``               in     1      test mode (0 in functional mode)
+``scan_in``                 in     19     scan chain inputs
+``scan_out``                out    19     scan chain outputs
+==========================  =====  =====  ===========================================
+
+Link word
+---------
+
+A link word is a candidate or a configuration packet. There is no back-pressure: a word is taken in the cycle it is valid.
+
+=============  =========================================================
+Bits           Field
+=============  =========================================================
+[12i+11]       hit i valid (i = 0 to 7)
+[12i+10:12i+8] hit i layer (0 to 7)
+[12i+7:12i+1]  hit i wire (0 to 127)
+[12i]          hit i spare
+[105:96]       position
+[115:106]      angle
+[119:116]      quality (larger is better)
+[131:120]      bunch crossing (carried, not interpreted)
+=============  =========================================================
+
+A valid word whose bit 0 (the spare bit of hit 0) is set is a configuration packet. Every other valid word is a candidate.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+=========  =========  =================================================
+Bits       Field      Reset value
+=========  =========  =================================================
+[0]        1          
+[15:12]    threshold  4, owned hits a candidate needs to survive
+[16]       enable     1, candidates of the station are accepted
+=========  =========  =================================================
+
+Every other bit of a packet is ignored. A packet on link s sets both fields of station s. A packet at the port in cycle c applies to the candidates of that station from cycle c+1 on, and to none before. A candidate keeps the threshold that was in effect in its own arrival cycle until its decision. A packet may arrive in any cycle, including the cycle right after or right before a candidate. It never counts as a candidate.
+
+Candidate acceptance
+--------------------
+
+A candidate at the west port of station s in cycle a is accepted when all of these hold:
+
+* the station is enabled,
+* no candidate of the same station was accepted in cycle a-1,
+* one of the station's ``SLOTS`` candidate slots is free.
+
+A candidate that fails any of these is discarded. It has no effect on ownership, counts, slots or frames. A candidate that follows an accepted one by one cycle breaks the two-cycle rule and is always discarded, whatever its content. The candidate after it is judged again against the rule, so a word two cycles after the last accepted one is accepted.
+
+An accepted candidate occupies a slot for 48 cycles. The slot of a candidate accepted in cycle a is free again for a candidate arriving in cycle a+48. ``SLOTS`` is a parameter of ``hsa_pkg`` (16 to 24, 24 in this design). With 24 slots, a link that keeps the two-cycle rule is never refused.
+
+Hit ownership
+-------------
+
+Each station arbitrates its own hits. Stations never interact. A hit is named by its layer and wire.
+
+Of the valid hit fields of one candidate that name the same layer, only the one with the lowest field number is used. The others are not looked up and not counted. Hit fields whose valid bit is clear are ignored.
+
+The outcome is defined by processing the accepted candidates of a station one at a time in arrival order. Each hit has at most one owner. For candidate X, accepted in cycle a\ :sub:`X`, each of its hits h is resolved as follows. The current owner O of h is live for X when O exists, O has not been displaced from h, and a\ :sub:`X` - a\ :sub:`O` < 48.
+
+* No live owner: X becomes the owner of h and its owned-hit count rises by one.
+* A live owner with lower quality than X: X becomes the owner, its count rises by one, and O is displaced, so its count falls by one.
+* A live owner with equal or higher quality: O keeps h. X has lost h for good and does not compete for it again.
+
+A candidate competes only with the live owner of a hit. A candidate that lost a hit is never its owner later, even when the owner that beat it is no longer live. As an example, A (cycle 0, quality 9), B (cycle 30, quality 7) and C (cycle 50, quality 5) claim layer 0 wire 17. B loses to A. C arrives 50 cycles after A, so A is not live for C, and C takes the hit. B does not compete for it.
+
+Decision
+--------
+
+The owned-hit count of candidate X at its decision is the number of hits it owns after every candidate accepted before cycle a\ :sub:`X` + 48 has been processed. X survives when this count is at least the threshold it was accepted with. With threshold 0 every accepted candidate survives, with no valid hit too. With a threshold above 8 none survives.
+
+Survivor record
+---------------
+
+==========  ===========================================================
+Bits        Field
+==========  ===========================================================
+[35:0]      candidate parameters, link word bits [131:96]
+[39:36]     owned-hit count at the decision (0 to 8)
+[41:40]     arrival phase (a mod 3)
+[43:42]     station
+[46:44]     reserved, 0
+[47]        valid, 1
+==========  ===========================================================
+
+A record position that holds no survivor is all zeros.
+
+East link and frames
+--------------------
+
+Every crossing has a frame of three beats, empty or not. The frame of crossing X is sent in cycles 3X+69, 3X+70 and 3X+71, so each survivor leaves exactly 69 cycles (23 crossings) after the first cycle of its crossing. ``east_frame`` is high in cycle 3X+69 only. Beat j carries frame bits [128j+127:128j].
+
+A frame holds eight records. Record n is in frame bits [48n+47:48n]. The survivors of the crossing fill records 0 upwards in this order:
+
+1. quality, higher first,
+2. arrival phase, lower first,
+3. station, lower first.
+
+This key is unique within a crossing, because a station has at most two accepted candidates in a crossing and they differ in arrival phase. At most eight survivors can share a crossing for the same reason. Records after the last survivor are zero.
+
+Station partition ports
+-----------------------
+
+=================  =====  =====  ===========================================================
+Port               Dir    Width  Function
+=================  =====  =====  ===========================================================
+``clk``            in     1      clock
+``rst_n``          in     1      the top's registered reset
+``cand_valid``     in     1      candidate word valid (configuration packets and candidates of
+                                 a disabled station already removed)
+``cand_data``      in     132    link word as received
+``cfg_threshold``  in     4      threshold of the station
+``surv_valid``     out    1      survivor record valid
+``surv_data``      out    48     survivor record
+``scan_en``        in     1      scan shift enable
+``test_mode``      in     1      test mode
+``scan_in``        in     4      scan chain inputs
+``scan_out``       out    4      scan chain outputs
+=================  =====  =====  ===========================================================
+
+A candidate at the west port of the top in cycle a is at the partition's ``cand_*`` pins in cycle a+1. ``cfg_threshold`` is sampled in the same cycle as the candidate. The partition applies the two-cycle rule and the slot check. Its survivor record is at ``surv_valid`` and ``surv_data`` in cycle a+56, one cycle at most for each candidate, and the frame builder places it in the frame of crossing a div 3.
+
+The partition's ``surv_data`` has the layout of the survivor record, except that bits [46:42] carry the candidate's slot number (for debug). The top replaces them with the station number and the reserved zeros. ``surv_data`` is 0 while ``surv_valid`` is low.
+
+Lookup latency
+--------------
+
+The lookup latency is counted from the cycle in which a candidate is in the partition input register (P0, cycle a+2) to the first cycle in which its owned-hit count shows a hit. It is 5 cycles for even layers and 6 for odd layers, in every bank. The latency testbench observes these registers:
+
+===================================  ==========================================
+Register                             Contents
+===================================  ==========================================
+``u_input.p0_valid``                 P0 holds an accepted candidate
+``u_input.p0_slot``                  slot allocated to it
+``u_slots.count[s]``                 owned-hit count of slot s (4 bits)
+===================================  ==========================================
+
+Where requests meet
+-------------------
+
+==========================================  =====================================================
+Case                                        Outcome
+==========================================  =====================================================
+One entry looked up in consecutive cycles,  The access is served from the write-back results of
+or in the cycle its previous write lands    the two accesses ahead of it in the same bank, newest
+                                            first. The result equals processing in arrival order.
+Two hit fields of a candidate on one layer  The lower field number is used, the others ignored.
+Several displaced owners naming one slot    All are taken in that cycle (up to four, one a bank)
+in one cycle                                and the count falls by their number.
+A slot's last retraction in the cycle it    The retraction counts for the old occupant's
+is handed on                                decision. The next occupant's count starts at zero.
+A configuration packet next to a candidate  The packet applies from the cycle after it.
+A candidate that breaks the two-cycle rule  Discarded.
+A candidate that finds no free slot         Discarded.
+Equal quality on one hit                    The live owner keeps it.
+A hit whose owner's window has closed       The next candidate takes it without a displacement.
+==========================================  =====================================================
+
+Scan and test
+-------------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` high the internal reset is held inactive. With ``scan_en`` high every scan flop shifts from its chain input, and clock gates are open. Chains 0 to 2 of ``scan_in`` and ``scan_out`` belong to the top, and chains 3+4s to 6+4s to station s, brought to the top ports unchanged. The SRAMs are not on the chains.
+
+Bench figures
+-------------
+
+=============================  ================================================================
+Figure                         Meaning
+=============================  ================================================================
+``FIGURE throughput_mcps``     accepted candidates per second of the whole block, in millions,
+                               at 120.24 MHz, over a steady-state window of the workload run
+                               with every link at full rate and threshold 0
+``FIGURE slots``               ``SLOTS`` of ``hsa_pkg``
+``FIGURE end_to_end_cycles``   cycles from the first cycle of a survivor's crossing to beat 0
+                               of the frame that carries it (69)
+=============================  ================================================================

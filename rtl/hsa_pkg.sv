@@ -1,0 +1,43 @@
+package hsa_pkg;
+
+  // sizing
+  localparam int SLOTS = 24;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int WINDOW = 48;
+
+  // link word
+  localparam int LINK_BITS = 132;
+  localparam int HITS = 8;
+  localparam int HIT_BITS = 12;
+  localparam int LAYERS = 8;
+  localparam int WIRE_BITS = 7;
+  localparam int PARAM_LSB = 96;
+  localparam int PARAM_BITS = 36;
+  localparam int QUALITY_LSB = 116;
+  localparam int QUALITY_BITS = 4;
+
+  // configuration packet fields
+  localparam int CFG_THRESHOLD_LSB = 12;
+  localparam int CFG_ENABLE_BIT = 16;
+  localparam logic [3:0] CFG_THRESHOLD_RESET = 4'd4;
+
+  // banks
+  localparam int BANKS = 4;
+  localparam int ENTRY_BITS = 16;
+  localparam int ENTRY_ADDR_BITS = 8;
+
+  // survivor record and east link
+  localparam int STATIONS = 4;
+  localparam int RECORD_BITS = 48;
+  localparam int FRAME_RECORDS = 8;
+  localparam int EAST_BITS = 128;
+  localparam int FRAME_BEATS = 3;
+  localparam int CROSSING_CYCLES = 3;
+  localparam int END_TO_END_CYCLES = 69;
+
+  // scan chains, brought to the top ports unchanged
+  localparam int STATION_CHAINS = 4;
+  localparam int TOP_CHAINS = 3;
+  localparam int SCAN_CHAINS = TOP_CHAINS + STATIONS * STATION_CHAINS;
+
+endpackage
