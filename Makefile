@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 8
+export THREADS
+
+include $(wildcard tools/*.mk)
+include $(wildcard flow/flow.mk)
+include $(wildcard tb/tb.mk)
+include $(wildcard protocol/protocol.mk)
+
+SIGNOFF ?= signoff
+
+.PHONY: help ci signoff-rtl signoff-early signoff lock
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make signoff-rtl   sign-off of design, bench and mutants on the RTL"
+	@echo "make signoff       both levels from a clean checkout to GDS, then sign-off"
+	@echo "make bench         testbench runs in the simulator"
+	@echo "make latency       lookup and end-to-end latency per bank"
+	@echo "make model         protocol models (outside CI)"
+
+lock:
+	$(SIGNOFF) lock
+
+signoff-rtl:
+	$(SIGNOFF) run signoff/hsa_top.toml --only lock,design,bench
+
+ci: signoff-rtl

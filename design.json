@@ -1,0 +1,65 @@
+{
+ "top": "hsa_top",
+ "files": [
+  "rtl/hsa_pkg.sv",
+  "rtl/hsa_clock_gate.sv",
+  "rtl/hsa_sram.sv",
+  "rtl/hsa_station_input.sv",
+  "rtl/hsa_request_xbar.sv",
+  "rtl/hsa_bank.sv",
+  "rtl/hsa_response_xbar.sv",
+  "rtl/hsa_retract.sv",
+  "rtl/hsa_slots.sv",
+  "rtl/hsa_station.sv",
+  "rtl/hsa_link_input.sv",
+  "rtl/hsa_config.sv",
+  "rtl/hsa_frame.sv",
+  "rtl/hsa_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.316,
+   "target_ns": 8.316
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "hsa_top_tb",
+  "files": [
+   "model/hsa_model.sv",
+   "tb/hsa_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=smoke"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/hsa_model.sv",
+ "macros": [
+  "RM_IHPSG13_2P_256x16_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/hsa_top_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

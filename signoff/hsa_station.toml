@@ -1,0 +1,53 @@
+include = "signoff/hsa_station.limits.toml"
+design = "designs/hsa_station.json"
+
+[files]
+synth = "build/hsa_station/synth.v"
+def = "build/hsa_station/final.def"
+gds = "build/hsa_station/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsa_station_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsa_station_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# budgets of the partition inside the top
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "surv_*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,35 @@
+include = "signoff/hsa_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hsa_top/synth.v"
+def = "build/hsa_top/final.def"
+gds = "build/hsa_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsa_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "hsa_station"
+lef = "build/hsa_station/views/hsa_station.lef"
+gds = "build/hsa_station/final.gds"
+lib = { slow = "build/hsa_station/views/hsa_station_slow.lib", typical = "build/hsa_station/views/hsa_station_typ.lib", fast = "build/hsa_station/views/hsa_station_fast.lib" }
+report = "build/signoff/hsa_station/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[power]
+workload = "test=workload"
