@@ -1,0 +1,297 @@
+Ettringite-HSA specification
+============================
+
+Ettringite-HSA is the hit-sharing arbiter of a drift-tube sector trigger processor. Four stations send segment candidates on their own west-edge links. Candidates of one station that claim the same drift-tube hit compete for it, and a candidate survives only if it still owns the station's threshold number of hits when its sharing window of 48 cycles closes. The survivors of each bunch crossing are sorted by quality and leave on the east link 69 cycles after their crossing entered.
+
+The block is built in IHP SG13G2 with one clock of 120.24 MHz. The top level ``hsa_top`` places four copies of the hardened station partition ``hsa_station``, one per link, and each partition contains four two-port SRAMs ``RM_IHPSG13_2P_256x16_c2_bm_bist``. Ports, link word, configuration packet, survivor record, frame and the outcome of every conflict are specified in the Ettringite-HSA interface and are not repeated here.
+
+Units
+-----
+
+=====  =======================  ================================================================
+Level  Unit                     Function
+=====  =======================  ================================================================
+top    ``hsa_link_input``       input register of one link, configuration packets taken out
+top    ``hsa_config``           packet decoder, threshold and enable of each station
+top    ``hsa_frame``            survivors collected per crossing, sorted, sent as three beats
+top    reset register           samples ``rst_n`` and resets both levels
+part.  ``hsa_station_input``    partition input register (P0), two-cycle rule, slot allocation,
+                                duplicate-layer resolution
+part.  ``hsa_request_xbar``     steers each hit by layer to its bank
+part.  ``hsa_bank`` (4)         ownership lookup, compare, write-back, claim records
+part.  ``hsa_sram`` (4)         one SRAM, ``*_DLY`` tied high, BIST inputs tied low
+part.  ``hsa_response_xbar``    returns lookup results to the slots
+part.  ``hsa_retract``          retraction queue, up to four displaced owners a cycle
+part.  ``hsa_slots``            parameters, threshold, owned-hit counts, window and decision
+part.  ``hsa_clock_gate``       ``sg13g2_slgcp_1`` with ``scan_en`` as test enable
+=====  =======================  ================================================================
+
+Ownership
+---------
+
+Layer L is served by bank L/2 (integer division). The bank's SRAM holds 256 entries at address {L mod 2, wire}, and each entry holds the owner's slot number and quality. A lookup takes the hit when the entry has no live owner or when the live owner's quality is lower. On equal quality the owner keeps the hit, which matches the interface's rule because one layer's lookups are served in arrival order, so the owner always arrived first. A winner that displaces a live owner sends that owner's slot to the retraction queue, which takes one displaced owner from each bank in the same cycle.
+
+Claim records
+~~~~~~~~~~~~~
+
+Every bank keeps a claim record for each slot and each of its two layers, made of a held bit and the 7-bit wire. An entry is live only if the claim record of its owner slot for that layer is held with the entry's wire. A record is set when its slot wins a hit and is cleared when the slot is displaced from it or when the slot's window closes (see Slot reuse).
+
+The records replace an age stamp in the entry. A stamp of the five to seven bits that fit beside slot and quality would wrap, and an entry left untouched for longer than the wrap would read as live again. Because liveness comes from the records alone, the SRAM's contents after power-up have no effect and no clearing sweep follows reset.
+
+Liveness is formed as an AND-OR over the held records of all slots, each term qualified by a decode of the entry's owner slot. An owner slot that reads as unknown from an uninitialised SRAM then gives 0 in four-state simulation, where an indexed read of the records would spread the unknown into the counts.
+
+Until its window closes, the owned-hit count of a slot equals the number of its held claim records in the four banks, one cycle later, because a count is updated the cycle after the record.
+
+Bank accesses
+~~~~~~~~~~~~~
+
+Port A of the SRAM reads the entry and port B writes the result back two cycles after the read. At full rate both ports are busy every cycle, with the even-layer and odd-layer lookups of successive candidates alternating.
+
+The SRAM resolves no conflict between its ports, and a read does not see a write that lands at its own clock edge or later. An access is therefore compared against the write-back results of the two accesses ahead of it in the same bank when their address matches, the newer one first. These are the writes that land at the access's own read edge and one edge after it. A write before the read edge is already in the SRAM. Two accesses to one entry are at least two cycles apart in normal traffic, because a layer is looked up in one phase only and accepted candidates are at least two cycles apart. The one-cycle case is still served, so that the bank engine takes an access to the entry written in the previous cycle.
+
+Pipeline
+--------
+
+Cycle a is the cycle in which a word is at the west port. Each row gives the cycle in which the stage's register holds the candidate. The odd layers (phase 1) run one cycle behind the even layers (phase 0), so that a candidate with a hit on both layers of a bank uses it in two consecutive cycles.
+
+==========================================================  =======  =======
+Stage                                                       Phase 0  Phase 1
+==========================================================  =======  =======
+west port                                                   a        a
+top input register, configuration packets taken out         a+1      a+1
+partition input register (P0), slot allocated,              a+2      a+2
+threshold sampled
+request register in the bank                                a+3      a+4
+SRAM read, address at port A                                a+4      a+5
+read data register, compare during this cycle               a+5      a+6
+write-back latched by port B, claim records and result      a+6      a+7
+registers updated
+requester's count raised, displaced owners' counts lowered  a+7      a+8
+lookup latency from P0                                      5        6
+==========================================================  =======  =======
+
+The lookup latency is the same in every bank because the four banks have the same stages and the crossbars add no register. The limit is 8 cycles. The two cycles left below it are kept for pipeline registers that the floorplan may need, one between the request crossbar and the banks and one on the response side. Such a register is added to all four banks at once. Each moves every later cycle of this section and of Slot reuse by one, together with the lookup latency and the survivor's cycle at the partition pins given in the Ettringite-HSA interface (Lookup latency, Station partition ports). The end-to-end latency does not change, because the frame builder's alignment delay is shortened by the same amount.
+
+The threshold at ``cfg_threshold`` is sampled into P0 with the candidate and carried with it down the pipeline, and the slot takes it at P0+6 together with the other parameters. A configuration packet at the west port in cycle c is in the top input register in c+1, and the decoded threshold is at ``cfg_threshold`` from c+2. That is the cycle in which the candidate of cycle c+1 is at the partition pins, so a packet applies from the cycle after it, as the Ettringite-HSA interface requires (Configuration packet).
+
+Slot reuse
+----------
+
+A slot is allocated at P0 and may be given to a new candidate 48 cycles later. The events around that hand-on are listed for candidate A with P0 = q. Candidate C is A's last possible competitor, with P0 = q+47. Candidate B is the next occupant of A's slot at the earliest, with P0 = q+48.
+
+=========================================================  ======  ==============================================
+Event                                                      Cycle   Reason
+=========================================================  ======  ==============================================
+C's even-layer compare, must see A as live                 q+50    C's P0 plus 3
+A's even-layer claim records cleared                       q+51    between C's and B's even compares
+B's even-layer compare, must not see A                     q+51    B's P0 plus 3
+C's odd-layer compare, must see A as live                  q+51    C's P0 plus 4
+A's odd-layer claim records cleared                        q+52    between C's and B's odd compares
+B's odd-layer compare, must not see A                      q+52    B's P0 plus 4
+C's odd-layer displacement lowers A's count                q+53    C's P0 plus 6, A's last count change
+B's first count update, count cleared first                q+53    B's P0 plus 5
+A's decision register                                      q+53    count and A's own decrements of that edge
+B's parameters, threshold and arrival phase written        q+54    B's P0 plus 6
+A's survivor record at the partition's east pins           q+54    a+56 for A's arrival cycle a
+=========================================================  ======  ==============================================
+
+A clear that came later would let B find A live. Because A and B use the same slot number, B would then lose the hit to its own slot. A clear that came earlier would let C take the hit from A without a displacement, and A would survive as a ghost. Each clear therefore has no cycle to spare. The two limits come from different traffic, because a competitor at q+47 and an occupant at q+48 would be one cycle apart and the second would be discarded by the two-cycle rule. A competitor at q+47 means that the slot is reused at q+49 at the earliest, and a reuse at q+48 means that the last competitor came at q+46. The design serves both limits with the same taps.
+
+The clears come from taps of a delay line of (valid, slot) that starts at P0. A set by the new occupant wins over a clear in the same cycle.
+
+A's decision is taken at the same edge at which B's first update clears the count. The decision register is loaded from the count and the decrements of A's own slot pending at that edge, so the retraction by C still counts for A and B's count starts at zero. B's parameters are written at its P0+6 so that A's record, built during q+53, still reads A's own parameters. The record leaves the partition's output register at q+54.
+
+Survivors and frames
+--------------------
+
+The survivor record of a candidate that arrived in cycle a is at the partition pins in cycle a+56. The latest candidate of crossing X arrives in cycle 3X+2.
+
+===============================================================  ============
+Event, latest candidate of crossing X                            Cycle
+===============================================================  ============
+west port                                                        3X+2
+P0                                                               3X+4
+decision register                                                3X+57
+survivor record at the partition pins                            3X+58
+survivor record in the frame builder's input register            3X+59
+the same with a pipeline register in the channel                 3X+60
+beat 0 of the frame (``east_frame`` high)                        3X+69
+beat 2 of the frame                                              3X+71
+===============================================================  ============
+
+The frame builder has 9 or 10 cycles between the latest survivor and beat 0. It sorts up to eight records of a crossing on the key given in the Ettringite-HSA interface (East link and frames) and holds the sorted frame in an alignment delay, so that beat 0 leaves at exactly 3X+69. Every crossing sends a frame, so the east link carries a beat in every cycle.
+
+Throughput
+----------
+
+A slot is occupied for 48 cycles, so a station accepts at most SLOTS/48 candidates a cycle over any long interval. With 24 slots this is 0.5 a cycle, the rate of a link that keeps the two-cycle rule.
+
+=====  ==============================  ================================
+SLOTS  Candidates a cycle per station  Block, 4 stations at 120.24 MHz
+=====  ==============================  ================================
+24     24/48 = 0.5                     4 x 0.5 x 120.24 = 240.48 M/s
+16     16/48 = 0.333                   4 x 0.333 x 120.24 = 160.32 M/s
+=====  ==============================  ================================
+
+No candidate is refused for want of a slot at 24 slots. A candidate arriving in cycle b finds busy only the slots of candidates accepted in cycles b-47 to b-1. The two-cycle rule discards it if one was accepted in b-1, and the cycles b-47 to b-2 hold at most 23 accepted candidates, so one slot is always free.
+
+The specification's limit is 10.0 M candidates/s per slot for the block, which 240.48/24 = 10.02 meets with 0.2% to spare. The measured figure is therefore counted over a steady-state window of the workload run that leaves out pipeline fill, drain and configuration packets.
+
+Clocking
+--------
+
+=============  =============================================================
+Item           Value
+=============  =============================================================
+clock          ``clk``, 8.316 ns (120.24 MHz = 3 x 40.08 MHz), one domain
+shift clock    the same port, 40.0 ns (25 MHz)
+modes          ``func`` (``scan_en`` = 0, ``test_mode`` = 0),
+               ``shift`` (``scan_en`` = 1, ``test_mode`` = 1)
+uncertainty    250 ps setup, 50 ps hold, both modes
+derate         5% early and late on cells and nets at every corner
+setup corner   slow, 1.08 V, 125 C, maximum RC
+hold corners   slow, and fast at 1.32 V with minimum RC
+=============  =============================================================
+
+The fast views are the cell library at 1.32 V, -40 C and the SRAM's at 1.32 V, -55 C, the nearest that the PDK gives. The SRAM has slow, typical and fast Liberty views, so none of its timing rests on a typical-only model.
+
+Register to register, a path at the slow corner has 8.316 - 0.25 = 8.066 ns less the register's setup. The derates count a data path of d ns as 1.05 d and take 0.10 L from the margin, where L is the part of the clock tree that launch and capture do not share. With L = 1 ns and 0.1 ns of setup, a data path of (8.066 - 0.1 - 0.1) / 1.05 = 7.5 ns fits.
+
+The reset register's output resets every register of both levels asynchronously. Its tree is timed for recovery and removal in one cycle like a data path.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay of the tree is not part of them.
+
+=========================  ==============  ==========================================  ===============
+Ports (func)               Outside delay   Left inside at slow, 8.316 - delay - 0.25   Less 5% derate
+=========================  ==============  ==========================================  ===============
+``west*``, ``rst_n``       3.7 ns input    4.366 ns                                    4.16 ns
+``east_data``,             3.3 ns output   4.766 ns                                    4.54 ns
+``east_frame``
+=========================  ==============  ==========================================  ===============
+
+On the west side, the 4.2 ns cover the input buffer, the wire to the input register and its setup, which is why the input registers sit in a strip beside the pins. On the east side, the 4.5 ns cover the clock-to-output of the frame builder's output register and the wire to the pins. The minimum input and output delays are 0 ns, so hold at the input registers is checked against the port path alone and may need delay cells at the fast corner.
+
+SRAM paths
+~~~~~~~~~~
+
+The figures below are read from the SRAM's Liberty views for clock and input slews up to 0.35 ns at the slow corner and 0.2 ns at the fast one. Times are in ns.
+
+========================================  ============  ============
+SRAM figure                               Slow          Fast
+========================================  ============  ============
+clock to ``A_DOUT``                       5.0 to 5.4    1.8 to 2.0
+the same with the 5% late derate          up to 5.7
+setup, ``*_MEN``, ``*_WEN``, ``*_REN``    up to 0.74    up to 0.37
+setup, address, data and mask             below 0       about 0
+hold, ``*_MEN``, ``*_WEN``, ``*_REN``     up to 0.72    up to 0.35
+hold, data and mask                       up to 0.91    up to 0.36
+hold, address                             up to 1.16    up to 0.51
+========================================  ============  ============
+
+After 5.7 ns of clock-to-output and 0.25 ns of uncertainty, 8.316 - 5.7 - 0.25 = 2.4 ns are left for the wire to the read data register and its setup. The read data register therefore sits at the SRAM's pins with no logic in front of it, and the compare runs in the next cycle.
+
+The request and write-back registers drive the SRAM inputs from close by, so their paths are far shorter than the SRAM's hold times, which are largest at the slow corner. Delay cells are inserted at the SRAM inputs for hold, and they are counted in the area estimate below.
+
+Floorplan
+---------
+
+Partition area
+~~~~~~~~~~~~~~
+
+The partition's outline is sized from an estimate, to be replaced by the first placed partition and then fixed at RTL freeze. The estimate uses the scan flop ``sg13g2_sdfrbpq_1`` (63.5 um²) and about 10 um² for other cells.
+
+=====================================================  ===========  ===========
+Group                                                  Flops        Area, um²
+=====================================================  ===========  ===========
+claim records, 4 banks x 2 layers x 24 slots x 8 bits  1,536
+slot parameters and counts, 24 x (36 + 4)              960
+hand-on delay line and carried fields                  250
+pipelines and ports                                    800
+flops, 3,550 x 63.5                                    3,550        225,400
+other cells, 9,500 x 10                                             95,000
+synthesized cells                                                   320,400
+clock tree, timing repair and SRAM hold cells, +20%                 64,100
+routed cells                                                        385,000
+four SRAMs, 4 x 419.95 x 136.97                                     230,100
+core at 53% utilization, (385,000 + 230,100) / 0.53                 1,160,000
+=====================================================  ===========  ===========
+
+At 1.5:1 the core is about sqrt(1.5 x 1,160,000) = 1,320 um wide and 880 um tall. Utilization counts cells and macros over the core area. With the scan flop that has both outputs (``sg13g2_sdfrbp_1``, 68.9 um²), the routed cells grow by about 23,000 um², which is two points of utilization at the same outline.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' signal pins are on Metal2 along their lower edge, and their supply pins are vertical Metal4 stripes. Two SRAMs lie along the north edge in orientation R0 and two along the south edge in MX, so that the pins of all four face the central band. The two of a row take 2 x 419.95 = 840 um of the 1,320 um width and are centred in it, which leaves about 240 um at each end. The central band between the rows is 880 - 2 x 137 = 606 um tall.
+
+The units are placed along the data flow from west to east. The input stage and the request crossbar sit at the west end of the central band, each bank engine at the pin edge of its SRAM, the slots and the retraction queue in the middle of the band, and the survivor output at the east end. The longest request wire runs from the input stage to the engines of the two eastern banks, about 1,100 um by this estimate, and sets the lookup path that the spare pipeline register would cut.
+
+=============  ======================================================================
+Edge           Pins
+=============  ======================================================================
+west           ``clk``, ``rst_n``, ``cand_valid``, ``cand_data``, ``cfg_threshold``,
+               ``scan_en``, ``test_mode``, ``scan_in``
+east           ``surv_valid``, ``surv_data``, ``scan_out``
+=============  ======================================================================
+
+Top outline and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top stacks the four partitions north to south in orientation R0, ``u_station0`` at the north, with plain channels of 40 um between them. The stack is 4 x 880 + 3 x 40 = 3,640 um tall. At 2.2:1 the die is about 1,680 x 3,690 um, which leaves about 360 um of width for a west strip and an east strip. Like the partition's, this outline rests on the area estimate.
+
+The west strip holds each link's input register beside its partition, so the 532 input bits cross only the strip. The east strip holds the frame builder at the height of the middle channel, about 1,400 um from the survivor pins of the northmost and southmost partitions. ``clk`` enters at the middle of the west edge and ``east_data`` and ``east_frame`` leave at the middle of the east edge. The scan ports are on the south edge.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========================================  ==========================================
+Level      Signals                                      Power
+=========  ===========================================  ==========================================
+partition  Metal1 to Metal5, Metal5 also over the       Metal1 rails, TopMetal1 straps, Metal5
+           SRAMs                                        across the SRAMs' Metal4 supply pins,
+                                                        supply pins on TopMetal1
+top        Metal1 to Metal5, TopMetal1 outside the      TopMetal2 straps over the partitions'
+           partitions                                   TopMetal1 pins
+=========  ===========================================  ==========================================
+
+Metal5 runs horizontally and crosses the SRAMs' vertical Metal4 supply stripes, which it connects to the TopMetal1 straps above. The SRAM's ``VDDARRAY`` pins are tied to ``VDD``.
+
+The static IR-drop limit is 3% per rail at the activity of the workload run. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top. The drop inside an SRAM is not analysed, because its abstract shows only the Metal4 pins, and its current is taken from its Liberty power.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop with asynchronous reset, and the chains are stitched by placement after a first global placement. A chain has at most 1,000 flops, which is 40 us of shift at 25 MHz.
+
+==========  ======  ========================  =============================================
+Level       Chains  Flops                     Ports
+==========  ======  ========================  =============================================
+partition   4       about 3,550, 888 a chain  ``scan_in`` west, ``scan_out`` east
+top         3       at most 3,000             ``scan_in`` and ``scan_out`` bits 0 to 2
+all                                           19 = 3 + 4 x 4 at the top ports
+==========  ======  ========================  =============================================
+
+The partitions' chains are brought to the top ports unchanged (bits 3+4s to 6+4s for station s). In ``shift``, case analysis holds ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds the internal reset inactive so that the shift is not disturbed. The clock gates take ``scan_en`` as their test enable and are open during shift. The SRAMs are not on the chains.
+
+Partition port budgets
+----------------------
+
+The partition is timed alone against these budgets, which must hold in all four placed contexts and are revised where flat timing of the top disagrees. The values below are placeholders. They are set from the first flat timing of the top and are open until then.
+
+========================================  =========  ====================  =====================
+Pins                                      Direction  Budget, ns            Worst flat slack, ns
+========================================  =========  ====================  =====================
+``cand_valid``, ``cand_data`` (func)      input      open                  not yet run
+``cfg_threshold`` (func)                  input      open                  not yet run
+``rst_n`` (func)                          input      open                  not yet run
+``surv_valid``, ``surv_data`` (func)      output     open                  not yet run
+``scan_in`` (shift)                       input      open                  not yet run
+``scan_out`` (shift)                      output     open                  not yet run
+========================================  =========  ====================  =====================
+
+Verification
+------------
+
+A self-checking testbench, written from the Ettringite-HSA interface by an engineer other than the RTL's author, compares every east-link beat with a reference model and measures throughput, latencies and the activity for power. Its runs, the latency testbench and the protocol models are described in the Ettringite-HSA verification document.
