@@ -4,6 +4,8 @@ package hsa_pkg;
   localparam int SLOTS = 24;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int WINDOW = 48;
+  localparam int COUNT_BITS = 4;
+  localparam int THRESHOLD_BITS = 4;
 
   // link word
   localparam int LINK_BITS = 132;
@@ -25,6 +27,17 @@ package hsa_pkg;
   localparam int BANKS = 4;
   localparam int ENTRY_BITS = 16;
   localparam int ENTRY_ADDR_BITS = 8;
+  localparam int ENTRY_USED_BITS = SLOT_BITS + QUALITY_BITS;
+  localparam int RESULT_WINS_BITS = $clog2(BANKS + 1);
+
+  // taps of the window delay line, counted in cycles after P0
+  localparam int EVEN_RESULT_TAP = 4;
+  localparam int ODD_RESULT_TAP = 5;
+  localparam int SLOT_WRITE_TAP = 5;
+  localparam int RELEASE_TAP = WINDOW - 1;
+  localparam int EVEN_CLOSE_TAP = WINDOW + 2;
+  localparam int ODD_CLOSE_TAP = WINDOW + 3;
+  localparam int DECISION_TAP = WINDOW + 4;
 
   // survivor record and east link
   localparam int STATIONS = 4;
