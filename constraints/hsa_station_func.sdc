@@ -1,0 +1,13 @@
+set clock_period 8.316
+source constraints/clock.sdc
+
+# scan shift is off in normal operation
+set_case_analysis 0 [get_ports scan_en]
+# test control is off in normal operation, so the internal reset follows rst_n
+set_case_analysis 0 [get_ports test_mode]
+
+set link_input_max 3.0
+set survivor_output_max 3.5
+set scan_input_max 2.5
+set scan_output_max 3.5
+source constraints/hsa_station_ports.sdc

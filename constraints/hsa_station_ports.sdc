@@ -1,0 +1,17 @@
+source constraints/boundary.sdc
+
+# link from the top's input, reset and configuration registers
+set link_inputs [get_ports {rst_n cand_valid cand_data* cfg_threshold*}]
+set_input_delay {*}$outside -max $link_input_max $link_inputs
+set_input_delay {*}$outside -min 0.0 $link_inputs
+
+# survivors to the frame builder
+set survivor_outputs [get_ports {surv_valid surv_data*}]
+set_output_delay {*}$outside -max $survivor_output_max $survivor_outputs
+set_output_delay {*}$outside -min 0.0 $survivor_outputs
+
+# scan chains, passed through the top unchanged
+set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]

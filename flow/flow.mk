@@ -1,0 +1,96 @@
+STATION := $(BUILD)/hsa_station
+TOP := $(BUILD)/hsa_top
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+STATION_RTL := $(call json_files,designs/hsa_station.json)
+TOP_RTL := $(call json_files,design.json)
+
+# kit and memory views
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY := RM_IHPSG13_2P_256x16_c2_bm_bist
+MEMORY_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PLATFORM_DIR := $(KIT)
+export TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(MEMORY_VIEWS)/lef/$(MEMORY).lef
+export SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MEMORY_VIEWS)/lib/$(MEMORY)_slow_1p08V_125C.lib
+export TYP_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MEMORY_VIEWS)/lib/$(MEMORY)_typ_1p20V_25C.lib
+export FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MEMORY_VIEWS)/lib/$(MEMORY)_fast_1p32V_m55C.lib
+export CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds
+export MACRO_GDS := $(MEMORY_VIEWS)/gds/$(MEMORY).gds
+
+STATION_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_station_ports.sdc \
+  constraints/hsa_station_func.sdc constraints/hsa_station_shift.sdc
+TOP_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_top_ports.sdc \
+  constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc
+SESSION := flow/kit.tcl flow/station.tcl flow/report.tcl $(STATION_SDC)
+
+# Each stage runs with the station's build folder, writes its log there and stops make on failure.
+run_stage = mkdir -p $(STATION)/logs && $(3) BUILD=$(STATION) $(PNR) $(1) > $(STATION)/logs/$(2).log 2>&1 \
+  || { tail -n 30 $(STATION)/logs/$(2).log; exit 1; }; grep -h '^timing \|^scan: chain\|^check' $(STATION)/logs/$(2).log || true
+
+.PHONY: FORCE station-synth top-synth station-floorplan station-place station-equiv station-check \
+  station-check-fails station-ci station-cts station-route station-final station-gds station-views \
+  station-picture station-counts
+FORCE:
+.DELETE_ON_ERROR:
+
+# synthesis
+$(STATION)/synth.sha256: FORCE
+	@flow/stamp.sh $@ $(STATION_RTL) $(STATION_SDC) tools/synth.tcl tools/tools.mk
+$(STATION)/synth.v: $(STATION)/synth.sha256
+	mkdir -p $(STATION)/logs
+	SYNTH_TOP=hsa_station SYNTH_OUT=$(STATION) SYNTH_RTL="$(STATION_RTL)" SYNTH_SDC=constraints/hsa_station_func.sdc \
+	  $(SYNTHESIZE) > $(STATION)/logs/synth.log 2>&1 || { tail -n 30 $(STATION)/logs/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(STATION)/logs/synth.log
+station-synth: $(STATION)/synth.v station-counts
+
+station-counts: $(STATION)/synth.v
+	@flow/cell_counts.sh $(STATION)/counts.tsv
+
+$(TOP)/synth.sha256: FORCE
+	@flow/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+$(TOP)/synth.v: $(TOP)/synth.sha256
+	mkdir -p $(TOP)/logs
+	SYNTH_TOP=hsa_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/hsa_top_func.sdc SYNTH_BLACKBOX=hsa_station \
+	  $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(TOP)/logs/synth.log
+	@flow/cell_counts.sh $(TOP)/counts.tsv
+top-synth: $(TOP)/synth.v
+
+# floorplan, scan flops and power grid
+$(STATION)/floorplan.sha256: $(STATION)/synth.v FORCE
+	@flow/stamp.sh $@ $< flow/floorplan.tcl flow/grid.tcl flow/scan_swap.tcl $(SESSION)
+$(STATION)/floorplan.odb: $(STATION)/floorplan.sha256
+	$(call run_stage,flow/floorplan.tcl,floorplan)
+station-floorplan: $(STATION)/floorplan.odb
+
+# placement and scan chains
+$(STATION)/place.sha256: $(STATION)/floorplan.odb FORCE
+	@flow/stamp.sh $@ $< flow/place.tcl flow/scan_stitch.tcl $(SESSION)
+$(STATION)/place.odb: $(STATION)/place.sha256
+	$(call run_stage,flow/place.tcl,place)
+station-place: $(STATION)/place.odb
+
+# equivalence of the placed netlist with the RTL
+$(STATION)/equiv.sha256: $(STATION)/place.odb FORCE
+	@flow/stamp.sh $@ $(STATION)/place.v $(STATION_RTL) tools/equiv.sh
+$(STATION)/equiv.pass: $(STATION)/equiv.sha256
+	$(EQUIV_CHECK) hsa_station $(STATION)/place.v $(STATION)/stages $(STATION)/equiv $(STATION_RTL) \
+	  > $(STATION)/logs/equiv.log 2>&1 || { tail -n 30 $(STATION)/logs/equiv.log; exit 1; }
+	tail -n 1 $(STATION)/logs/equiv.log | tee $@
+station-equiv: $(STATION)/equiv.pass
+
+# floorplan and scan targets, on the placed design and on a damaged copy that must fail
+station-check: $(STATION)/place.odb
+	$(call run_stage,flow/check_floorplan.tcl,check_floorplan,CHECK_DB=$(STATION)/place.odb)
+station-check-fails: $(STATION)/place.odb
+	BUILD=$(STATION) $(PNR) tests/cases/damaged_floorplan.tcl > $(STATION)/logs/damage.log 2>&1
+	if CHECK_DB=$(STATION)/damaged.odb BUILD=$(STATION) $(PNR) flow/check_floorplan.tcl > $(STATION)/logs/check_damaged.log 2>&1; then \
+	  echo "the floorplan check passed a damaged floorplan"; exit 1; fi
+	for item in memories memory_pins keep_outs pin_sides scan_chains; do \
+	  grep -q "^check $$item: miss" $(STATION)/logs/check_damaged.log || { echo "the floorplan check missed a fault: $$item"; exit 1; }; \
+	done
+	@echo "the floorplan check failed the damaged floorplan on every planted fault"
+
+station-ci: station-synth station-place station-check station-check-fails station-equiv
