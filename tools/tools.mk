@@ -1,0 +1,10 @@
+SYNTH := gatesyn
+PNR := laypnr --no-guess --allow STA-1556 -threads $(THREADS) -exit
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTHESIZE := $(SYNTH) tools/synth.tcl
+EQUIV_CHECK := tools/equiv.sh
+
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+KLAYOUT := klayout
