@@ -17,6 +17,7 @@ package hsa_pkg;
   localparam int PARAM_BITS = 36;
   localparam int QUALITY_LSB = 116;
   localparam int QUALITY_BITS = 4;
+  localparam int SLOT_DATA_BITS = THRESHOLD_BITS + PARAM_BITS;
 
   // configuration packet fields
   localparam int CFG_THRESHOLD_LSB = 12;
@@ -28,7 +29,7 @@ package hsa_pkg;
   localparam int ENTRY_BITS = 16;
   localparam int ENTRY_ADDR_BITS = 8;
   localparam int ENTRY_USED_BITS = SLOT_BITS + QUALITY_BITS;
-  localparam int RESULT_WINS_BITS = $clog2(BANKS + 1);
+  localparam int BANK_COUNT_BITS = $clog2(BANKS + 1);
 
   // taps of the window delay line, counted in cycles after P0
   localparam int EVEN_RESULT_TAP = 4;
