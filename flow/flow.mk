@@ -18,6 +18,9 @@ export TYP_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MEMORY_VIEWS)/l
 export FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MEMORY_VIEWS)/lib/$(MEMORY)_fast_1p32V_m55C.lib
 export CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds
 export MACRO_GDS := $(MEMORY_VIEWS)/gds/$(MEMORY).gds
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export LAYER_MAP := $(KIT)/sg13g2.map
+export LAYOUT_TECH := $(KIT)/sg13g2.lyt
 
 STATION_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_station_ports.sdc \
   constraints/hsa_station_func.sdc constraints/hsa_station_shift.sdc
@@ -94,3 +97,42 @@ station-check-fails: $(STATION)/place.odb
 	@echo "the floorplan check failed the damaged floorplan on every planted fault"
 
 station-ci: station-synth station-place station-check station-check-fails station-equiv
+
+# clock tree and timing repair
+$(STATION)/cts.sha256: $(STATION)/place.odb FORCE
+	@flow/stamp.sh $@ $< flow/cts.tcl $(SESSION)
+$(STATION)/cts.odb: $(STATION)/cts.sha256
+	$(call run_stage,flow/cts.tcl,cts)
+station-cts: $(STATION)/cts.odb
+
+# global and detailed routing, antennas and fill
+$(STATION)/route.sha256: $(STATION)/cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/route.tcl $(SESSION)
+$(STATION)/route.odb: $(STATION)/route.sha256
+	$(call run_stage,flow/route.tcl,route)
+station-route: $(STATION)/route.odb
+
+# extracted timing and the final database, DEF and netlist
+$(STATION)/final.sha256: $(STATION)/route.odb FORCE
+	@flow/stamp.sh $@ $< flow/finish.tcl $(SESSION)
+$(STATION)/final.def: $(STATION)/final.sha256
+	$(call run_stage,flow/finish.tcl,final)
+station-final: $(STATION)/final.def
+
+$(STATION)/final.gds: $(STATION)/final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd gds=$@ > $(STATION)/logs/gds.log 2>&1 || { tail -n 20 $(STATION)/logs/gds.log; exit 1; }
+	tail -n 1 $(STATION)/logs/gds.log
+station-gds: $(STATION)/final.gds
+
+# abstract and timing views, one corner a session
+VIEW_CORNERS := slow typ fast
+$(STATION)/views.sha256: $(STATION)/final.def FORCE
+	@flow/stamp.sh $@ $< flow/views.tcl $(STATION_SDC)
+$(STATION)/views/hsa_station.lef: $(STATION)/views.sha256
+	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,flow/views.tcl,views_$(corner),VIEW_CORNER=$(corner));)
+station-views: $(STATION)/views/hsa_station.lef
+
+$(STATION)/station.png: $(STATION)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(STATION)/logs/picture.log 2>&1 || { tail -n 20 $(STATION)/logs/picture.log; exit 1; }
+station-picture: $(STATION)/station.png

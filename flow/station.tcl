@@ -26,3 +26,14 @@ set chain_limit 1000
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set clock_skew 0.15
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode sg13g2_antennanp
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,32 @@
+source flow/kit.tcl
+source flow/station.tcl
+set build $::env(BUILD)
+set stage cts
+check_run {placement power_grid clocked timed}
+
+read_db $build/place.odb
+read_sdc constraints/hsa_station_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The cells' fanout limit of 8 binds the tree as well, so no cluster takes more sinks.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_size $clock_fanout -max_skew $clock_skew
+estimate_parasitics -placement
+
+# port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc constraints/hsa_station_func.sdc
+estimate_parasitics -placement
+
+# The memories' inputs need up to 0.85 ns of hold at the slow corner, so hold is padded beyond zero.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_clock_skew -scene slow > $::env(BUILD)/reports/cts.skew.rpt
+
+write_db $build/cts.odb

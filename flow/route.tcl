@@ -1,0 +1,35 @@
+source flow/kit.tcl
+source flow/station.tcl
+set build $::env(BUILD)
+check_run {placement power_grid clocked timed routed route_violations antennas}
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/hsa_station_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Metal2 takes the pin access of the memories and the cells, so the upper layers carry more of the load.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+repair_antennas $diode -ratio_margin 30
+estimate_parasitics -global_routing
+set stage global_route
+source flow/report.tcl
+
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $build/reports/route.drc -verbose 1
+check_antennas -report_file $build/reports/antenna.rpt
+check_placement -verbose
+
+write_db $build/route.odb

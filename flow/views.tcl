@@ -1,0 +1,27 @@
+# One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+set_thread_count $::env(THREADS)
+set build $::env(BUILD)
+set corner $::env(VIEW_CORNER)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty $lib
+}
+read_db $build/final.odb
+
+# The view leaves out the port drivers, which would be counted into every arc.
+set ::port_drivers 0
+set ::clock_tree_built 1
+read_sdc constraints/hsa_station_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+file mkdir $build/views
+write_timing_model -library_name hsa_station_$corner -cell_name hsa_station $build/views/hsa_station_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $build/views/hsa_station.lef
+}
