@@ -1,6 +1,6 @@
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
-file mkdir $out
+file mkdir $out/reports
 set_thread_count $::env(THREADS)
 
 foreach lib $::env(SLOW_LIBS) {
@@ -38,8 +38,8 @@ read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 report_results
-report_cell_usage > $out/cells.rpt
-report_checks -path_count 10 > $out/paths.rpt
+report_cell_usage > $out/reports/synth.cells.rpt
+report_checks -path_count 10 > $out/reports/synth.paths.rpt
 write_netlist $out/synth.v
-write_register_record $out/registers.tsv
+write_register_record $out/reports/synth.registers.tsv
 write_cell_counts -netlist $out/synth.v -top $top $out/counts.tsv
