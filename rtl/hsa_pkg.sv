@@ -54,4 +54,18 @@ package hsa_pkg;
   localparam int TOP_CHAINS = 3;
   localparam int SCAN_CHAINS = TOP_CHAINS + STATIONS * STATION_CHAINS;
 
+  // top level: link input, configuration and frame builder
+  localparam int CFG_PACKET_BIT = 0;
+  localparam int STATION_BITS = 2;
+  localparam int PHASE_BITS = 2;
+  localparam int RECORD_QUALITY_LSB = QUALITY_LSB - PARAM_LSB;
+  localparam int RECORD_DATA_BITS = COUNT_BITS + PARAM_BITS;
+  localparam int RECORD_PHASE_LSB = 40;
+  localparam int RECORD_STATION_LSB = 42;
+  localparam int RECORD_SLOT_LSB = 42;
+  localparam int RECORD_SLOT_BITS = 5;
+  localparam int RECORD_VALID_BIT = 47;
+  localparam int FRAME_DELAY_STAGES = 3;
+  localparam int FRAME_LEAD_CROSSINGS = (END_TO_END_CYCLES - 1) / CROSSING_CYCLES;
+
 endpackage
