@@ -25,4 +25,172 @@ module hsa_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // reset register
+  logic reset_sampled_n;
+  // The assertions below the top disable on this reset as well.
+  // verilator lint_off SYNCASYNCNET
+  logic reset_n;
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge clk) begin
+    reset_sampled_n <= rst_n;
+  end
+
+  // test mode holds the internal reset inactive so that scan shift is not cleared
+  assign reset_n = reset_sampled_n | test_mode;
+
+  // link input registers
+  logic [STATIONS-1:0]                         word_cand_valid;
+  logic [STATIONS-1:0][LINK_BITS-1:0]          cand_data;
+  logic [STATIONS-1:0]                         packet_valid;
+  logic [STATIONS-1:0][THRESHOLD_BITS-1:0] packet_threshold;
+  logic [STATIONS-1:0]                         packet_enable;
+
+  hsa_link_input u_link0 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .link_valid       (west0_valid),
+    .link_data        (west0_data),
+    .cand_valid       (word_cand_valid[0]),
+    .cand_data        (cand_data[0]),
+    .packet_valid     (packet_valid[0]),
+    .packet_threshold (packet_threshold[0]),
+    .packet_enable    (packet_enable[0])
+  );
+
+  hsa_link_input u_link1 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .link_valid       (west1_valid),
+    .link_data        (west1_data),
+    .cand_valid       (word_cand_valid[1]),
+    .cand_data        (cand_data[1]),
+    .packet_valid     (packet_valid[1]),
+    .packet_threshold (packet_threshold[1]),
+    .packet_enable    (packet_enable[1])
+  );
+
+  hsa_link_input u_link2 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .link_valid       (west2_valid),
+    .link_data        (west2_data),
+    .cand_valid       (word_cand_valid[2]),
+    .cand_data        (cand_data[2]),
+    .packet_valid     (packet_valid[2]),
+    .packet_threshold (packet_threshold[2]),
+    .packet_enable    (packet_enable[2])
+  );
+
+  hsa_link_input u_link3 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .link_valid       (west3_valid),
+    .link_data        (west3_data),
+    .cand_valid       (word_cand_valid[3]),
+    .cand_data        (cand_data[3]),
+    .packet_valid     (packet_valid[3]),
+    .packet_threshold (packet_threshold[3]),
+    .packet_enable    (packet_enable[3])
+  );
+
+  // configuration
+  logic [STATIONS-1:0]                         cand_valid;
+  logic [STATIONS-1:0][THRESHOLD_BITS-1:0] threshold;
+
+  hsa_config u_config (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .packet_valid     (packet_valid),
+    .packet_threshold (packet_threshold),
+    .packet_enable    (packet_enable),
+    .word_cand_valid  (word_cand_valid),
+    .cand_valid       (cand_valid),
+    .threshold        (threshold)
+  );
+
+  // station partitions, north to south
+  logic [STATIONS-1:0]                  surv_valid;
+  logic [STATIONS-1:0][RECORD_BITS-1:0] surv_data;
+
+  hsa_station u_station0 (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .cand_valid    (cand_valid[0]),
+    .cand_data     (cand_data[0]),
+    .cfg_threshold (threshold[0]),
+    .surv_valid    (surv_valid[0]),
+    .surv_data     (surv_data[0]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*0 +: STATION_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*0 +: STATION_CHAINS])
+  );
+
+  hsa_station u_station1 (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .cand_valid    (cand_valid[1]),
+    .cand_data     (cand_data[1]),
+    .cfg_threshold (threshold[1]),
+    .surv_valid    (surv_valid[1]),
+    .surv_data     (surv_data[1]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*1 +: STATION_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*1 +: STATION_CHAINS])
+  );
+
+  hsa_station u_station2 (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .cand_valid    (cand_valid[2]),
+    .cand_data     (cand_data[2]),
+    .cfg_threshold (threshold[2]),
+    .surv_valid    (surv_valid[2]),
+    .surv_data     (surv_data[2]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*2 +: STATION_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*2 +: STATION_CHAINS])
+  );
+
+  hsa_station u_station3 (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .cand_valid    (cand_valid[3]),
+    .cand_data     (cand_data[3]),
+    .cfg_threshold (threshold[3]),
+    .surv_valid    (surv_valid[3]),
+    .surv_data     (surv_data[3]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*3 +: STATION_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*3 +: STATION_CHAINS])
+  );
+
+  // frame builder, east strip
+  hsa_frame u_frame (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
+    .surv_valid (surv_valid),
+    .surv_data  (surv_data),
+    .east_data  (east_data),
+    .east_frame (east_frame)
+  );
+
+  // The top's own chains are stitched in layout, so their pins are left
+  // open here.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [TOP_CHAINS-1:0] top_scan_in;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign top_scan_in = scan_in[TOP_CHAINS-1:0];
+  assign scan_out[TOP_CHAINS-1:0] = '0;
+
 endmodule
