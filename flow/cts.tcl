@@ -1,13 +1,7 @@
-source flow/kit.tcl
-source flow/station.tcl
-set build $::env(BUILD)
+set previous place
 set stage cts
 check_run {placement power_grid clocked timed}
-
-read_db $build/place.odb
-read_sdc constraints/hsa_station_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/open.tcl
 
 # The cells' fanout limit of 8 binds the tree as well, so no cluster takes more sinks.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \

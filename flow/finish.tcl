@@ -1,13 +1,7 @@
-source flow/kit.tcl
-source flow/station.tcl
-set build $::env(BUILD)
+set previous route
 set stage final
 check_run {placement power_grid clocked timed routed route_violations antennas}
-
-read_db $build/route.odb
-set ::clock_tree_built 1
-read_sdc constraints/hsa_station_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/open.tcl
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source flow/report.tcl

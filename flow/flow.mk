@@ -26,7 +26,7 @@ STATION_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_st
   constraints/hsa_station_func.sdc constraints/hsa_station_shift.sdc
 TOP_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_top_ports.sdc \
   constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc
-SESSION := flow/kit.tcl flow/station.tcl flow/report.tcl $(STATION_SDC)
+SESSION := flow/kit.tcl flow/station.tcl flow/open.tcl flow/report.tcl $(STATION_SDC)
 
 # Each stage runs with the station's build folder, writes its log there and stops make on failure.
 run_stage = mkdir -p $(STATION)/logs && $(3) BUILD=$(STATION) $(PNR) $(1) > $(STATION)/logs/$(2).log 2>&1 \

@@ -1,13 +1,7 @@
-source flow/kit.tcl
-source flow/station.tcl
-set build $::env(BUILD)
+set previous floorplan
 set stage place
 check_run {placement power_grid clocked timed}
-
-read_db $build/floorplan.odb
-read_sdc constraints/hsa_station_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/open.tcl
 
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO

@@ -1,13 +1,6 @@
-source flow/kit.tcl
-source flow/station.tcl
-set build $::env(BUILD)
+set previous cts
 check_run {placement power_grid clocked timed routed route_violations antennas}
-
-read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/hsa_station_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/open.tcl
 
 # Metal2 takes the pin access of the memories and the cells, so the upper layers carry more of the load.
 foreach {layer adjustment} $layer_adjustments {
