@@ -18,6 +18,13 @@ module hsa_frame
   localparam int KEY_BITS = QUALITY_BITS + PHASE_BITS;
   localparam int LEAD_BITS = $clog2(FRAME_LEAD_CROSSINGS + 1);
 
+  // Survivors of arrival phase 1 and 2 are in the input registers at these
+  // phases. Any SURVIVOR_CYCLES that keeps them before the shift at phase 1
+  // works, which is 56 and 57.
+  localparam logic [PHASE_BITS-1:0] FIRST_WRITE_PHASE = PHASE_BITS'((SURVIVOR_CYCLES + 2) % CROSSING_CYCLES);
+  localparam logic [PHASE_BITS-1:0] SECOND_WRITE_PHASE = PHASE_BITS'(SURVIVOR_CYCLES % CROSSING_CYCLES);
+  localparam int PIN_PHASE_OFFSET = (CROSSING_CYCLES - SURVIVOR_CYCLES % CROSSING_CYCLES) % CROSSING_CYCLES;
+
   // Record position 2s holds the first survivor of station s in a crossing
   // (phase 0 or 1) and position 2s+1 the one of phase 2. The station and the
   // phase of position 2s+1 follow from the position and are not stored.
@@ -54,10 +61,12 @@ module hsa_frame
 
   assign frame_start = phase == 2'd2 && lead_count == LEAD_BITS'(FRAME_LEAD_CROSSINGS);
 
-  // arrival phase of a survivor at the partition pins, 56 cycles after its arrival
+  // arrival phase of a survivor at the partition pins
+  logic [PHASE_BITS:0]   pin_phase_sum;
   logic [PHASE_BITS-1:0] arrival_phase;
 
-  assign arrival_phase = phase == 2'd2 ? 2'd0 : phase + 2'd1;
+  assign pin_phase_sum = phase + (PHASE_BITS+1)'(PIN_PHASE_OFFSET);
+  assign arrival_phase = pin_phase_sum >= (PHASE_BITS+1)'(CROSSING_CYCLES) ? PHASE_BITS'(pin_phase_sum - (PHASE_BITS+1)'(CROSSING_CYCLES)) : PHASE_BITS'(pin_phase_sum);
 
   // survivor input registers
   logic [STATIONS-1:0] arrived;
@@ -90,7 +99,7 @@ module hsa_frame
     logic [RECORD_DATA_BITS-1:0] second_data;
 
     // The input register loads only on a survivor, so that a survivor of
-    // phase 0 is still there when the first position is written at phase 1.
+    // arrival phase 0 is still there when the first position is written.
     hsa_clock_gate u_gate_arrival (
       .clk         (clk),
       .enable      (surv_valid[s]),
@@ -106,19 +115,19 @@ module hsa_frame
       end
     end
 
-    // first position at phase 1, second at phase 2
-    assign first_write = phase == 2'd1 && (arrived[s] || arrived_before[s]);
-    assign second_write = phase == 2'd2 && arrived[s];
+    // first position, then second
+    assign first_write = phase == FIRST_WRITE_PHASE && (arrived[s] || arrived_before[s]);
+    assign second_write = phase == SECOND_WRITE_PHASE && arrived[s];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         first_valid <= 1'b0;
         second_valid <= 1'b0;
       end else begin
-        if (phase == 2'd1) begin
+        if (phase == FIRST_WRITE_PHASE) begin
           first_valid <= arrived[s] || arrived_before[s];
         end
-        if (phase == 2'd2) begin
+        if (phase == SECOND_WRITE_PHASE) begin
           second_valid <= arrived[s];
         end
       end

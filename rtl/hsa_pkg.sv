@@ -65,6 +65,7 @@ package hsa_pkg;
   localparam int RECORD_SLOT_LSB = 42;
   localparam int RECORD_SLOT_BITS = 5;
   localparam int RECORD_VALID_BIT = 47;
+  localparam int SURVIVOR_CYCLES = 56;
   localparam int FRAME_DELAY_STAGES = 3;
   localparam int FRAME_LEAD_CROSSINGS = (END_TO_END_CYCLES - 1) / CROSSING_CYCLES;
 
