@@ -44,6 +44,9 @@ module hsa_slots
   logic [COUNT_BITS-1:0]       decision_count;
   logic [BANK_COUNT_BITS-1:0]  decision_retract;
   logic [1:0]                  record_phase;
+  logic [COUNT_BITS-1:0]       closing_count;
+  logic [BANK_COUNT_BITS-1:0]  closing_retract;
+  logic [SLOT_DATA_BITS-1:0]   decision_data;
   logic [COUNT_BITS-1:0]       final_count;
   logic [THRESHOLD_BITS-1:0]   final_threshold;
   logic [PARAM_BITS-1:0]       final_parameters;
@@ -151,6 +154,22 @@ module hsa_slots
     end
   end
 
+  // slot selects written as and-or, so that no slot number past the last reads anything
+  always_comb begin
+    closing_count = '0;
+    closing_retract = '0;
+    decision_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (stage_slot[DECISION_TAP] == SLOT_BITS'(slot)) begin
+        closing_count = count[slot];
+        closing_retract = retract_count[slot];
+      end
+      if (decision_slot == SLOT_BITS'(slot)) begin
+        decision_data = slot_data[slot];
+      end
+    end
+  end
+
   // decision register: the closing slot's count and its retractions of this edge
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -161,8 +180,8 @@ module hsa_slots
     end else begin
       decision_valid <= stage_valid[DECISION_TAP];
       decision_slot <= stage_slot[DECISION_TAP];
-      decision_count <= count[stage_slot[DECISION_TAP]];
-      decision_retract <= retract_count[stage_slot[DECISION_TAP]];
+      decision_count <= closing_count;
+      decision_retract <= closing_retract;
     end
   end
 
@@ -179,8 +198,8 @@ module hsa_slots
 
   // survivor record
   assign final_count = decision_count - COUNT_BITS'(decision_retract);
-  assign final_threshold = slot_data[decision_slot][SLOT_DATA_BITS-1:PARAM_BITS];
-  assign final_parameters = slot_data[decision_slot][PARAM_BITS-1:0];
+  assign final_threshold = decision_data[SLOT_DATA_BITS-1:PARAM_BITS];
+  assign final_parameters = decision_data[PARAM_BITS-1:0];
   assign survives = decision_valid && final_count >= final_threshold;
 
   always_ff @(posedge clk or negedge reset_n) begin
