@@ -1,0 +1,179 @@
+Ettringite-HSA top-level units
+==============================
+
+The top level ``hsa_top`` registers the four station links in a west strip, takes the configuration packets out of them, passes the candidates to the four station partitions and collects their survivors in a frame builder in the east strip. Its own logic is the reset register, four ``hsa_link_input`` instances (``u_link0`` to ``u_link3``, written out by name like the partitions), one ``hsa_config`` (``u_config``) and one ``hsa_frame`` (``u_frame``). The partitions are ``u_station0`` (north) to ``u_station3`` (south), and station s is fed by link s.
+
+Cycle numbers below follow the Ettringite-HSA interface. A word is at the west port in cycle a and belongs to crossing X = a div 3.
+
+Reset register
+--------------
+
+``rst_n`` is sampled by one register without reset. Its output, ORed with ``test_mode``, is the internal reset. That net is the asynchronous active-low reset of every other top register and the ``rst_n`` of the four partitions. The block leaves reset in the cycle after the one in which ``rst_n`` is first read high, and that cycle is cycle 0. A word in the cycle in which ``rst_n`` is first high meets input registers that are still held in reset, so it is ignored. ``test_mode`` holds the internal reset inactive so that scan shift is not cleared.
+
+Link input (``hsa_link_input``)
+-------------------------------
+
+====================  =====  =====  ==========================================================
+Port                  Dir    Width  Function
+====================  =====  =====  ==========================================================
+``clk``               in     1      clock
+``rst_n``             in     1      internal reset
+``scan_en``           in     1      test enable of the clock gate
+``link_valid``        in     1      ``westN_valid``
+``link_data``         in     132    ``westN_data``
+``cand_valid``        out    1      the input register holds a candidate
+``cand_data``         out    132    the input register's word, to ``cand_data`` of the partition
+``packet_valid``      out    1      the input register holds a configuration packet
+``packet_threshold``  out    4      bits [15:12] of the word
+``packet_enable``     out    1      bit 16 of the word
+====================  =====  =====  ==========================================================
+
+The input register holds the word in cycle a+1. Its valid bit is loaded every cycle, and its 132 data bits are loaded through a clock gate that opens only for a valid word. ``cand_data`` therefore keeps the last valid word while no word arrives, which spares the partition's input logic the toggling of an idle link. A valid word with bit 0 set is a packet, every other valid word is a candidate.
+
+Configuration (``hsa_config``)
+------------------------------
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ============================================
+``clk``, ``rst_n``     in     1      clock, internal reset
+``packet_valid``       in     4      packet in the input register of each link
+``packet_threshold``   in     4x4    threshold field of each packet
+``packet_enable``      in     4      enable field of each packet
+``word_cand_valid``    in     4      candidate in the input register of each link
+``cand_valid``         out    4      candidate of an enabled station, to the partitions
+``threshold``          out    4x4    ``cfg_threshold`` of each partition
+=====================  =====  =====  ============================================
+
+==============  =====  ===========  ====================================
+Register        Width  Reset value  Loaded
+==============  =====  ===========  ====================================
+``threshold``   4x4    4            at the end of cycle c+1 for a packet
+                                    at the west port in cycle c
+``enable``      4      1            with ``threshold``
+==============  =====  ===========  ====================================
+
+A packet at the port in cycle c is in the input register in c+1 and in the configuration registers from c+2. The candidate of cycle c+1 is at the partition pins in c+2, where the partition samples ``cfg_threshold`` with it, so the packet applies from the cycle after it and to no earlier candidate. ``cand_valid`` is the input register's candidate bit ANDed with the station's enable, so a disabled station's candidate never reaches its partition.
+
+Partitions and scan
+-------------------
+
+Every partition takes the internal reset, ``scan_en`` and ``test_mode``. The scan chains are assigned as follows.
+
+===================  ==========================  ===================================
+Chains               Owner                       In the RTL
+===================  ==========================  ===================================
+0 to 2               top                         ``scan_out`` tied to 0, ``scan_in``
+                                                 unread, both stitched in layout
+3+4s to 6+4s         ``u_station<s>``            connected straight through
+===================  ==========================  ===================================
+
+Frame builder (``hsa_frame``)
+-----------------------------
+
+================  =====  =======  ============================================
+Port              Dir    Width    Function
+================  =====  =======  ============================================
+``clk``           in     1        clock
+``rst_n``         in     1        internal reset
+``scan_en``       in     1        test enable of the clock gates
+``surv_valid``    in     4        ``surv_valid`` of each partition
+``surv_data``     in     4x48     ``surv_data`` of each partition
+``east_data``     out    128      beat register, to the port
+``east_frame``    out    1        first-beat flag register, to the port
+================  =====  =======  ============================================
+
+The frame builder counts the crossing phase (cycle mod 3, 0 in cycle 0) and the crossings ahead of the first frame. The survivor of a candidate of cycle a is at the partition pins in cycle a+56, which the package holds as ``SURVIVOR_CYCLES``.
+
+Collection
+~~~~~~~~~~
+
+Each partition's survivor is registered at the frame builder before anything else is done with it, because the northmost and southmost partitions are about 1,400 um away. The register keeps the owned-hit count and the 36 parameter bits, loaded through a clock gate on ``surv_valid``, and a valid bit for this cycle and for the cycle before. The slot number, the reserved bits and the arrival phase of the partition's record are not kept.
+
+A station has at most two survivors in a crossing, because its accepted candidates are at least two cycles apart. The first one has arrival phase 0 or 1 and the second one phase 2. The collection therefore has two fixed positions a station. Position 2s takes station s's survivor of phase 0 or 1, written at the end of the cycle in which the phase-1 survivor is in the input register. A phase-0 survivor is still there in that cycle, because the input register loads only on a survivor. Position 2s+1 takes the phase-2 survivor one cycle later. The station of a position and the phase of position 2s+1 follow from the position, so a position stores a valid bit, 40 data bits and, for position 2s only, one bit that tells phase 1 from phase 0. The arrival phase that the frame carries is taken from the phase counter and the cycle in which the survivor arrived, and an assertion checks it against the partition's field.
+
+Schedule
+~~~~~~~~
+
+=============================================  ==========================
+Register                                       Holds crossing X in cycles
+=============================================  ==========================
+partition pins ``surv_valid``, ``surv_data``   3X+56 to 3X+58
+survivor input registers                       3X+57 to 3X+59
+collection, position 2s                        3X+59 to 3X+61
+collection, position 2s+1                      3X+60 to 3X+61
+delay stage 1                                  3X+62 to 3X+64
+delay stage 2, sort keys read                  3X+65 to 3X+67
+delay stage 3 and rank register                3X+68 to 3X+70
+``east_data`` (beats 0, 1, 2)                  3X+69 to 3X+71
+=============================================  ==========================
+
+The collection and the three delay stages form one delay line that moves one stage at the end of every phase-1 cycle, through a single clock gate. The ranks of crossing X are computed from stage 2 in cycle 3X+67 and loaded with stage 3 at the same edge. In cycles 3X+68, 3X+69 and 3X+70 the beat register is loaded with beats 0, 1 and 2 of the frame that stage 3 and the ranks give, so ``east_frame`` is high in 3X+69. ``east_frame`` is held low until the phase-2 cycle of crossing 22, so that cycles 0 to 68 carry no frame. The beats of those cycles are zero because every valid bit of the line starts at zero.
+
+With ``SURVIVOR_CYCLES`` at 57, for a pipeline register in the partition or in the channel, both positions are still written before the line moves, and only the phases at which they are written change. At 58 and above the line needs one stage less and a position written at the same edge as the move, which the RTL does not provide.
+
+Sort
+~~~~
+
+The key of a position is the inverted quality above the arrival phase, six bits in which smaller is earlier. The rank of a valid position is the number of valid positions ahead of it, where a position j is ahead of i when its key is smaller, or equal with j < i. Because positions are numbered by station, an equal key is ordered by station, as the interface requires. The ranks of valid positions are 0 upwards without gaps. Record n of the frame is the OR of every valid position whose rank is n, and is zero when no position has that rank. Each rank is a population count of seven compare results, about three full-adder delays after the six-bit compares, and the output path is a three-bit decode, an eight-way AND-OR and the three-way beat select.
+
+Order of sort and delay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Crossing X is in the frame builder from 3X+57 to 3X+71, so about four crossings are held at a time whatever the order. What changes is the width of a held crossing. Unsorted, a crossing needs 332 bits because station and phase are given by the position. Sorted, every record has to carry its station and phase, 360 bits a crossing. The line is therefore delayed unsorted and ranked one crossing before it leaves, so that only the 24 rank bits of the leaving crossing are added. Delaying the survivor stream before the collection costs more than both, since every cycle needs a register for every station, whether it brings a survivor or not.
+
+===========================================  =========================
+Order                                        Flops, input registers to
+                                             beat register excluded
+===========================================  =========================
+collect, delay unsorted, rank at the end     332 + 3 x 332 + 24 = 1,352
+collect, sort, delay sorted                  332 + 24 + 3 x 360 = 1,436
+delay the survivor stream, collect, sort     about 1,830
+===========================================  =========================
+
+A shifting line needs no read multiplexer. Four buffers written in turn would need the same flops and a 4:1 multiplexer on 332 bits.
+
+Clock gates
+-----------
+
+Every gate is an ``hsa_clock_gate`` with ``scan_en`` as its test enable.
+
+=======================================  =====  ==============================  =====
+Gate                                     Count  Enable                          Flops
+=======================================  =====  ==============================  =====
+``u_linkN.u_gate_word``                  4      ``westN_valid``                 132
+``u_frame.g_station[s].u_gate_arrival``  4      ``surv_valid`` of station s     40
+``u_frame.g_station[s].u_gate_first``    4      position 2s written             41
+``u_frame.g_station[s].u_gate_second``   4      position 2s+1 written           40
+``u_frame.u_gate_shift``                 1      phase 1                         1,020
+=======================================  =====  ==============================  =====
+
+Flops
+-----
+
+==========================================  =====
+Register group                              Flops
+==========================================  =====
+reset register                              1
+link input registers, 4 x (1 + 132)         532
+threshold and enable, 4 x 5                 20
+phase and lead counters                     7
+survivor input registers, 4 x (2 + 40)      168
+collection                                  332
+delay stages 1 to 3                         996
+rank register, 8 x 3                        24
+``east_data`` and ``east_frame``            129
+total                                       2,209
+==========================================  =====
+
+The total is what a generic mapping of the top gives with the partitions as black boxes, of which 1,656 are in the frame builder.
+
+Assertions
+----------
+
+The frame builder checks, for every station, that survivors are never in consecutive cycles (two of phases 0 and 1 would share position 2s), that ``surv_data`` is zero without ``surv_valid``, and that a survivor has its valid bit set, a slot number below ``SLOTS`` and the arrival phase that its cycle gives. Every assertion is disabled during reset.
+
+Status
+------
+
+The units lint clean in Verilator with every warning enabled and elaborate in Yosys, both with the partition RTL in place. A generic mapping of the frame builder to the slow-corner cells, without wires and without buffering of its high-fanout nets, meets the clock in static timing with 2.4 ns of slack. Synthesis with wire loads, placement and the project's testbench have not been run on these units yet.
