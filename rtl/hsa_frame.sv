@@ -18,9 +18,9 @@ module hsa_frame
   localparam int KEY_BITS = QUALITY_BITS + PHASE_BITS;
   localparam int LEAD_BITS = $clog2(FRAME_LEAD_CROSSINGS + 1);
 
-  // Survivors of arrival phase 1 and 2 are in the input registers at these
-  // phases. Any SURVIVOR_CYCLES that keeps them before the shift at phase 1
-  // works, which is 56 and 57.
+  // The first position is written in the cycle in which a survivor of arrival
+  // phase 1 is in the input register, the second one cycle later. Both writes
+  // come before the shift at phase 1 only for SURVIVOR_CYCLES of 56 and 57.
   localparam logic [PHASE_BITS-1:0] FIRST_WRITE_PHASE = PHASE_BITS'((SURVIVOR_CYCLES + 2) % CROSSING_CYCLES);
   localparam logic [PHASE_BITS-1:0] SECOND_WRITE_PHASE = PHASE_BITS'(SURVIVOR_CYCLES % CROSSING_CYCLES);
   localparam int PIN_PHASE_OFFSET = (CROSSING_CYCLES - SURVIVOR_CYCLES % CROSSING_CYCLES) % CROSSING_CYCLES;
