@@ -33,7 +33,7 @@ run_stage = mkdir -p $(STATION)/logs && $(3) BUILD=$(STATION) $(PNR) $(1) > $(ST
   || { tail -n 30 $(STATION)/logs/$(2).log; exit 1; }; grep -h '^timing \|^scan: chain\|^check' $(STATION)/logs/$(2).log || true
 
 .PHONY: FORCE station-synth top-synth station-floorplan station-place station-equiv station-check \
-  station-check-fails station-ci station-cts station-route station-final station-gds station-views \
+  station-check-fails station-equiv-fails station-ci station-cts station-route station-final station-gds station-views \
   station-picture station-counts
 FORCE:
 .DELETE_ON_ERROR:
@@ -84,6 +84,13 @@ $(STATION)/equiv.pass: $(STATION)/equiv.sha256
 	tail -n 1 $(STATION)/logs/equiv.log | tee $@
 station-equiv: $(STATION)/equiv.pass
 
+station-equiv-fails: $(STATION)/place.odb
+	tests/cases/damaged_netlist.sh $(STATION)/place.v $(STATION)/damaged.v
+	status=0; $(EQUIV_CHECK) hsa_station $(STATION)/damaged.v $(STATION)/stages $(STATION)/equiv_damaged $(STATION_RTL) \
+	  > $(STATION)/logs/equiv_damaged.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the equivalence check did not refuse a damaged netlist (exit $$status)"; exit 1; fi
+	@echo "the equivalence check refused the damaged netlist"
+
 # floorplan and scan targets, on the placed design and on a damaged copy that must fail
 station-check: $(STATION)/place.odb
 	$(call run_stage,flow/check_floorplan.tcl,check_floorplan,CHECK_DB=$(STATION)/place.odb)
@@ -96,7 +103,7 @@ station-check-fails: $(STATION)/place.odb
 	done
 	@echo "the floorplan check failed the damaged floorplan on every planted fault"
 
-station-ci: station-synth station-place station-check station-check-fails station-equiv
+station-ci: station-synth station-place station-check station-check-fails station-equiv station-equiv-fails
 
 # clock tree and timing repair
 $(STATION)/cts.sha256: $(STATION)/place.odb FORCE
