@@ -18,7 +18,14 @@ libs=()
 for lib in $SLOW_LIBS; do
   libs+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out -o "$folder/in/reference.v" "$@"
+gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out --findings "$folder/findings.txt" \
+  -o "$folder/in/reference.v" "$@"
+
+# Where the RTL leaves values open (a read past the end of an array), any value of the netlist may stand there.
+unknowns=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$folder/findings.txt"; then
+  unknowns=dont_care
+fi
 
 # scan_out stays in the netlist as a wire, so that the chain's last flops keep their loads
 python3 - "$netlist" "$folder/in/netlist.v" <<'SCRIPT'
@@ -32,6 +39,9 @@ open(sys.argv[2], "w").write(head + ");" + body)
 SCRIPT
 cp -r "$stages" "$folder/in/stages"
 
+# The clock gates of the RTL give several gated clocks, and a register that resets to 1 is stored
+# inverted behind a cell with a clear pin, which the control rule can't pair: that rule is off, so
+# glitches on the gated clocks are left to timing.
 liberty=$(printf "'%s', " $SLOW_LIBS)
 cat > "$folder/job.yaml" <<JOB
 input_paths:
@@ -41,10 +51,13 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: $unknowns
 coarse_cells: true
 clock: ['clk']
+control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 2
 hints: ['in/stages']
 budget_wall_s: 1800
 threads: ${THREADS:-8}
