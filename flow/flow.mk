@@ -49,7 +49,7 @@ $(STATION)/synth.v: $(STATION)/synth.sha256
 station-synth: $(STATION)/synth.v station-counts
 
 station-counts: $(STATION)/synth.v
-	@flow/cell_counts.sh $(STATION)/counts.tsv
+	@flow/cell_counts.sh $(STATION)/reports/synth.cells.rpt
 
 $(TOP)/synth.sha256: FORCE
 	@flow/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
@@ -58,7 +58,7 @@ $(TOP)/synth.v: $(TOP)/synth.sha256
 	SYNTH_TOP=hsa_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/hsa_top_func.sdc SYNTH_BLACKBOX=hsa_station \
 	  $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(TOP)/logs/synth.log
-	@flow/cell_counts.sh $(TOP)/counts.tsv
+	@flow/cell_counts.sh $(TOP)/reports/synth.cells.rpt
 top-synth: $(TOP)/synth.v
 
 # floorplan, scan flops and power grid
