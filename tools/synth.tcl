@@ -42,4 +42,3 @@ report_cell_usage > $out/reports/synth.cells.rpt
 report_checks -path_count 10 > $out/reports/synth.paths.rpt
 write_netlist $out/synth.v
 write_register_record $out/reports/synth.registers.tsv
-write_cell_counts -netlist $out/synth.v -top $top $out/counts.tsv
