@@ -121,9 +121,10 @@ station-route: $(STATION)/route.odb
 
 # extracted timing and the final database, DEF and netlist
 $(STATION)/final.sha256: $(STATION)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/finish.tcl $(SESSION)
+	@flow/stamp.sh $@ $< flow/finish.tcl flow/shift_timing.tcl $(SESSION)
 $(STATION)/final.def: $(STATION)/final.sha256
 	$(call run_stage,flow/finish.tcl,final)
+	$(call run_stage,flow/shift_timing.tcl,final_shift)
 station-final: $(STATION)/final.def
 
 $(STATION)/final.gds: $(STATION)/final.def flow/gds.py
