@@ -141,6 +141,6 @@ $(STATION)/views/hsa_station.lef: $(STATION)/views.sha256
 station-views: $(STATION)/views/hsa_station.lef
 
 $(STATION)/station.png: $(STATION)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(STATION)/logs/picture.log 2>&1 || { tail -n 20 $(STATION)/logs/picture.log; exit 1; }
 station-picture: $(STATION)/station.png

@@ -3,13 +3,15 @@ set stage place
 check_run {placement power_grid clocked timed}
 source flow/open.tcl
 
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 
 # a first placement orders the scan chains
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
+
+# port buffers once the chains reach their ports
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 global_placement -density $place_density -timing_driven
 estimate_parasitics -placement

@@ -6,7 +6,7 @@ source flow/open.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
 
 global_route -start_incremental
 estimate_parasitics -global_routing
