@@ -5,6 +5,4 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Pin Names" visible true
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

@@ -5,8 +5,6 @@ set core_margin 5.0
 
 # macros
 set macro_halo 10.0
-set macro_gap 120.0
-set target_utilization 53.0
 
 # ports
 set west_ports {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mode scan_in*}
@@ -14,14 +12,13 @@ set east_ports {surv_valid surv_data* scan_out*}
 set pin_layer Metal3
 set pin_spacing 4.0
 
-# routing
+# layers
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
 # scan
 set scan_flop sg13g2_sdfrbp_1
 set plain_flop sg13g2_dfrbp_1
-set scan_chains 4
 set chain_limit 1000
 
 # placement
