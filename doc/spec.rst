@@ -70,7 +70,7 @@ requester's count raised, displaced owners' counts lowered  a+7      a+8
 lookup latency from P0                                      5        6
 ==========================================================  =======  =======
 
-The lookup latency is the same in every bank because the four banks have the same stages and the crossbars add no register. The limit is 8 cycles. The two cycles left below it are kept for pipeline registers that the floorplan may need, one between the request crossbar and the banks and one on the response side. Such a register is added to all four banks at once. Each moves every later cycle of this section and of Slot reuse by one, together with the lookup latency and the survivor's cycle at the partition pins given in the Ettringite-HSA interface (Lookup latency, Station partition ports). The end-to-end latency does not change, because the frame builder's alignment delay is shortened by the same amount.
+The lookup latency is the same in every bank because the four banks have the same stages and the crossbars add no register. The limit is 8 cycles. The two cycles left below it are kept for pipeline registers that the floorplan may need, one between the request crossbar and the banks and one on the response side. Such a register is added to all four banks at once. Each moves every later cycle of this section and of Slot reuse by one, together with the lookup latency and the survivor's cycle at the partition pins given in the Ettringite-HSA interface (Lookup latency, Station partition ports). The frame builder takes a survivor at a+57 with no change to the end-to-end latency. A second register needs one delay stage less in the frame builder.
 
 The threshold at ``cfg_threshold`` is sampled into P0 with the candidate and carried with it down the pipeline, and the slot takes it at P0+6 together with the other parameters. A configuration packet at the west port in cycle c is in the top input register in c+1, and the decoded threshold is at ``cfg_threshold`` from c+2. That is the cycle in which the candidate of cycle c+1 is at the partition pins, so a packet applies from the cycle after it, as the Ettringite-HSA interface requires (Configuration packet).
 
@@ -119,7 +119,7 @@ beat 0 of the frame (``east_frame`` high)                        3X+69
 beat 2 of the frame                                              3X+71
 ===============================================================  ============
 
-The frame builder has 9 or 10 cycles between the latest survivor and beat 0. It sorts up to eight records of a crossing on the key given in the Ettringite-HSA interface (East link and frames) and holds the sorted frame in an alignment delay, so that beat 0 leaves at exactly 3X+69. Every crossing sends a frame, so the east link carries a beat in every cycle.
+The frame builder has 9 or 10 cycles between the latest survivor and beat 0. It collects a crossing's survivors, holds them in a delay line and ranks them on the key given in the Ettringite-HSA interface (East link and frames) one crossing before beat 0 leaves at 3X+69. Its schedule is given in the Ettringite-HSA top-level units (Frame builder). Every crossing sends a frame, so the east link carries a beat in every cycle.
 
 Throughput
 ----------
@@ -219,7 +219,7 @@ four SRAMs, 4 x 419.95 x 136.97                                     230,100
 core at 53% utilization, (385,000 + 230,100) / 0.53                 1,160,000
 =====================================================  ===========  ===========
 
-At 1.5:1 the core is about sqrt(1.5 x 1,160,000) = 1,320 um wide and 880 um tall. Utilization counts cells and macros over the core area. With the scan flop that has both outputs (``sg13g2_sdfrbp_1``, 68.9 um²), the routed cells grow by about 23,000 um², which is two points of utilization at the same outline.
+At 1.5:1 the core is about sqrt(1.5 x 1,160,000) = 1,320 um wide and 880 um tall. Utilization counts cells and macros over the core area. The RTL holds 3,834 flops (Ettringite-HSA station units, Size), 284 more than the estimate. With them, and with the scan flop that has both outputs (``sg13g2_sdfrbp_1``, 68.9 um²), the routed cells grow by about 47,000 um², or four points of utilization at the same outline if the other cells keep to the estimate.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -268,8 +268,8 @@ Every flop is a scan flop with asynchronous reset, and the chains are stitched b
 ==========  ======  ========================  =============================================
 Level       Chains  Flops                     Ports
 ==========  ======  ========================  =============================================
-partition   4       about 3,550, 888 a chain  ``scan_in`` west, ``scan_out`` east
-top         3       at most 3,000             ``scan_in`` and ``scan_out`` bits 0 to 2
+partition   4       3,834, 959 a chain        ``scan_in`` west, ``scan_out`` east
+top         3       2,209, 737 a chain        ``scan_in`` and ``scan_out`` bits 0 to 2
 all                                           19 = 3 + 4 x 4 at the top ports
 ==========  ======  ========================  =============================================
 
