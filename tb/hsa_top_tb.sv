@@ -557,8 +557,7 @@ package hsa_stimulus_pkg;
       for (int field = 0; field < 4; field++)
         word = with_hit(word, field, field, 70);
       send(1, 101, word, MUST_DROP);
-      put(1, 103, word ^ (word_t'(1) << 120));
-      expect_outcome(1, word ^ (word_t'(1) << 120), MUST_DROP);
+      send(1, 103, word ^ (word_t'(1) << 120), MUST_DROP);
       put(1, 104, packet(1, 1));
       word = candidate(1);
       word = with_hit(word, 0, 0, 70);
@@ -597,10 +596,10 @@ package hsa_stimulus_pkg;
           word[HIT_BITS*field +: HIT_BITS] = {1'b1, 3'(4 + field % 4), 7'd74, 1'b0};
         put(3, 300 + k, word);
       end
-      send(3, 312, empty_candidate(0), MUST_DROP);
+      word = empty_candidate(0);
+      send(3, 312, word, MUST_DROP);
       put(3, 313, packet(0, 1));
-      put(3, 314, word ^ (word_t'(1) << 121));
-      expect_outcome(3, word ^ (word_t'(1) << 121), 0);
+      send(3, 314, word ^ (word_t'(1) << 121), 0);
 
       // threshold of one station leaves the others alone
       word = with_hit(with_hit(with_hit(candidate(8), 0, 0, 75), 1, 1, 75), 2, 2, 75);
