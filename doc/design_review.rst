@@ -16,37 +16,37 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - Candidate A (P0 = q) owns layer 0 wire 17. A competitor C at q+47 must still find A live at its even compare in q+50, and the next occupant B of A's slot at q+48 must not find A at its compare in q+51. Clearing A's claim records at the end of the window, at the decision or at reuse breaks one of the two. Either C takes the hit with no displacement and A survives as a ghost, or B loses the hit to its own slot number.
      - high
      - Even-layer records are cleared from q+51 and odd-layer records from q+52, from taps of a (valid, slot) delay line started at P0. A set by the new occupant wins over a clear in the same cycle (specification, Slot reuse).
-     - planned: testbench run with competitors 44 to 48 cycles apart and the occupant at A+48 on the same wire, pipeline protocol model
+     - testbench run ``window`` (competitors 44 to 48 cycles after A, the next occupant at A+48 on A's wires, a competitor at A+47 displacing A on even, odd or all layers), planned: bank pipeline model
    * - R2
      - At full rate with 24 slots every slot is reused 48 cycles after it was allocated. B wrote its parameters at q+48, so A's record, built in q+53, left with B's position, angle, quality and bunch crossing and was sorted on the wrong quality. A new occupant with no even-layer hit kept A's count.
      - high
      - The new occupant's parameters, threshold and arrival phase are written at its P0+6. Its count is cleared in its first update (q+53), and A's decision is taken at that edge from the count and A's own decrements. About 250 flops are added (specification, Slot reuse).
-     - planned: full-rate workload run checking every record against the reference model, pipeline protocol model
+     - testbench runs ``workload`` (every link at full rate, every record against the reference model) and ``window`` (next occupant at A+48 with A's hits, with none, with odd layers only), planned: bank pipeline model
    * - R3
      - Accesses X and Y reach entry e of one bank one cycle apart. Y reads at edge t+1 but X writes back at t+2. With only writes at or before the read edge forwarded, Y compared against the stale entry and X and Y could both own e.
      - medium
      - An access is served from the write-back results of the two accesses ahead of it in the same bank, the newer first (specification, Bank accesses).
-     - planned: testbench run that looks up one entry with every candidate and every other one, bank test with one entry every cycle, pipeline protocol model
+     - testbench run ``hotspot`` (one entry looked up by every candidate, by every other one and at random gaps), planned: bank pipeline model and a bank test with one entry every cycle
    * - R4
      - ``rst_n`` is first high in cycle r. The registered reset still holds the input registers at the edge that ends r, so a word in r is lost, and crossing 0 could be counted from r or from r+1, which moves the 69-cycle latency by one.
      - medium
      - The block leaves reset in r+1, which is cycle 0 of crossing 0. A word in r+1 is accepted and a word in r is ignored (interface, Reset).
-     - planned: reset run with reset in mid-traffic and words in r and r+1
+     - testbench run ``reset`` (reset in mid-traffic, words and packets in r and r+1)
    * - R5
      - A candidate in cycle 100, a threshold packet in 101 and a candidate in 102 are legal, because the two-cycle limit applies to candidates. With the rule applied to every word, the packet or the second candidate was lost.
      - medium
      - The two-cycle rule applies to candidates only. A packet may come in any cycle and is taken out at the top's input register (interface, Configuration packet and Candidate acceptance).
-     - planned: configuration run with packets between candidates two cycles apart
+     - testbench run ``config`` (packets between candidates two cycles apart, packets in every cycle)
    * - R6
      - 306,550 um² of cells and 230,082 um² of SRAM in a core of 1,240 x 820 um give 52.8%. Clock tree, timing repair and hold cells at the SRAM inputs add 15 to 20%, so the routed partition would reach 57 to 61%.
      - medium
      - The core is sized for the routed cells, about 1,320 x 880 um, and the die becomes about 1,680 x 3,690 um. The outline is taken from the first placed partition and fixed at RTL freeze (specification, Floorplan).
-     - planned: utilization check on the placed partition
+     - floorplan and scan check of the placed partition (``make station-check``)
    * - R7
      - The block carries 240.48 M candidates/s at 24 slots against a limit of 240, which is 0.2% of margin. A window that includes the 69-cycle fill, or a configuration packet in every 500 words, reads about 238.8.
      - low
      - The figure counts accepted candidates over a steady-state window with no configuration packet and threshold 0, so every accepted candidate survives. No candidate may be refused at 24 slots (specification, Throughput).
-     - planned: workload run, ``FIGURE throughput_mcps``
+     - testbench run ``workload``, ``FIGURE throughput_mcps``
    * - R8
      - The cell limits of 26,000 and 24,000 are twice the estimates, and the size check accepts 1.5 times the limit, so a synthesized count of three times the estimate still passes.
      - low
@@ -61,16 +61,16 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - It was open which threshold applies to a candidate just ahead of a configuration packet. A candidate in cycle 100 and a packet changing the threshold from 3 to 6 in cycle 103 would take 6 if the slot's write at P0+6 read the port.
      - medium
      - ``cfg_threshold`` is sampled with the candidate into P0 and carried with it. A packet in cycle c applies from c+1 (interface, Configuration packet, and specification, Pipeline).
-     - planned: configuration run with a threshold change after every candidate
+     - testbench run ``config`` (a threshold change in the cycle after every candidate)
    * - R11
      - The rule that two candidates compete when their P0 cycles differ by less than 48 disagreed with the ownership mechanism for three candidates on one hit: A (cycle 0, quality 9), B (30, quality 7), C (50, quality 5). Pairwise, B and C compete and B wins, but B lost the hit to A and holds no claim.
      - medium
      - A lookup competes only with the hit's live owner, and a candidate that lost a hit never competes for it again. C takes the hit, and B keeps none (interface, Hit ownership).
-     - planned: three-candidate run, pipeline protocol model
+     - testbench run ``abc`` (A, B and C on one wire, alone and at full rate), planned: bank pipeline model
    * - R12
      - Two survivors of quality 5 in one crossing, one from station 2 in phase 0 and one from station 1 in phase 1, could be sent in either order, so the reference model and a correct design could disagree on the frame.
      - low
      - The sort key is quality descending, then arrival phase ascending, then station ascending (interface, East link and frames).
-     - planned: frame-order run with equal qualities across stations and phases
+     - testbench run ``order`` (eight survivors of one quality in a crossing, random phases with ties)
 
 The reviews also recomputed the following and found them sound: the SRAM orientations against the Metal2 pins on the lower edge, the lookup latencies of 5 and 6 cycles in every bank, at most eight survivors a crossing in a 384-bit frame, the latest survivor at the frame builder nine cycles before its frame leaves, the aspect ratios of both outlines, the pin count on the partition's west edge, the grid's layer directions over the SRAMs' Metal4 supply pins, the 1.5% and 1.5% split of the IR-drop limit, chains of 1,000 flops at 40 ns, and the names of ports, clock and modes.
