@@ -6,6 +6,9 @@ package hsa_model_pkg;
   typedef bit [RECORD_BITS-1:0] record_t;
   typedef bit [FRAME_BEATS*EAST_BITS-1:0] frame_t;
 
+  // quality within a survivor record
+  localparam int QUALITY = QUALITY_LSB - PARAM_LSB;
+
   typedef struct {
     int       station;
     int       arrival;
@@ -194,8 +197,8 @@ package hsa_model_pkg;
 
     // quality descending, then arrival phase and station ascending
     static function bit ahead(record_t a, record_t b);
-      if (a[35:32] != b[35:32])
-        return a[35:32] > b[35:32];
+      if (a[QUALITY +: QUALITY_BITS] != b[QUALITY +: QUALITY_BITS])
+        return a[QUALITY +: QUALITY_BITS] > b[QUALITY +: QUALITY_BITS];
       if (a[41:40] != b[41:40])
         return a[41:40] < b[41:40];
       return a[43:42] < b[43:42];
