@@ -679,7 +679,7 @@ package hsa_stimulus_pkg;
       word = with_hit(word, 1, 7, 127);
       send(3, 22, word, 1);
 
-      random_traffic(60, 700, 12, 25);
+      random_traffic(100, 740, 12, 25);
     endfunction
 
     // equal quality across stations and arrival phases in one crossing
@@ -793,10 +793,11 @@ module hsa_top_tb;
   endfunction
 
   task automatic check_frame();
-    record_t previous;
+    bit [7:0] rank;
+    bit [7:0] previous_rank;
     bit empty_seen;
     empty_seen = 0;
-    previous = '0;
+    previous_rank = '0;
     for (int n = 0; n < FRAME_RECORDS; n++) begin
       record_t record;
       key_t key;
@@ -811,9 +812,10 @@ module hsa_top_tb;
       end
       if (empty_seen)
         fail($sformatf("frame at cycle %0d: record %0d follows an empty one", frame_start, n));
-      if (n > 0 && !hsa_model::ahead(previous, record))
+      rank = {~record[QUALITY +: QUALITY_BITS], record[41:40], record[43:42]};
+      if (n > 0 && rank <= previous_rank)
         fail($sformatf("frame at cycle %0d: record %0d out of order", frame_start, n));
-      previous = record;
+      previous_rank = rank;
 
       key = {record[43:42], record[35:0]};
       if (!entry_cycle.exists(key)) begin
