@@ -73,8 +73,12 @@ package hsa_stimulus_pkg;
       return int'(random_word() % limit);
     endfunction
 
+    // draws in statement order, so that every simulator sees the same words
     function word_t random_link_word();
-      return word_t'({random_word(), random_word(), random_word(), random_word(), random_word()});
+      word_t word;
+      for (int i = 0; i < LINK_BITS; i += 32)
+        word = (word << 32) | word_t'(random_word());
+      return word;
     endfunction
 
     function key_t key_of(int link, word_t word);
@@ -95,9 +99,10 @@ package hsa_stimulus_pkg;
       return word;
     endfunction
 
+    // the spare bit of field 0 marks a packet, the others are ignored
     function word_t with_hit(word_t word, int field, int layer, int tube);
       bit spare;
-      spare = (field == 0) ? 1'b0 : bit'(random_word() & 1);
+      spare = field != 0 && (field + layer + tube) % 2 == 1;
       word[HIT_BITS*field +: HIT_BITS] = {1'b1, 3'(layer), 7'(tube), spare};
       return word;
     endfunction
@@ -150,26 +155,48 @@ package hsa_stimulus_pkg;
     endfunction
 
     // random traffic with ghosts, one generator state for each link
+    // Every draw is a statement of its own and never sits in a branch.
+    // Simulators differ in whether they evaluate the calls of both arms of
+    // a conditional assignment, and the traffic must be the same in all.
     function word_t random_candidate(int link, int wires);
       word_t word;
+      bit ghosting;
+      int pick;
       int quality;
-      quality = random_below(3) == 0 ? 6 + random_below(3) : random_below(16);
+      int choice;
+      int few;
+      int many;
+      int changes;
+      int field;
+      int layer;
+      int tube;
+      int drop;
+
+      pick = random_below(3);
+      quality = random_below(16);
+      if (pick == 0)
+        quality = 6 + quality % 3;
       word = candidate(quality);
-      if (recent[link].size() > 0 && random_below(100) < 60) begin
-        word_t ghost;
-        ghost = recent[link][random_below(recent[link].size())];
-        word[HITS*HIT_BITS-1:0] = ghost[HITS*HIT_BITS-1:0];
-        for (int k = random_below(3); k > 0; k--) begin
-          int field;
-          field = random_below(HITS);
-          if (random_below(4) == 0)
-            word = without_hit(word, field);
-          else
-            word = with_hit(word, field, random_below(LAYERS), random_below(wires));
-        end
-      end else begin
-        for (int k = random_below(HITS + 1); k > 0; k--)
-          word = with_hit(word, random_below(HITS), random_below(LAYERS), random_below(wires));
+
+      // a ghost copies the hits of a recent candidate and changes up to two
+      pick = random_below(100);
+      choice = random_below(6);
+      few = random_below(3);
+      many = random_below(HITS + 1);
+      ghosting = recent[link].size() > 0 && pick < 60;
+      if (ghosting)
+        word[HITS*HIT_BITS-1:0] = recent[link][choice % recent[link].size()][HITS*HIT_BITS-1:0];
+      changes = ghosting ? few : many;
+
+      for (int k = 0; k < changes; k++) begin
+        field = random_below(HITS);
+        layer = random_below(LAYERS);
+        tube = random_below(wires);
+        drop = random_below(4);
+        if (ghosting && drop == 0)
+          word = without_hit(word, field);
+        else
+          word = with_hit(word, field, layer, tube);
       end
       recent[link].push_back(word);
       if (recent[link].size() > 6)
@@ -186,12 +213,20 @@ package hsa_stimulus_pkg;
           pick = random_below(1000);
           if (pick < 8) begin
             int threshold;
-            threshold = random_below(10) == 0 ? 8 + random_below(8) : random_below(7);
-            put(link, n, packet(threshold, random_below(8) != 0));
+            bit enable;
+            pick = random_below(10);
+            threshold = random_below(8);
+            if (pick != 0)
+              threshold = threshold % 7;
+            else
+              threshold = 8 + threshold;
+            enable = random_below(8) != 0;
+            put(link, n, packet(threshold, enable));
             n += 1 + random_below(2);
           end else if (pick < 480) begin
             put(link, n, random_candidate(link, wires));
-            n += (random_below(100) < rule_breakers) ? 1 : 2;
+            pick = random_below(100);
+            n += pick < rule_breakers ? 1 : 2;
           end else begin
             n += 1;
           end
@@ -274,11 +309,12 @@ package hsa_stimulus_pkg;
         for (int k = 0; k < 64; k++) begin
           word_t word;
           int quality;
+          quality = random_below(16);
           case (k / 16)
             0: quality = k % 16;
             1: quality = 7;
             2: quality = 15 - k % 16;
-            default: quality = random_below(16);
+            default: ;
           endcase
           word = candidate(quality);
           word = with_hit(word, 0, layer, 9);
@@ -331,13 +367,15 @@ package hsa_stimulus_pkg;
 
       for (int k = 2; k < distance + 10; k += 2) begin
         int at;
+        int field;
         word_t filler;
         at = (k < distance - 1) ? k : k + (distance & 1);
         if (at == distance || at - distance == 1 || distance - at == 1)
           continue;
         filler = candidate(random_below(16));
+        field = random_below(HITS);
         if (fill != 0)
-          filler = with_hit(filler, random_below(HITS), k % LAYERS, 64 + (n / 2 + k) % 24);
+          filler = with_hit(filler, field, k % LAYERS, 64 + (n / 2 + k) % 24);
         put(link, n + at, filler);
       end
 
@@ -702,7 +740,9 @@ package hsa_stimulus_pkg;
       for (int link = 0; link < STATIONS; link++) begin
         n[link] = 130;
         while (n[link] < 500) begin
-          put(link, n[link], with_hit(candidate(qualities[random_below(3)]), 0, link, n[link] % 128));
+          int pick;
+          pick = random_below(3);
+          put(link, n[link], with_hit(candidate(qualities[pick]), 0, link, n[link] % 128));
           n[link] += 2 + random_below(3);
         end
       end
@@ -871,11 +911,9 @@ module hsa_top_tb;
       longint slot_key;
       slot_key = longint'(cycle) * STATIONS + longint'(link);
       valid[link] = stimulus.schedule.exists(slot_key);
-      if (valid[link]) begin
+      data[link] = stimulus.random_link_word();
+      if (valid[link])
         data[link] = stimulus.schedule[slot_key];
-      end else begin
-        data[link] = stimulus.random_link_word();
-      end
       west_valid[link] = valid[link];
       west_data[link] = data[link];
       if (valid[link] && !reset_now && !data[link][0])
