@@ -6,9 +6,10 @@ STATION_RTL := $(call json_files,designs/hsa_station.json)
 TOP_RTL := $(call json_files,design.json)
 
 # kit and memory views
-KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 MEMORY := RM_IHPSG13_2P_256x16_c2_bm_bist
-MEMORY_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PDK_HOME := $(or $(PDK_ROOT),/opt/pdk)
+MEMORY_VIEWS := $(PDK_HOME)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PLATFORM_DIR := $(KIT)
 export TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
 export CELL_LEF := $(KIT)/lef/sg13g2_stdcell.lef
@@ -18,7 +19,7 @@ export TYP_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MEMORY_VIEWS)/l
 export FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MEMORY_VIEWS)/lib/$(MEMORY)_fast_1p32V_m55C.lib
 export CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds
 export MACRO_GDS := $(MEMORY_VIEWS)/gds/$(MEMORY).gds
-export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES := $(PDK_HOME)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export LAYER_MAP := $(KIT)/sg13g2.map
 export LAYOUT_TECH := $(KIT)/sg13g2.lyt
 

@@ -25,6 +25,8 @@ proc output_net {inst pin} {
   return $net
 }
 
+# The order file counts each chain from its scan_in pin and names the flops as the netlist does,
+# without escapes, for the shift simulation.
 set column_width 40000
 set order [open $::env(BUILD)/scan_chains.tsv w]
 puts $order "chain\tposition\tinstance"
@@ -51,7 +53,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set inst [lindex $entry 0]
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst Q]
-    puts $order "$chain\t$position\t[$inst getName]"
+    puts $order "$chain\t$position\t[string map {\\ {}} [$inst getName]]"
     incr position
   }
 
