@@ -46,7 +46,6 @@ $(STATION)/synth.v: $(STATION)/synth.sha256
 	mkdir -p $(STATION)/logs
 	SYNTH_TOP=hsa_station SYNTH_OUT=$(STATION) SYNTH_RTL="$(STATION_RTL)" SYNTH_SDC=constraints/hsa_station_func.sdc \
 	  $(SYNTHESIZE) > $(STATION)/logs/synth.log 2>&1 || { tail -n 30 $(STATION)/logs/synth.log; exit 1; }
-	grep -h 'FLOW-040' $(STATION)/logs/synth.log
 station-synth: $(STATION)/synth.v station-counts
 
 station-counts: $(STATION)/synth.v
@@ -58,7 +57,6 @@ $(TOP)/synth.v: $(TOP)/synth.sha256
 	mkdir -p $(TOP)/logs
 	SYNTH_TOP=hsa_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/hsa_top_func.sdc SYNTH_BLACKBOX=hsa_station \
 	  $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
-	grep -h 'FLOW-040' $(TOP)/logs/synth.log
 	@flow/cell_counts.sh $(TOP)/reports/synth.cells.rpt
 top-synth: $(TOP)/synth.v
 
