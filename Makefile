@@ -8,6 +8,8 @@ export THREADS
 
 include $(wildcard tools/*.mk)
 include $(wildcard flow/flow.mk)
+include $(wildcard flow/top.mk)
+include $(wildcard checks/checks.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard protocol/protocol.mk)
 
@@ -29,4 +31,8 @@ lock:
 signoff-rtl:
 	$(SIGNOFF) run signoff/hsa_top.toml --only lock,design,bench
 
-ci: signoff-rtl
+signoff-early: station-place top-synth
+	$(SIGNOFF) run signoff/hsa_station.toml --early $(BUILD)/hsa_station/place.def
+	$(SIGNOFF) run signoff/hsa_top.toml --early $(BUILD)/hsa_top/synth.v
+
+ci: signoff-rtl station-ci station-equiv signoff-early

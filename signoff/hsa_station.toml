@@ -25,23 +25,39 @@ load_ff = 20
 
 [[timing.port]]
 name = "cand_*"
-modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "surv_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

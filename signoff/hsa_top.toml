@@ -25,6 +25,42 @@ gds = "build/hsa_station/final.gds"
 lib = { slow = "build/hsa_station/views/hsa_station_slow.lib", typical = "build/hsa_station/views/hsa_station_typ.lib", fast = "build/hsa_station/views/hsa_station_fast.lib" }
 report = "build/signoff/hsa_station/report.json"
 
+# shift-mode and scan budgets; the link and east budgets of func are the specification's
+[[timing.port]]
+name = "west*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "east*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
