@@ -1,0 +1,84 @@
+TB := $(BUILD)/tb
+TB_TOP := hsa_top_tb
+VERILATOR ?= verilator
+
+# files, runs and clock of the bench, as the design description gives them
+TB_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TB_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TB_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# simulation models of the SRAM macro and of the kit cells in the RTL
+TB_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+TB_MODELS := +define+FUNCTIONAL \
+  $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call tb_build,DIR,TOP,SOURCES)
+define tb_build
+	@mkdir -p $(1)
+	$(VERILATOR) --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN --top-module $(2) -Mdir $(1) $(TB_MODELS) $(3) > $(1)/build.log 2>&1 \
+	  || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: bench bench-poppy latency bench-fault
+
+$(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
+	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(TB_BENCH))
+
+bench: $(TB)/verilator/V$(TB_TOP)
+	tb/runs.sh $(TB)/verilator $(TB_PERIOD) "$(TB_RUNS)" $<
+
+bench-poppy:
+	tb/runs.sh $(TB)/four-state $(TB_PERIOD) "$(TB_RUNS)" $(call SIM_RUN,$(TB_MODELS) $(TB_RTL) $(TB_BENCH),$(TB_TOP))
+
+# lookup latency per bank and end-to-end latency, with probes inside the partitions
+$(TB)/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
+	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) tb/hsa_latency_tb.sv)
+
+latency: $(TB)/latency/Vhsa_latency_tb
+	tb/runs.sh $(TB)/latency $(TB_PERIOD) +test=latency $<
+	@grep '^LATENCY' $(TB)/latency/test=latency.log
+
+# Each fault is planted in a copy of the reference model or of the latency
+# testbench under build/, and at least one run must fail on it.
+TB_MODEL_FAULTS := tie window two_cycle order threshold
+TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
+TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
+TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
+TB_FAULT.order := s/return a\[41:40\] < b\[41:40\]/return a[41:40] > b[41:40]/
+TB_FAULT.threshold := s/candidate.count >= candidate.threshold/candidate.count > candidate.threshold/
+TB_FAULT.latency := s/EVEN_LATENCY = 5/EVEN_LATENCY = 4/
+
+# $(call tb_plant,FAULT,FILE): the file with the fault, beside the build
+define tb_plant
+	@mkdir -p $(@D)
+	sed -e '$(TB_FAULT.$(1))' $(2) > $(@D)/$(notdir $(2))
+	@! cmp -s $(@D)/$(notdir $(2)) $(2) || { echo "fault $(1): nothing planted"; exit 1; }
+endef
+
+$(TB)/fault/%/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
+	$(call tb_plant,$*,model/hsa_model.sv)
+	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(patsubst model/hsa_model.sv,$(@D)/hsa_model.sv,$(TB_BENCH)))
+
+$(TB)/fault/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
+	$(call tb_plant,latency,tb/hsa_latency_tb.sv)
+	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) $(@D)/hsa_latency_tb.sv)
+
+bench-fault: $(foreach fault,$(TB_MODEL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
+	@caught=0; missed=0; \
+	for fault in $(TB_MODEL_FAULTS) latency; do \
+	  dir=$(TB)/fault/$$fault; binary=$$dir/V$(TB_TOP); runs="$(TB_RUNS)"; \
+	  if [ $$fault = latency ]; then binary=$$dir/Vhsa_latency_tb; runs=+test=latency; fi; \
+	  if tb/runs.sh $$dir $(TB_PERIOD) "$$runs" $$binary > $$dir/runs.txt; then \
+	    missed=$$((missed + 1)); echo "missed  $$fault: every run passed"; \
+	  else \
+	    caught=$$((caught + 1)); \
+	    echo "caught  $$fault: $$(tail -n 1 $$dir/runs.txt), first $$(grep -m 1 '^FAIL' $$dir/runs.txt | cut -c 7-)"; \
+	  fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ]
