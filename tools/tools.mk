@@ -5,6 +5,7 @@ EQUIV := eqcheck
 
 SYNTHESIZE := $(SYNTH) tools/synth.tcl
 EQUIV_CHECK := tools/equiv.sh
+export PNR_HOOKS := tools/pnr.tcl
 
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 KLAYOUT := klayout
