@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, and ``make bench`` runs them.
+The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - After reset the SRAM model reads unknown, so an entry's owner slot is unknown. A liveness test written as an indexed read of the claim records gives an unknown and spreads it into the counts.
      - low
      - Liveness is an AND-OR over the held records, which gives 0 for an unknown owner (specification, Claim records).
-     - testbench runs in four states (``make bench-poppy``), in which an unknown on the east link fails the beat compare, planned: the four-state reset simulation that checks every control output
+     - testbench runs in four states (``make bench-poppy``), in which an unknown on the east link fails the beat compare. These runs fail at present on assertions evaluated before the registered reset is known (Ettringite-HSA verification, Results). Planned: the four-state reset simulation that checks every control output
    * - R10
      - It was open which threshold applies to a candidate just ahead of a configuration packet. A candidate in cycle 100 and a packet changing the threshold from 3 to 6 in cycle 103 would take 6 if the slot's write at P0+6 read the port.
      - medium

@@ -294,4 +294,4 @@ Pins                                      Direction  Budget, ns            Worst
 Verification
 ------------
 
-A self-checking testbench, written from the Ettringite-HSA interface by an engineer other than the RTL's author, compares every east-link beat with a reference model and measures throughput, latencies and the activity for power. Its runs (``make bench``), the latency testbench with probes on the count registers of every bank (``make latency``) and the protocol models (``make model``) are described in the verification document.
+A self-checking testbench, written from the Ettringite-HSA interface by an engineer other than the RTL's author, compares every east-link beat with a reference model and measures throughput, latencies and the activity for power. Its runs (``make bench``), the latency testbench with probes on the count registers of every bank (``make latency``) and the protocol models (``make model``) are described in the Ettringite-HSA verification.
