@@ -56,7 +56,7 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - After reset the SRAM model reads unknown, so an entry's owner slot is unknown. A liveness test written as an indexed read of the claim records gives an unknown and spreads it into the counts.
      - low
      - Liveness is an AND-OR over the held records, which gives 0 for an unknown owner (specification, Claim records).
-     - testbench runs in four states (``make bench-poppy``), in which an unknown on the east link fails the beat compare. These runs fail at present on assertions evaluated before the registered reset is known (Ettringite-HSA verification, Results). Planned: the four-state reset simulation that checks every control output
+     - the testbench runs in the four-state simulator, in which an unknown on the east link fails the beat compare. These runs fail at present on assertions evaluated before the registered reset is known (Ettringite-HSA verification, Results). Planned: the four-state reset simulation that checks every control output
    * - R10
      - It was open which threshold applies to a candidate just ahead of a configuration packet. A candidate in cycle 100 and a packet changing the threshold from 3 to 6 in cycle 103 would take 6 if the slot's write at P0+6 read the port.
      - medium
