@@ -1,7 +1,7 @@
 set previous place
 set stage cts
-check_run {placement power_grid clocked timed}
 source flow/open.tcl
+stage_checks {placement power_grid clocked timed}
 
 # The cells' fanout limit of 8 binds the tree as well, so no cluster takes more sinks.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc constraints/hsa_station_func.sdc
+read_sdc constraints/${design}_func.sdc
 estimate_parasitics -placement
 
 # The memories' inputs need up to 0.85 ns of hold at the slow corner, so hold is padded beyond zero.

@@ -1,7 +1,7 @@
 set previous route
 set stage final
-check_run {placement power_grid clocked timed routed route_violations antennas}
 source flow/open.tcl
+stage_checks {placement power_grid clocked timed routed route_violations antennas}
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source flow/report.tcl

@@ -1,9 +1,7 @@
 STATION := $(BUILD)/hsa_station
-TOP := $(BUILD)/hsa_top
 
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 STATION_RTL := $(call json_files,designs/hsa_station.json)
-TOP_RTL := $(call json_files,design.json)
 
 # kit and memory views
 KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
@@ -25,15 +23,14 @@ export LAYOUT_TECH := $(KIT)/sg13g2.lyt
 
 STATION_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_station_ports.sdc \
   constraints/hsa_station_func.sdc constraints/hsa_station_shift.sdc
-TOP_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_top_ports.sdc \
-  constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc
-SESSION := flow/kit.tcl flow/station.tcl flow/open.tcl flow/report.tcl $(STATION_SDC)
+SESSION := flow/kit.tcl flow/station.tcl flow/open.tcl flow/report.tcl $(PNR_HOOKS) $(STATION_SDC)
 
-# Each stage runs with the station's build folder, writes its log there and stops make on failure.
-run_stage = mkdir -p $(STATION)/logs && $(3) BUILD=$(STATION) $(PNR) $(1) > $(STATION)/logs/$(2).log 2>&1 \
-  || { tail -n 30 $(STATION)/logs/$(2).log; exit 1; }; grep -h '^timing \|^scan: chain\|^check' $(STATION)/logs/$(2).log || true
+# A stage runs with its level's settings and build folder, writes its log there and stops make on failure.
+run_level = mkdir -p $(1)/logs && $(5) LEVEL=$(2) BUILD=$(1) $(PNR) $(3) > $(1)/logs/$(4).log 2>&1 \
+  || { tail -n 30 $(1)/logs/$(4).log; exit 1; }; grep -h '^timing \|^scan: chain\|^check' $(1)/logs/$(4).log || true
+run_stage = $(call run_level,$(STATION),station,$(1),$(2),$(3))
 
-.PHONY: FORCE station-synth top-synth station-floorplan station-place station-equiv station-check \
+.PHONY: FORCE station-synth station-floorplan station-place station-equiv station-check \
   station-check-fails station-equiv-fails station-ci station-cts station-route station-final station-gds station-views \
   station-picture station-counts
 FORCE:
@@ -51,18 +48,9 @@ station-synth: $(STATION)/synth.v station-counts
 station-counts: $(STATION)/synth.v
 	@flow/cell_counts.sh $(STATION)/reports/synth.cells.rpt
 
-$(TOP)/synth.sha256: FORCE
-	@flow/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
-$(TOP)/synth.v: $(TOP)/synth.sha256
-	mkdir -p $(TOP)/logs
-	SYNTH_TOP=hsa_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/hsa_top_func.sdc SYNTH_BLACKBOX=hsa_station \
-	  $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
-	@flow/cell_counts.sh $(TOP)/reports/synth.cells.rpt
-top-synth: $(TOP)/synth.v
-
 # floorplan, scan flops and power grid
 $(STATION)/floorplan.sha256: $(STATION)/synth.v FORCE
-	@flow/stamp.sh $@ $< flow/floorplan.tcl flow/grid.tcl flow/scan_swap.tcl $(SESSION)
+	@flow/stamp.sh $@ $< flow/floorplan.tcl flow/floorplan_station.tcl flow/grid_station.tcl flow/scan_swap.tcl $(SESSION)
 $(STATION)/floorplan.odb: $(STATION)/floorplan.sha256
 	$(call run_stage,flow/floorplan.tcl,floorplan)
 station-floorplan: $(STATION)/floorplan.odb

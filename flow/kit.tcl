@@ -16,3 +16,6 @@ foreach lib $::env(FAST_LIBS) {
 
 # clock gates only where the RTL puts them, and no second flop type
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# the router's own checks and reports
+source $::env(PNR_HOOKS)

@@ -1,7 +1,7 @@
 set previous floorplan
 set stage place
-check_run {placement power_grid clocked timed}
 source flow/open.tcl
+stage_checks {placement power_grid clocked timed}
 
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI

@@ -4,7 +4,7 @@ file mkdir $reports
 report_checks -path_delay max -scene slow -group_path_count 20 -fields {fanout cap slew} -digits 3 > $reports/$stage.setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports/$stage.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow > $reports/$stage.limits.rpt
-report_failing_paths -format tsv -scene slow -file $reports/$stage.failing.tsv
+failing_paths slow $reports/$stage.failing.tsv
 
 set setup_wns [sta::worst_slack -max -scene slow]
 set setup_tns [sta::total_negative_slack -max -scene slow]

@@ -1,6 +1,6 @@
 set previous cts
-check_run {placement power_grid clocked timed routed route_violations antennas}
 source flow/open.tcl
+stage_checks {placement power_grid clocked timed routed route_violations antennas}
 
 # Metal2 takes the pin access of the memories and the cells, so the upper layers carry more of the load.
 foreach {layer adjustment} $layer_adjustments {

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set chains [llength [get_ports scan_in*]]
+set chains $scan_chains
 set length [expr {([llength $flops] + $chains - 1) / $chains}]
 if {$length > $chain_limit} {
   error "scan: [llength $flops] flops need chains of $length, over $chain_limit"

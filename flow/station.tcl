@@ -1,3 +1,5 @@
+set design hsa_station
+
 # outline
 set core_width 1320.0
 set core_height 880.0
@@ -10,6 +12,7 @@ set macro_halo 10.0
 set west_ports {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mode scan_in*}
 set east_ports {surv_valid surv_data* scan_out*}
 set pin_layer Metal3
+set vertical_pin_layer Metal2
 set pin_spacing 4.0
 
 # layers
@@ -20,6 +23,7 @@ set clock_layers Metal3-Metal5
 set scan_flop sg13g2_sdfrbp_1
 set plain_flop sg13g2_dfrbp_1
 set chain_limit 1000
+set scan_chains 4
 
 # placement
 set place_density 0.62
