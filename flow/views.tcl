@@ -22,6 +22,7 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 file mkdir $build/views
 write_timing_model -library_name hsa_station_$corner -cell_name hsa_station $build/views/hsa_station_$corner.lib
+# The top routes beside the partition and never across it, so every layer in use is blocked whole.
 if {$corner eq "slow"} {
-  write_abstract_lef $build/views/hsa_station.lef
+  write_abstract_lef -bloat_occupied_layers $build/views/hsa_station.lef
 }
