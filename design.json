@@ -39,7 +39,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke"
+   "+test=smoke",
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=hotspot",
+   "+test=window",
+   "+test=abc",
+   "+test=reset",
+   "+test=config",
+   "+test=rules",
+   "+test=order"
   ]
  },
  "spec": "doc/interface.rst",

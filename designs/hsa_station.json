@@ -40,7 +40,18 @@
   "seconds": 40,
   "instance": "dut.u_station0",
   "plusargs": [
-   "+test=smoke"
+   "+test=smoke",
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=hotspot",
+   "+test=window",
+   "+test=abc",
+   "+test=reset",
+   "+test=config",
+   "+test=rules",
+   "+test=order"
   ]
  },
  "spec": "doc/interface.rst",

@@ -185,9 +185,11 @@ module hsa_bank
       result_displaced <= displaced;
       prior_owner <= result_owner;
       prior_quality <= result_quality;
-      assert (!compare_valid || (claim_match & (claim_match - 1'b1)) == '0);
     end
   end
+
+  // at most one record of a layer holds the compared wire
+  assert property (@(posedge clk) disable iff (!reset_n) !compare_valid || (claim_match & (claim_match - 1'b1)) == '0);
 
   // claim record updates
   always_comb begin

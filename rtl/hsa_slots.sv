@@ -147,11 +147,15 @@ module hsa_slots
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         count[slot] <= count_next[slot];
-        assert (!raised[slot] || retract_count[slot] == '0);
-        assert (raised[slot] || COUNT_BITS'(retract_count[slot]) <= count[slot]);
-        assert (count_next[slot] <= COUNT_BITS'(LAYERS));
       end
     end
+  end
+
+  // count checks
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_count_check
+    assert property (@(posedge clk) disable iff (!reset_n) !raised[slot] || retract_count[slot] == '0);
+    assert property (@(posedge clk) disable iff (!reset_n) raised[slot] || COUNT_BITS'(retract_count[slot]) <= count[slot]);
+    assert property (@(posedge clk) disable iff (!reset_n) count_next[slot] <= COUNT_BITS'(LAYERS));
   end
 
   // slot selects written as and-or, so that no slot number past the last reads anything
