@@ -150,6 +150,8 @@ Target              Result
                     while the registered reset is still unknown, and the simulator exits 1
 ==================  ===========================================================================
 
+The runs were also made by hand from random register values, as the sign-off check of the netlists starts them, with the RTL in the two-state simulator. Every run then fails in the first cycles after reset, where ``east_data`` carries values other than 0 (cycle 1 after reset, run ``smoke``, first random start: ``153e0000000000008eb389448c840000``). From all ones they pass once the immediate assertions are left out, which fail at the first clock edge.
+
 Not checked
 -----------
 

@@ -73,7 +73,6 @@ package hsa_stimulus_pkg;
       return int'(random_word() % limit);
     endfunction
 
-    // draws in statement order, so that every simulator sees the same words
     function word_t random_link_word();
       word_t word;
       for (int i = 0; i < LINK_BITS; i += 32)
@@ -761,7 +760,7 @@ module hsa_top_tb;
   import hsa_model_pkg::*;
   import hsa_stimulus_pkg::*;
 
-  logic                   clk;
+  logic                   clk = 1'b0;
   logic                   rst_n;
   logic [STATIONS-1:0]    west_valid;
   logic [LINK_BITS-1:0]   west_data [STATIONS];
@@ -982,7 +981,6 @@ module hsa_top_tb;
   endtask
 
   initial begin
-    clk = 0;
     rst_n = 0;
     west_valid = '0;
     for (int link = 0; link < STATIONS; link++)
