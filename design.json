@@ -56,7 +56,8 @@
  "spec": "doc/interface.rst",
  "model": "model/hsa_model.sv",
  "macros": [
-  "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  "RM_IHPSG13_2P_256x16_c2_bm_bist",
+  "hsa_station"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
