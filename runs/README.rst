@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one layout run of a level, named by the level and a sequence number. Slack is in ns at the slow corner (setup) and the fast corner (hold), with OCV and uncertainty in. Overflow is the global router's count of overflowing tracks at the end of global routing. DRC is the router's marker count after detailed routing. Area is the placed cell and macro area over the core.
+
+=========== ======== ============== ======== ====== ========= ========== ===== ==================
+Run         Commit   Stage reached  WNS      TNS    Hold WNS  Overflow   DRC   Area
+=========== ======== ============== ======== ====== ========= ========== ===== ==================
+station-1   43e270a  placement      +1.586   0      -0.150    not run    --    50.7% of 1.163 mm2
+station-1   43e270a  global route   +2.353   0      +0.100    18         --    52%
+station-1   43e270a  GDS            +2.420   0      +0.074    18         0     52.5%
+=========== ======== ============== ======== ====== ========= ========== ===== ==================
+
+Records of the runs that decided something:
+
+* ``station_first_layout.rst``: the first full-size partition, placed to GDS on the designed floorplan.
