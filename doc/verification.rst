@@ -150,7 +150,7 @@ Target              Result
                     while the registered reset is still unknown, and the simulator exits 1
 ==================  ===========================================================================
 
-The runs were also made by hand from random register values, as the sign-off check of the netlists starts them, with the RTL in the two-state simulator. Every run then fails in the first cycles after reset, where ``east_data`` carries values other than 0 (cycle 1 after reset, run ``smoke``, first random start: ``153e0000000000008eb389448c840000``). From all ones they pass once the immediate assertions are left out, which fail at the first clock edge.
+The runs were also made by hand from random register values, as the sign-off check of the netlists starts them, with the RTL in the two-state simulator. Every run then fails in the first cycles after reset, where ``east_data`` carries values other than 0 (cycle 1 after reset, run ``smoke``, first random start: ``153e0000000000008eb389448c840000``). With that part of the beat left out of the comparison, the ``rules`` run still fails for some starts with an owned-hit count one lower than the model's (cycle 181 after reset, second random start), and the same is seen with random values in the bank engines alone. From all ones the runs pass once the immediate assertions are left out, which fail at the first clock edge.
 
 Not checked
 -----------
