@@ -11,14 +11,15 @@ There is one clock, ``clk`` (120.24 MHz, three times the 40.08 MHz bunch-crossin
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``. It is sampled by a reset register at the top, whose output resets every register of both levels asynchronously. The block has one clock domain and one reset.
+``rst_n`` is active low and synchronous to ``clk``. It clears a reset register at the top at once and is released through it on the clock. The register's output resets every register of both levels asynchronously. The block has one clock domain and one reset.
 
 ============================  ===============================================================
 Event                         Effect
 ============================  ===============================================================
-``rst_n`` low in cycle t      From cycle t+1 on, every register is at its reset value. Every
-                              word of cycle t and earlier that is still in the block is
-                              discarded. ``east_frame`` and ``east_data`` are 0 from cycle t+1.
+``rst_n`` low in cycle t      Every register is at its reset value from cycle t on, and
+                              ``east_frame`` and ``east_data`` are 0 at the end of cycle t.
+                              Every word of cycle t and earlier that is still in the block is
+                              discarded.
 ``rst_n`` first high in r     The block is still in reset in cycle r. A word in cycle r is
                               ignored.
 cycle r+1                     Cycle 0 of crossing 0. A word in this cycle is accepted.

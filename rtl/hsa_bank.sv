@@ -212,6 +212,7 @@ module hsa_bank
         .clk         (clk),
         .enable      (claim_set[parity][slot] || claim_clear[parity][slot]),
         .test_enable (scan_en),
+        .reset_n     (reset_n),
         .gated_clk   (record_clk)
       );
 

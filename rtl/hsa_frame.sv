@@ -104,6 +104,7 @@ module hsa_frame
       .clk         (clk),
       .enable      (surv_valid[s]),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (arrival_clk)
     );
 
@@ -137,6 +138,7 @@ module hsa_frame
       .clk         (clk),
       .enable      (first_write),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (first_clk)
     );
 
@@ -154,6 +156,7 @@ module hsa_frame
       .clk         (clk),
       .enable      (second_write),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (second_clk)
     );
 
@@ -194,6 +197,7 @@ module hsa_frame
     .clk         (clk),
     .enable      (shift),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (shift_clk)
   );
 

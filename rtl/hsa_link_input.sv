@@ -28,6 +28,7 @@ module hsa_link_input
     .clk         (clk),
     .enable      (link_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (word_clk)
   );
 

@@ -87,6 +87,7 @@ module hsa_slots
       .clk         (clk),
       .enable      (stage == 1 ? p0_valid : stage_valid[stage-1]),
       .test_enable (scan_en),
+      .reset_n     (reset_n),
       .gated_clk   (carry_clk)
     );
 
@@ -111,6 +112,7 @@ module hsa_slots
       .clk         (clk),
       .enable      (stage_valid[SLOT_WRITE_TAP] && stage_slot[SLOT_WRITE_TAP] == SLOT_BITS'(slot)),
       .test_enable (scan_en),
+      .reset_n     (reset_n),
       .gated_clk   (slot_clk)
     );
 

@@ -74,6 +74,7 @@ module hsa_station_input
     .clk         (clk),
     .enable      (accept),
     .test_enable (scan_en),
+    .reset_n     (reset_n),
     .gated_clk   (p0_clk)
   );
 

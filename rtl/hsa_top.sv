@@ -32,8 +32,13 @@ module hsa_top
   logic reset_n;
   // verilator lint_on SYNCASYNCNET
 
-  always_ff @(posedge clk) begin
-    reset_sampled_n <= rst_n;
+  // asserted at once, released on the clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_sampled_n <= 1'b0;
+    end else begin
+      reset_sampled_n <= 1'b1;
+    end
   end
 
   // test mode holds the internal reset inactive so that scan shift is not cleared
