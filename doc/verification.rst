@@ -66,7 +66,7 @@ The runs are the plusargs entries of the design description. The last column nam
      - Candidate, packet and candidate in cycles 100 to 102. A threshold change after every candidate. Thresholds 0, 8, 9 and 15, enable off and on next to candidates, and packets in every cycle whose other bits look like strong hits.
      - R5, R10
    * - ``+test=rules``
-     - Duplicate layers (an invalid lower field too), one hit named twice, no valid hit, candidates in every cycle, the edges of the hit fields.
+     - Duplicate layers (an invalid lower field too), one hit named twice, no valid hit, candidates in every cycle, the edges of the hit fields. An owner with both layers of every bank on wires of their own, challenged by weaker, equal and stronger candidates on the even and the odd layers.
      - Candidate acceptance
    * - ``+test=order``
      - Eight survivors of one quality in a crossing, and random phases with quality ties.

@@ -716,6 +716,31 @@ package hsa_stimulus_pkg;
       word = with_hit(word, 1, 7, 127);
       send(3, 22, word, 1);
 
+      // both layers of every bank on their own wires, challenged layer by layer
+      for (int link = 0; link < STATIONS; link++) begin
+        word_t owner, weaker, equal, even, odd, late;
+        owner = candidate(8);
+        weaker = candidate(5);
+        equal = candidate(8);
+        even = candidate(9);
+        odd = candidate(10);
+        late = candidate(3);
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          owner = with_hit(owner, layer, layer, 20 + 8 * link + layer);
+          weaker = with_hit(weaker, 7 - layer, layer, 20 + 8 * link + layer);
+          equal = with_hit(equal, layer, layer, 20 + 8 * link + layer);
+          late = with_hit(late, layer, layer, 20 + 8 * link + layer);
+          even = layer % 2 == 0 ? with_hit(even, layer, layer, 20 + 8 * link + layer) : without_hit(even, layer);
+          odd = layer % 2 == 1 ? with_hit(odd, layer, layer, 20 + 8 * link + layer) : without_hit(odd, layer);
+        end
+        send(link, 50, owner, 0);
+        send(link, 54, weaker, 0);
+        send(link, 58, equal, 0);
+        send(link, 62, even, 4);
+        send(link, 66, odd, 4);
+        send(link, 70, late, 0);
+      end
+
       random_traffic(100, 740, 12, 25);
     endfunction
 

@@ -18,7 +18,7 @@ TB_MODELS := +define+FUNCTIONAL \
 
 # $(call tb_build,DIR,TOP,SOURCES)
 define tb_build
-	@mkdir -p $(1)
+	@rm -rf $(1) && mkdir -p $(1)
 	$(VERILATOR) --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-SPECIFYIGN --top-module $(2) -Mdir $(1) $(TB_MODELS) $(3) > $(1)/build.log 2>&1 \
 	  || { tail -n 30 $(1)/build.log; exit 1; }
@@ -53,20 +53,21 @@ TB_FAULT.order := s/return a\[41:40\] < b\[41:40\]/return a[41:40] > b[41:40]/
 TB_FAULT.threshold := s/candidate.count >= candidate.threshold/candidate.count > candidate.threshold/
 TB_FAULT.latency := s/EVEN_LATENCY = 5/EVEN_LATENCY = 4/
 
-# $(call tb_plant,FAULT,FILE): the file with the fault, beside the build
+# $(call tb_plant,FAULT,FILE): a copy of the file with the fault, beside the build
+tb_planted = $(TB)/fault/$(1).$(notdir $(2))
 define tb_plant
-	@mkdir -p $(@D)
-	sed -e '$(TB_FAULT.$(1))' $(2) > $(@D)/$(notdir $(2))
-	@! cmp -s $(@D)/$(notdir $(2)) $(2) || { echo "fault $(1): nothing planted"; exit 1; }
+	@mkdir -p $(TB)/fault
+	sed -e '$(TB_FAULT.$(1))' $(2) > $(call tb_planted,$(1),$(2))
+	@! cmp -s $(call tb_planted,$(1),$(2)) $(2) || { echo "fault $(1): nothing planted"; exit 1; }
 endef
 
 $(TB)/fault/%/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
 	$(call tb_plant,$*,model/hsa_model.sv)
-	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(patsubst model/hsa_model.sv,$(@D)/hsa_model.sv,$(TB_BENCH)))
+	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(patsubst model/hsa_model.sv,$(call tb_planted,$*,model/hsa_model.sv),$(TB_BENCH)))
 
 $(TB)/fault/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
 	$(call tb_plant,latency,tb/hsa_latency_tb.sv)
-	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) $(@D)/hsa_latency_tb.sv)
+	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) $(call tb_planted,latency,tb/hsa_latency_tb.sv))
 
 bench-fault: $(foreach fault,$(TB_MODEL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
 	@caught=0; missed=0; \
