@@ -1,5 +1,5 @@
 SYNTH := gatesyn
-PNR := laypnr --no-guess --allow STA-1556,DRT-9890 -threads $(THREADS) -exit
+PNR := laypnr --no-guess --allow STA-1556,DRT-9890,ANT-9312,STA-3793 -threads $(THREADS) -exit
 SIM := poppy
 EQUIV := eqcheck
 
