@@ -13,3 +13,4 @@ check_power_grid -net VSS
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
+write_spef $build/final.spef
