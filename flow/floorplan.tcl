@@ -11,6 +11,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set site_width 0.48
 set row_height 3.78
 set block [ord::get_db_block]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getName]
+  }
+}
+set blocks [lsort -dictionary $blocks]
+if {[llength $blocks] != $block_count} {
+  error "expected $block_count blocks, found [llength $blocks]"
+}
+set block_master [[$block findInst [lindex $blocks 0]] getMaster]
+set block_width [expr {[$block_master getWidth] / 1000.0}]
+set block_height [expr {[$block_master getHeight] / 1000.0}]
 source flow/floorplan_$::env(LEVEL).tcl
 
 # tracks on the cells' pin grid

@@ -13,25 +13,14 @@ initialize_floorplan -site CoreSite \
 # Banks 0 and 1 sit on the north edge in R0 and banks 2 and 3 on the south edge in MX, so that the
 # pins on each memory's lower edge face the central band. The two of a row abut at their halos,
 # which leaves no channel between them for the placer to fill.
-set memories {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend memories [$inst getName]
-  }
-}
-set memories [lsort -dictionary $memories]
-if {[llength $memories] != 4} {
-  error "expected four memories, found [llength $memories]"
-}
-set master [[$block findInst [lindex $memories 0]] getMaster]
-set memory_width [expr {[$master getWidth] / 1000.0}]
-set memory_height [expr {[$master getHeight] / 1000.0}]
+set memory_width $block_width
+set memory_height $block_height
 set row_width [expr {2 * $memory_width + 2 * $macro_halo}]
 set west_x [expr {$core_x + round(($sites * $site_width - $row_width) / 2 / $site_width) * $site_width}]
 set east_x [expr {$west_x + $memory_width + 2 * $macro_halo}]
 set north_y [expr {$core_top - $memory_height}]
 set south_y $core_y
-foreach name $memories x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+foreach name $blocks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
         orient {R0 R0 MX MX} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM

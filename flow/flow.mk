@@ -30,6 +30,16 @@ run_level = mkdir -p $(1)/logs && $(5) LEVEL=$(2) BUILD=$(1) $(PNR) $(3) > $(1)/
   || { tail -n 30 $(1)/logs/$(4).log; exit 1; }; grep -h '^timing \|^scan: chain\|^check' $(1)/logs/$(4).log || true
 run_stage = $(call run_level,$(STATION),station,$(1),$(2),$(3))
 
+# A stage that reads the previous stage's database and runs flow/STAGE.tcl redoes when that database,
+# its scripts or its session change: $(call layout_stage,LEVEL,FOLDER,STAGE,PREVIOUS,SCRIPTS,SESSION,ENV)
+define layout_stage
+$(2)/$(3).sha256: $(2)/$(4).odb FORCE
+	@flow/stamp.sh $$@ $$< $(5) $(6)
+$(2)/$(3).odb: $(2)/$(3).sha256
+	$$(call run_level,$(2),$(1),flow/$(3).tcl,$(3),$(7))
+$(1)-$(3): $(2)/$(3).odb
+endef
+
 .PHONY: FORCE station-synth station-floorplan station-place station-equiv station-check \
   station-check-fails station-equiv-fails station-ci station-cts station-route station-final station-gds station-views \
   station-picture station-counts
@@ -56,11 +66,7 @@ $(STATION)/floorplan.odb: $(STATION)/floorplan.sha256
 station-floorplan: $(STATION)/floorplan.odb
 
 # placement and scan chains
-$(STATION)/place.sha256: $(STATION)/floorplan.odb FORCE
-	@flow/stamp.sh $@ $< flow/place.tcl flow/scan_stitch.tcl $(SESSION)
-$(STATION)/place.odb: $(STATION)/place.sha256
-	$(call run_stage,flow/place.tcl,place)
-station-place: $(STATION)/place.odb
+$(eval $(call layout_stage,station,$(STATION),place,floorplan,flow/place.tcl flow/scan_stitch.tcl,$(SESSION)))
 
 # equivalence of the placed netlist with the RTL
 $(STATION)/equiv.sha256: $(STATION)/place.odb FORCE
@@ -93,18 +99,10 @@ station-check-fails: $(STATION)/place.odb
 station-ci: station-synth station-place station-check station-check-fails station-equiv station-equiv-fails
 
 # clock tree and timing repair
-$(STATION)/cts.sha256: $(STATION)/place.odb FORCE
-	@flow/stamp.sh $@ $< flow/cts.tcl $(SESSION)
-$(STATION)/cts.odb: $(STATION)/cts.sha256
-	$(call run_stage,flow/cts.tcl,cts)
-station-cts: $(STATION)/cts.odb
+$(eval $(call layout_stage,station,$(STATION),cts,place,flow/cts.tcl,$(SESSION)))
 
 # global and detailed routing, antennas and fill
-$(STATION)/route.sha256: $(STATION)/cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/route.tcl $(SESSION)
-$(STATION)/route.odb: $(STATION)/route.sha256
-	$(call run_stage,flow/route.tcl,route)
-station-route: $(STATION)/route.odb
+$(eval $(call layout_stage,station,$(STATION),route,cts,flow/route.tcl,$(SESSION)))
 
 # extracted timing and the final database, DEF and netlist
 $(STATION)/final.sha256: $(STATION)/route.odb FORCE

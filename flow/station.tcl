@@ -5,7 +5,8 @@ set core_width 1320.0
 set core_height 880.0
 set core_margin 5.0
 
-# macros
+# memories
+set block_count 4
 set macro_halo 10.0
 
 # ports
@@ -37,4 +38,5 @@ set hold_margin 0.1
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode sg13g2_antennanp
+set diode_blocks {}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
