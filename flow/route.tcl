@@ -2,6 +2,10 @@ set previous cts
 source flow/open.tcl
 stage_checks {placement power_grid clocked timed routed route_violations antennas}
 
+if {[llength $diode_blocks]} {
+  source flow/block_diodes.tcl
+}
+
 # Metal2 takes the pin access of the memories and the cells, so the upper layers carry more of the load.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

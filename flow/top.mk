@@ -14,3 +14,55 @@ $(TOP)/synth.v: $(TOP)/synth.sha256
 	  $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
 	@flow/cell_counts.sh $(TOP)/reports/synth.cells.rpt
 top-synth: $(TOP)/synth.v
+
+# the partition's abstract, timing views and layout stand in for it at the top
+STATION_VIEWS := $(STATION)/views/hsa_station.lef $(foreach corner,slow typ fast,$(STATION)/views/hsa_station_$(corner).lib)
+TOP_ENV := MACRO_LEFS="$(MACRO_LEFS) $(STATION)/views/hsa_station.lef" \
+  SLOW_LIBS="$(SLOW_LIBS) $(STATION)/views/hsa_station_slow.lib" \
+  TYP_LIBS="$(TYP_LIBS) $(STATION)/views/hsa_station_typ.lib" \
+  FAST_LIBS="$(FAST_LIBS) $(STATION)/views/hsa_station_fast.lib" \
+  MACRO_GDS="$(MACRO_GDS) $(STATION)/final.gds"
+TOP_SESSION := flow/kit.tcl flow/top.tcl flow/open.tcl flow/report.tcl $(PNR_HOOKS) $(TOP_SDC)
+top_stage = $(call run_level,$(TOP),top,$(1),$(2),$(TOP_ENV) $(3))
+
+.PHONY: top-floorplan top-place top-early top-cts top-route top-final top-gds top-picture
+
+# floorplan, scan flops and power grid
+$(TOP)/floorplan.sha256: $(TOP)/synth.v $(STATION)/views/hsa_station.lef FORCE
+	@flow/stamp.sh $@ $(TOP)/synth.v $(STATION_VIEWS) flow/floorplan.tcl flow/floorplan_top.tcl flow/grid_top.tcl \
+	  flow/scan_swap.tcl $(TOP_SESSION)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sha256
+	$(call top_stage,flow/floorplan.tcl,floorplan)
+top-floorplan: $(TOP)/floorplan.odb
+
+# placement and scan chains
+$(eval $(call layout_stage,top,$(TOP),place,floorplan,flow/place.tcl flow/scan_stitch.tcl,$(TOP_SESSION),$(TOP_ENV)))
+
+# early sign-off of constraints on the placed top, scan ports stitched
+top-early: $(TOP)/place.odb
+	$(SIGNOFF) run signoff/hsa_top.toml --early $(TOP)/place.def
+
+# clock tree and timing repair
+$(eval $(call layout_stage,top,$(TOP),cts,place,flow/cts.tcl,$(TOP_SESSION),$(TOP_ENV)))
+
+# diodes at the partitions, global and detailed routing, antennas and fill
+$(eval $(call layout_stage,top,$(TOP),route,cts,flow/route.tcl flow/block_diodes.tcl,$(TOP_SESSION),$(TOP_ENV)))
+
+# extracted timing in both modes, and the final database, DEF and netlist
+$(TOP)/final.sha256: $(TOP)/route.odb FORCE
+	@flow/stamp.sh $@ $< flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
+$(TOP)/final.def: $(TOP)/final.sha256
+	$(call top_stage,flow/finish.tcl,final)
+	$(call top_stage,flow/shift_timing.tcl,final_shift)
+top-final: $(TOP)/final.def
+
+# layout with four copies of the partition's
+$(TOP)/final.gds: $(TOP)/final.def $(STATION)/final.gds flow/gds.py
+	$(TOP_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd gds=$@ > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+	tail -n 1 $(TOP)/logs/gds.log
+top-gds: $(TOP)/final.gds
+
+runs/hsa_top.png: $(TOP)/final.def flow/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
+top-picture: runs/hsa_top.png
