@@ -27,7 +27,7 @@
  "reset": {
   "port": "rst_n",
   "active": "low",
-  "sync": true
+  "sync": false
  },
  "bench": {
   "top": "hsa_top_tb",

@@ -59,6 +59,11 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+[[allow]]
+what = "unread_input"
+names = ["cand_data[0]", "cand_data[12]", "cand_data[24]", "cand_data[36]", "cand_data[48]", "cand_data[60]", "cand_data[72]", "cand_data[84]"]
+reason = "spare bits of the eight hit fields carry no function in a candidate; bit 0 marks a configuration packet, which the top takes out before the partition"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
