@@ -144,13 +144,11 @@ Target              Result
                     69 cycles in every run
 ``latency``         passed, 5 and 6 cycles in every bank of every station, end-to-end 69
 ``bench-fault``     6 caught, 0 missed
-``bench-poppy``     0 passed, 12 failed: every run prints ``BENCH PASS`` with the same traffic
-                    and the same figures as in the two-state simulator, but immediate
-                    assertions in ``hsa_slots`` and ``hsa_bank`` fail at the first clock edge,
-                    while the registered reset is still unknown, and the simulator exits 1
+``bench-poppy``     12 passed, 0 failed, with the same traffic and figures as in the two-state
+                    simulator
 ==================  ===========================================================================
 
-The runs were also made by hand from random register values, as the sign-off check of the netlists starts them, with the RTL in the two-state simulator. Every run then fails in the first cycles after reset, where ``east_data`` carries values other than 0 (cycle 1 after reset, run ``smoke``, first random start: ``153e0000000000008eb389448c840000``). With that part of the beat left out of the comparison, the ``rules`` run still fails for some starts with an owned-hit count one lower than the model's (cycle 181 after reset, second random start), and the same is seen with random values in the bank engines alone. From all ones the runs pass once the immediate assertions are left out, which fail at the first clock edge.
+The runs were also made by hand with the RTL in the two-state simulator from random register and memory values, as the sign-off check of the netlists starts them, and from all ones. All twelve runs pass from 20 random starts and from all ones when the immediate assertions of the RTL are left out. With the assertions, two of the 20 random starts stop at the first clock edge on an assertion in ``hsa_frame`` while ``rst_n`` is low.
 
 Not checked
 -----------
