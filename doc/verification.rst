@@ -14,7 +14,7 @@ The class ``hsa_model`` in ``model/hsa_model.sv`` is called once a cycle with ``
 * ownership with liveness a\ :sub:`X` - a\ :sub:`O` < 48, displacement, and no second attempt by a candidate that lost a hit,
 * the decision 48 cycles after arrival with the threshold in effect at arrival,
 * survivor records, and frames at 3X+69 to 3X+71 sorted by quality, arrival phase and station,
-* reset: outputs 0 from the cycle after ``rst_n`` is low, a word in the first cycle with ``rst_n`` high ignored, cycle 0 one cycle later.
+* reset: every word in flight discarded, a word in the first cycle with ``rst_n`` high ignored, cycle 0 one cycle later, outputs 0 until cycle 69.
 
 The model's output is unknown until it has seen ``rst_n`` low, and nothing is compared before that.
 
@@ -24,6 +24,7 @@ Top-level testbench
 ``hsa_top_tb`` (``tb/hsa_top_tb.sv``) instantiates ``hsa_top`` as ``dut`` with ``scan_en``, ``test_mode`` and ``scan_in`` tied to 0. Each run builds a schedule of link words and reset cycles before the clock starts. Inputs are driven and outputs sampled at the falling edge, so the bench holds no race with the design's registers. In every cycle it:
 
 * compares ``east_frame`` and ``east_data`` with the model, as four-state values, and stops at the first mismatch with the cycle and the expected and seen beats,
+* checks, in a cycle with ``rst_n`` low, that both are 0 a quarter cycle after ``rst_n`` was driven low, so before the end of that cycle,
 * collects each frame and checks that records are ordered by the interface's key, that no record follows an empty one and that every record names a candidate the bench sent,
 * measures the end-to-end latency of every survivor from its own record of the cycle the candidate entered and the cycle in which the reset was released, and fails unless every survivor leaves after exactly 69 cycles.
 

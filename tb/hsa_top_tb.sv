@@ -901,6 +901,12 @@ module hsa_top_tb;
     end
   endtask
 
+  task automatic check_cleared(int reset_cycle);
+    #(period_ns / 4.0);
+    if ({east_frame, east_data} !== '0)
+      fail($sformatf("cycle %0d: rst_n low, %s a quarter cycle later", reset_cycle, beat_text(east_frame, east_data)));
+  endtask
+
   // one cycle, seen at the falling edge: compare, then drive the next words
   task automatic step();
     bit [EAST_BITS:0] wanted;
@@ -945,10 +951,14 @@ module hsa_top_tb;
     end
     rst_n = !reset_now;
 
+    // the reset clears the east link before the end of its own cycle
     if (reset_now) begin
       in_reset = 1;
       last_reset = cycle;
       entry_cycle.delete();
+      fork
+        check_cleared(cycle);
+      join_none
     end else if (in_reset) begin
       in_reset = 0;
       epoch_start = cycle + 1;
