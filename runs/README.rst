@@ -13,4 +13,6 @@ station-1   43e270a  GDS            +2.420   0      +0.074    18         0     5
 
 Records of the runs that decided something:
 
+* ``first_synthesis.rst``: cell counts of both levels against the estimates, and the choice of ``SLOTS``.
 * ``station_first_layout.rst``: the first full-size partition, placed to GDS on the designed floorplan.
+* ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
