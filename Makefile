@@ -29,10 +29,10 @@ lock:
 	$(SIGNOFF) lock
 
 signoff-rtl:
-	$(SIGNOFF) run signoff/hsa_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/hsa_top.toml --only lock,design,bench,coverage,mutants
 
 signoff-early: station-place top-synth
 	$(SIGNOFF) run signoff/hsa_station.toml --early $(BUILD)/hsa_station/place.def
 	$(SIGNOFF) run signoff/hsa_top.toml --early $(BUILD)/hsa_top/synth.v
 
-ci: signoff-rtl station-ci station-equiv signoff-early
+ci: signoff-rtl xcheck-top xcheck-fails station-ci station-equiv signoff-early
