@@ -9,10 +9,20 @@ Run         Commit   Stage reached  WNS      TNS    Hold WNS  Overflow   DRC   A
 station-1   43e270a  placement      +1.586   0      -0.150    not run    --    50.7% of 1.163 mm2
 station-1   43e270a  global route   +2.353   0      +0.100    18         --    52%
 station-1   43e270a  GDS            +2.420   0      +0.074    18         0     52.5%
+station-2   b6a2b43  placement      +1.869   0      -0.156    not run    --    50.6% of 1.163 mm2
+station-2   b6a2b43  global route   +2.345   0      +0.100    0          --    --
+station-2   b6a2b43  GDS            +2.383   0      +0.076    0          0     52.6%
+top-1       cebbcfa  placement      +2.194   0      +0.056    not run    --    --
+top-1       cebbcfa  global route   stopped  --     --        814        --    --
+top-2       cebbcfa  global route   +2.908   0      +0.083    26         --    --
+top-3       b6a2b43  placement      +1.816   0      +0.100    not run    --    80.2% of 6.198 mm2
+top-3       b6a2b43  global route   +2.679   0      +0.079    0          --    --
+top-3       b6a2b43  GDS            +2.761   0      +0.086    0          0     80.5%
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
 
 Records of the runs that decided something:
 
 * ``first_synthesis.rst``: cell counts of both levels against the estimates, and the choice of ``SLOTS``.
 * ``station_first_layout.rst``: the first full-size partition, placed to GDS on the designed floorplan.
+* ``top_first_layout.rst``: the top with four placed partitions, from the channel congestion of the first global route to GDS.
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
