@@ -29,7 +29,7 @@ lock:
 	$(SIGNOFF) lock
 
 signoff-rtl:
-	$(SIGNOFF) run signoff/hsa_top.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/hsa_top.toml --out $(BUILD)/signoff/hsa_top.rtl --only lock,design,bench,coverage,mutants
 
 signoff-early: station-place top-synth
 	$(SIGNOFF) run signoff/hsa_station.toml --early $(BUILD)/hsa_station/place.def
