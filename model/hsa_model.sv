@@ -25,9 +25,10 @@ package hsa_model_pkg;
 
   class hsa_model;
 
-    // the block's state is unknown until rst_n is first seen low
+    // the block's state is unknown until the reset is first seen
     bit known;
     bit running;
+    bit rst_n_before;
     int now;
     string fault;
 
@@ -47,6 +48,7 @@ package hsa_model_pkg;
     function new();
       known = 0;
       running = 0;
+      rst_n_before = 1;
       fault = "";
       accepted = 0;
       refused = 0;
@@ -70,18 +72,20 @@ package hsa_model_pkg;
     endfunction
 
     // one clock cycle with the port values of that cycle
-    function void cycle(bit rst_n, bit [STATIONS-1:0] valid, word_t data [STATIONS]);
-      if (!rst_n) begin
+    // The block is held in reset in the cycles with rst_n low and in the first
+    // cycle with rst_n high, unless test_mode is high in that cycle.
+    function void cycle(bit rst_n, bit test_mode, bit [STATIONS-1:0] valid, word_t data [STATIONS]);
+      bit held;
+      held = !test_mode && (!rst_n || !rst_n_before);
+      rst_n_before = rst_n;
+      if (held) begin
         clear();
         known = 1;
-        running = 0;
+        running = 1;
         return;
       end
-      if (!running) begin
-        running = known;
-        now = 0;
+      if (!running)
         return;
-      end
 
       decide();
       for (int s = 0; s < STATIONS; s++)

@@ -14,9 +14,11 @@ package hsa_stimulus_pkg;
 
   class hsa_stimulus;
 
-    // words keyed by bench cycle and link, and the cycles with rst_n low
+    // words keyed by bench cycle and link, the cycles with rst_n low and
+    // those with test_mode high
     word_t schedule [longint];
     bit    reset_low [int];
+    bit    test_high [int];
     int    end_cycle;
     int    base;
 
@@ -151,6 +153,11 @@ package hsa_stimulus_pkg;
     function void hold_reset(int n, int cycles);
       for (int i = 0; i < cycles; i++)
         reset_low[base + n + i] = 1;
+    endfunction
+
+    function void hold_test_mode(int n, int cycles);
+      for (int i = 0; i < cycles; i++)
+        test_high[base + n + i] = 1;
     endfunction
 
     // random traffic with ghosts, one generator state for each link
@@ -547,6 +554,46 @@ package hsa_stimulus_pkg;
       hold_reset(t, 6);
       after_reset(t + 6);
       random_traffic(t + 9, t + 260, 16, 3);
+
+      test_mode_pulse(t + 290);
+    endfunction
+
+    // rst_n pulsed low with test_mode high, in mid-traffic and with frames on
+    // the east link: the block must not reset
+    function void test_mode_pulse(int t);
+      int pulse;
+      int directed [3];
+      pulse = t + 100;
+      directed = '{t + 70, pulse, pulse + 3};
+      for (int link = 0; link < STATIONS; link++) begin
+        word_t owner, challenger, late;
+        owner = candidate(5);
+        challenger = candidate(9);
+        late = candidate(2);
+        for (int layer = 0; layer < 4; layer++)
+          owner = with_hit(owner, layer, layer, 120 + link);
+        for (int layer = 0; layer < 2; layer++)
+          challenger = with_hit(challenger, layer, layer, 120 + link);
+        for (int layer = 4; layer < 6; layer++)
+          late = with_hit(late, layer, layer, 120 + link);
+
+        put(link, t, packet(1, 1));
+        send(link, directed[0], owner, 2);
+        send(link, directed[1], challenger, 2);
+        send(link, directed[2], late, 2);
+        for (int n = t + 2 + link; n < t + 180; n += 2 + random_below(2)) begin
+          bit near;
+          near = 0;
+          foreach (directed[i])
+            near |= n - directed[i] <= 1 && directed[i] - n <= 1;
+          if (!near)
+            put(link, n, random_candidate(link, 16));
+        end
+      end
+
+      // the reset register is released in pulse + 3, ahead of test_mode
+      hold_test_mode(pulse - 4, 12);
+      hold_reset(pulse, 3);
     endfunction
 
     // packets next to candidates, threshold in effect at arrival, enable
@@ -786,7 +833,8 @@ module hsa_top_tb;
   import hsa_stimulus_pkg::*;
 
   logic                   clk = 1'b0;
-  logic                   rst_n;
+  logic                   rst_n = 1'b1;
+  logic                   test_mode = 1'b0;
   logic [STATIONS-1:0]    west_valid;
   logic [LINK_BITS-1:0]   west_data [STATIONS];
   logic [EAST_BITS-1:0]   east_data;
@@ -807,7 +855,7 @@ module hsa_top_tb;
     .east_data   (east_data),
     .east_frame  (east_frame),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     ({SCAN_CHAINS{1'b0}}),
     .scan_out    (scan_out)
   );
@@ -828,6 +876,7 @@ module hsa_top_tb;
   int epoch_start;
   int last_reset;
   bit in_reset;
+  bit rst_n_before;
 
   // candidates entered and survivors seen
   int entry_cycle [key_t];
@@ -904,7 +953,7 @@ module hsa_top_tb;
   task automatic check_cleared(int reset_cycle);
     #(period_ns / 4.0);
     if ({east_frame, east_data} !== '0)
-      fail($sformatf("cycle %0d: rst_n low, %s a quarter cycle later", reset_cycle, beat_text(east_frame, east_data)));
+      fail($sformatf("cycle %0d: in reset, %s a quarter cycle later", reset_cycle, beat_text(east_frame, east_data)));
   endtask
 
   // one cycle, seen at the falling edge: compare, then drive the next words
@@ -913,6 +962,8 @@ module hsa_top_tb;
     bit [STATIONS-1:0] valid;
     word_t data [STATIONS];
     bit reset_now;
+    bit test_now;
+    bit held;
 
     if (failed)
       return;
@@ -936,7 +987,12 @@ module hsa_top_tb;
     end
 
     // words of this cycle
+    // test_mode holds the internal reset inactive, and the reset register
+    // also holds it in the first cycle with rst_n high
     reset_now = stimulus.reset_low.exists(cycle);
+    test_now = stimulus.test_high.exists(cycle);
+    held = !test_now && (reset_now || !rst_n_before);
+    rst_n_before = !reset_now;
     for (int link = 0; link < STATIONS; link++) begin
       longint slot_key;
       slot_key = longint'(cycle) * STATIONS + longint'(link);
@@ -946,13 +1002,14 @@ module hsa_top_tb;
         data[link] = stimulus.schedule[slot_key];
       west_valid[link] = valid[link];
       west_data[link] = data[link];
-      if (valid[link] && !reset_now && !data[link][0])
+      if (valid[link] && !held && !data[link][0])
         entry_cycle[stimulus.key_of(link, data[link])] = cycle;
     end
     rst_n = !reset_now;
+    test_mode = test_now;
 
     // the reset clears the east link before the end of its own cycle
-    if (reset_now) begin
+    if (held) begin
       in_reset = 1;
       last_reset = cycle;
       entry_cycle.delete();
@@ -961,10 +1018,10 @@ module hsa_top_tb;
       join_none
     end else if (in_reset) begin
       in_reset = 0;
-      epoch_start = cycle + 1;
+      epoch_start = cycle;
     end
 
-    model.cycle(!reset_now, valid, data);
+    model.cycle(!reset_now, test_now, valid, data);
     cycle++;
   endtask
 
@@ -1016,7 +1073,6 @@ module hsa_top_tb;
   endtask
 
   initial begin
-    rst_n = 0;
     west_valid = '0;
     for (int link = 0; link < STATIONS; link++)
       west_data[link] = '0;
@@ -1025,6 +1081,7 @@ module hsa_top_tb;
     epoch_start = 0;
     last_reset = -1;
     in_reset = 1;
+    rst_n_before = 1;
     survivors_seen = 0;
     end_to_end_min = 0;
     end_to_end_max = 0;
@@ -1047,6 +1104,10 @@ module hsa_top_tb;
     $display("run %s seed %0d: %0d words over %0d cycles, clock %.3f ns",
              test_name, seed, stimulus.schedule.num(), stimulus.end_cycle, period_ns);
 
+    // rst_n falls before the first rising edge, because a register that
+    // starts at a random value is only cleared by an edge on its reset
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
     started = 1;
     fork
       forever #(period_ns / 2.0) clk = ~clk;

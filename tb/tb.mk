@@ -24,7 +24,7 @@ define tb_build
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-.PHONY: bench bench-poppy latency bench-fault
+.PHONY: bench bench-poppy bench-starts latency bench-fault
 
 $(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
 	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(TB_BENCH))
@@ -34,6 +34,24 @@ bench: $(TB)/verilator/V$(TB_TOP)
 
 bench-poppy:
 	tb/runs.sh $(TB)/four-state $(TB_PERIOD) "$(TB_RUNS)" $(call SIM_RUN,$(TB_MODELS) $(TB_RTL) $(TB_BENCH),$(TB_TOP))
+
+# every run from random register and memory values, and from all ones
+TB_STARTS := $(shell seq 1 20) ones
+
+$(TB)/starts/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
+	$(call tb_build,$(@D),$(TB_TOP),--x-initial unique $(TB_RTL) $(TB_BENCH))
+
+bench-starts: $(TB)/starts/V$(TB_TOP)
+	@failed=0; \
+	for start in $(TB_STARTS); do \
+	  options="+verilator+rand+reset+2 +verilator+seed+$$start"; \
+	  if [ $$start = ones ]; then options=+verilator+rand+reset+1; fi; \
+	  tb/runs.sh $(TB)/starts/$$start $(TB_PERIOD) "$(TB_RUNS)" $< $$options > $(TB)/starts/$$start.txt || failed=$$((failed + 1)); \
+	  echo "start $$start: $$(tail -n 1 $(TB)/starts/$$start.txt)"; \
+	  grep '^FAIL' $(TB)/starts/$$start.txt || true; \
+	done; \
+	echo "$$failed of $(words $(TB_STARTS)) starts failed"; \
+	[ $$failed -eq 0 ]
 
 # lookup latency per bank and end-to-end latency, with probes inside the partitions
 $(TB)/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
