@@ -789,6 +789,54 @@ package hsa_stimulus_pkg;
       end
 
       random_traffic(100, 740, 12, 25);
+
+      for (int link = 0; link < STATIONS; link++) begin
+        put(link, 798, packet(0, 1));
+        slot_reuse_stream(link, 800 + link);
+      end
+    endfunction
+
+    // layer of slot reuse case k, or the other layer of its bank
+    function int reuse_layer(int k, bit other);
+      int bank;
+      bit parity;
+      bank = (k + k / SLOTS) % BANKS;
+      parity = (k / (BANKS * SLOTS)) % 2;
+      return 2 * bank + (parity ^ other);
+    endfunction
+
+    // A stream at full rate, in which candidate k+SLOTS always takes the slot
+    // of candidate k. In case k, A = k owns a layer of a bank, B = k+SLOTS
+    // claims only the bank's other layer on the same wire, and C = k+SLOTS+1
+    // claims A's hit and must take it, whatever its quality, because A's
+    // window has closed and B holds no record of A's layer. Over the cases
+    // every slot meets every bank with either layer as A's. The three roles
+    // of a candidate fall in three different banks.
+    function void slot_reuse_stream(int link, int n);
+      int cases;
+      cases = 2 * BANKS * SLOTS;
+      for (int j = 0; j < cases + SLOTS + 1; j++) begin
+        word_t word;
+        int owned;
+        int k;
+        word = candidate(random_below(16));
+        owned = 0;
+        if (j < cases) begin
+          word = with_hit(word, 0, reuse_layer(j, 0), j % 2**WIRE_BITS);
+          owned++;
+        end
+        k = j - SLOTS;
+        if (k >= 0 && k < cases) begin
+          word = with_hit(word, 1, reuse_layer(k, 1), k % 2**WIRE_BITS);
+          owned++;
+        end
+        k = j - SLOTS - 1;
+        if (k >= 0 && k < cases) begin
+          word = with_hit(word, 2, reuse_layer(k, 0), k % 2**WIRE_BITS);
+          owned++;
+        end
+        send(link, n + 2 * j, word, owned);
+      end
     endfunction
 
     // equal quality across stations and arrival phases in one crossing
