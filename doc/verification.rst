@@ -114,7 +114,7 @@ Target              Action
 ==================  ==========================================================================
 ``bench``           builds the bench in the simulator under ``build/tb/verilator`` and runs
                     every plusargs entry of the design description, one log each
-``bench-poppy``     the same runs in the four-state simulator under ``build/tb/four-state``
+``bench-4state``    the same runs in the four-state simulator under ``build/tb/four-state``
 ``latency``         builds and runs the latency testbench, prints the ``LATENCY`` lines
 ``bench-fault``     plants each fault below in a copy under ``build/tb/fault`` and fails
                     unless at least one run fails on it
@@ -145,7 +145,7 @@ Target              Result
                     69 cycles in every run
 ``latency``         passed, 5 and 6 cycles in every bank of every station, end-to-end 69
 ``bench-fault``     6 caught, 0 missed
-``bench-poppy``     12 passed, 0 failed, with the same traffic and figures as in the two-state
+``bench-4state``    12 passed, 0 failed, with the same traffic and figures as in the two-state
                     simulator
 ==================  ===========================================================================
 

@@ -24,7 +24,7 @@ define tb_build
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-.PHONY: bench bench-poppy bench-starts latency bench-fault
+.PHONY: bench bench-4state bench-starts latency bench-fault
 
 $(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
 	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(TB_BENCH))
@@ -32,7 +32,7 @@ $(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
 bench: $(TB)/verilator/V$(TB_TOP)
 	tb/runs.sh $(TB)/verilator $(TB_PERIOD) "$(TB_RUNS)" $<
 
-bench-poppy:
+bench-4state:
 	tb/runs.sh $(TB)/four-state $(TB_PERIOD) "$(TB_RUNS)" $(call SIM_RUN,$(TB_MODELS) $(TB_RTL) $(TB_BENCH),$(TB_TOP))
 
 # every run from random register and memory values, and from all ones
