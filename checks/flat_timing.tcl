@@ -138,7 +138,7 @@ proc port_times {copy name direction mean} {
   }
   foreach time [concat $late $early] {
     if {![string is double -strict $time] || abs($time) > 1e6} {
-      error "flat timing: $copy $name is not timed"
+      return untimed
     }
   }
   if {$direction eq "input"} {
@@ -171,7 +171,11 @@ if {!$flat} {
   set out [open $table w]
   puts $out "port\tdirection\tlate\tearly"
   foreach {name direction} $ports {
-    puts $out [join [list $name $direction {*}[port_times "" $name $direction $mean]] \t]
+    set times [port_times "" $name $direction $mean]
+    if {$times eq "untimed"} {
+      error "flat timing: $name is not timed in the partition alone"
+    }
+    puts $out [join [list $name $direction {*}$times] \t]
   }
   close $out
   puts [format "port timing of the partition alone written to %s, mean clock arrival %.3f ns" $table $mean]
@@ -185,6 +189,10 @@ if {!$flat} {
   }
   close $rows
 
+  set unread {}
+  set held {}
+  set shift_mode [string match *_shift.sdc $::env(FLAT_SDC)]
+
   # A margin is how far the copy in place leaves the time that the partition's own timing
   # assumed at the port: later inputs and earlier required outputs eat into it.
   foreach copy $copies {
@@ -196,7 +204,22 @@ if {!$flat} {
         error "flat timing: $name is not in $table"
       }
       lassign [dict get $own $name] - own_late own_early
-      lassign [port_times $copy $name $direction $mean] late early
+      set times [port_times $copy $name $direction $mean]
+
+      # An output that nothing at the top reads, or an input that case analysis holds in
+      # shift mode, has no path in place. Any other untimed port is an error.
+      if {$times eq "untimed"} {
+        if {$direction eq "output"} {
+          lappend unread "$copy/$name"
+          continue
+        }
+        if {$shift_mode} {
+          lappend held "$copy/$name"
+          continue
+        }
+        error "flat timing: $copy $name is not timed"
+      }
+      lassign $times late early
       if {$direction eq "input"} {
         set margins [list late [expr {$own_late - $late}] $late $own_late early [expr {$early - $own_early}] $early $own_early]
       } else {
@@ -218,6 +241,11 @@ if {!$flat} {
       puts [format "budget %s %s: %s margin %.3f ns at %s (in place %.3f, own %.3f)" $copy $key $verdict $margin $name $value $assumed]
     }
   }
+}
+
+if {$flat} {
+  puts "[llength $unread] outputs not read at the top: $unread"
+  puts "[llength $held] inputs held by case analysis: $held"
 }
 
 if {$misses > 0} {

@@ -8,6 +8,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 set link_input_max 3.0
 set survivor_output_max 3.5
-set scan_input_max 2.5
-set scan_output_max 3.5
+set scan_input_max 5.0
+set scan_output_max 5.0
 source constraints/hsa_station_ports.sdc

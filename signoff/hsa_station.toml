@@ -39,25 +39,26 @@ input_ns = [0.0, 3.0]
 name = "surv_*"
 output_ns = [0.0, 3.5]
 
+# scan ports rebudgeted from flat timing: the top's scan pins are on its south edge
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 12.0]
 
 [[allow]]
 what = "unread_input"
