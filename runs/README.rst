@@ -18,6 +18,10 @@ top-2       cebbcfa  global route   +2.908   0      +0.083    26         --    -
 top-3       b6a2b43  placement      +1.816   0      +0.100    not run    --    80.2% of 6.198 mm2
 top-3       b6a2b43  global route   +2.679   0      +0.079    0          --    --
 top-3       b6a2b43  GDS            +2.761   0      +0.086    0          0     80.5%
+station-3   cc807ea  placement      +2.001   0      -0.155    not run    --    51%
+station-3   cc807ea  global route   +2.159   0      +0.100    10         --    --
+station-3   cc807ea  GDS            +2.198   0      +0.071    10         0     52%
+top-4       cc807ea  GDS            +2.796   0      +0.078    1          0     80.5%
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
 
 Records of the runs that decided something:
@@ -26,3 +30,4 @@ Records of the runs that decided something:
 * ``station_first_layout.rst``: the first full-size partition, placed to GDS on the designed floorplan.
 * ``top_first_layout.rst``: the top with four placed partitions, from the channel congestion of the first global route to GDS.
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
+* ``flat_timing_top.txt``: flat timing of the top with the four placed partitions, after the scan ports were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.
