@@ -36,3 +36,9 @@ signoff-early: station-place top-synth
 	$(SIGNOFF) run signoff/hsa_top.toml --early $(BUILD)/hsa_top/synth.v
 
 ci: signoff-rtl xcheck-top xcheck-fails station-ci station-equiv signoff-early
+
+# both levels from a clean checkout to GDS, the sign-off runs, then the project's own checks
+signoff: station-gds station-views top-gds
+	$(SIGNOFF) run signoff/hsa_station.toml
+	$(SIGNOFF) run signoff/hsa_top.toml
+	$(MAKE) checks latency
