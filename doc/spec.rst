@@ -14,7 +14,7 @@ Level  Unit                     Function
 top    ``hsa_link_input``       input register of one link, configuration packets taken out
 top    ``hsa_config``           packet decoder, threshold and enable of each station
 top    ``hsa_frame``            survivors collected per crossing, sorted, sent as three beats
-top    reset register           samples ``rst_n`` and resets both levels
+top    reset register           cleared by ``rst_n`` at once, released on the clock; resets both levels
 part.  ``hsa_station_input``    partition input register (P0), two-cycle rule, slot allocation,
                                 duplicate-layer resolution
 part.  ``hsa_request_xbar``     steers each hit by layer to its bank
@@ -239,7 +239,7 @@ east           ``surv_valid``, ``surv_data``, ``scan_out``
 Top outline and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top stacks the four partitions north to south in orientation R0, ``u_station0`` at the north, with plain channels of 40 um between them. The stack is 4 x 880 + 3 x 40 = 3,640 um tall. At 2.2:1 the die is about 1,680 x 3,690 um, which leaves about 360 um of width for a west strip and an east strip. Like the partition's, this outline rests on the area estimate.
+The top stacks the four partitions north to south in orientation R0, ``u_station0`` at the north. The partition's die is 1,330.56 x 895.86 um. The plain channels between partitions are 37.80 um, the largest whole number of rows under the 40 um limit, so that the partition pins stay on the top's tracks. The stack is 4 x 895.86 + 3 x 37.80 = 3,696.8 um tall, and the die is 1,687.20 x 3,711.96 um (2.20:1). The partitions stand at x = 115.20 um, which leaves a west strip of 109.92 um and an east strip of 236.16 um. The top's own cells fill 15% of the core outside the partitions.
 
 The west strip holds each link's input register beside its partition, so the 532 input bits cross only the strip. The east strip holds the frame builder at the height of the middle channel, about 1,400 um from the survivor pins of the northmost and southmost partitions. ``clk`` enters at the middle of the west edge and ``east_data`` and ``east_frame`` leave at the middle of the east edge. The scan ports are on the south edge.
 
@@ -278,18 +278,30 @@ The partitions' chains are brought to the top ports unchanged (bits 3+4s to 6+4s
 Partition port budgets
 ----------------------
 
-The partition is timed alone against these budgets, which must hold in all four placed contexts and are revised where flat timing of the top disagrees. The values below are placeholders. They are set from the first flat timing of the top and are open until then.
+The partition is timed alone against these budgets. Every budget counts from the mean clock arrival at the partition's registers, like the top's. The link, configuration, reset and survivor budgets leave the top about 5 ns of the period for its side of each path. The scan budgets were raised after flat timing of the top showed that the scan pins of ``u_station0``, 3.7 mm from the top's scan ports on the south edge, were reached 1.0 ns later and required 0.7 ns earlier than the first budgets (2.5 and 3.5 ns in ``func``, 10 ns in ``shift``) allowed.
 
-========================================  =========  ====================  =====================
-Pins                                      Direction  Budget, ns            Worst flat slack, ns
-========================================  =========  ====================  =====================
-``cand_valid``, ``cand_data`` (func)      input      open                  not yet run
-``cfg_threshold`` (func)                  input      open                  not yet run
-``rst_n`` (func)                          input      open                  not yet run
-``surv_valid``, ``surv_data`` (func)      output     open                  not yet run
-``scan_in`` (shift)                       input      open                  not yet run
-``scan_out`` (shift)                      output     open                  not yet run
-========================================  =========  ====================  =====================
+=====================================================  =========  ===========  ============
+Pins                                                   Direction  func, ns     shift, ns
+=====================================================  =========  ===========  ============
+``cand_valid``, ``cand_data``, ``cfg_threshold``       input      3.0          3.0
+``rst_n``                                              input      3.0          held
+``surv_valid``, ``surv_data``                          output     3.5          3.5
+``scan_in``                                            input      5.0          12.0
+``scan_out``                                           output     5.0          12.0
+=====================================================  =========  ===========  ============
+
+Flat timing of the top holds each copy in place to the partition's own port timing. The worst margins over the four copies, from the run recorded in the run table (``flat_timing_top.txt``), are below. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+
+========  ======  ===========================  ===========================  ==============================  ==============================
+Mode      Corner  Input late                   Output late                  Input early                     Output early
+========  ======  ===========================  ===========================  ==============================  ==============================
+func      slow    0.864 (``rst_n``)            1.059 (``scan_out``)         0.108 (``scan_in``)             0.001 (``surv_data``)
+func      fast    2.078 (``scan_in``)          1.368 (``scan_out``)         0.047 (``scan_in``)             0.015 (``surv_data``)
+shift     slow    0.989 (``scan_in``)          1.359 (``scan_out``)         0.108 (``scan_in``)             0.001 (``surv_data``)
+shift     fast    1.578 (``scan_in``)          1.668 (``scan_out``)         0.047 (``scan_in``)             0.015 (``surv_data``)
+========  ======  ===========================  ===========================  ==============================  ==============================
+
+The survivor outputs of ``u_station1`` have almost no early margin, so a partition rebuilt with faster survivor outputs must be checked flat again for hold at the frame builder. Bits [47:40] of ``surv_data`` are not read at the top, which takes the arrival phase and the station from its own counters.
 
 Verification
 ------------
