@@ -24,7 +24,7 @@ define tb_build
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-.PHONY: bench bench-4state bench-starts latency bench-fault
+.PHONY: bench bench-4state bench-starts latency bench-fault bank-test bank-test-fault
 
 $(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
 	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(TB_BENCH))
@@ -87,17 +87,46 @@ $(TB)/fault/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
 	$(call tb_plant,latency,tb/hsa_latency_tb.sv)
 	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) $(call tb_planted,latency,tb/hsa_latency_tb.sv))
 
-bench-fault: $(foreach fault,$(TB_MODEL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
-	@caught=0; missed=0; \
-	for fault in $(TB_MODEL_FAULTS) latency; do \
-	  dir=$(TB)/fault/$$fault; binary=$$dir/V$(TB_TOP); runs="$(TB_RUNS)"; \
-	  if [ $$fault = latency ]; then binary=$$dir/Vhsa_latency_tb; runs=+test=latency; fi; \
-	  if tb/runs.sh $$dir $(TB_PERIOD) "$$runs" $$binary > $$dir/runs.txt; then \
+# shell lines that count each fault caught when at least one of its runs fails
+tb_catch = for fault in $(1); do \
+	  dir=$(TB)/fault/$$fault; \
+	  if tb/runs.sh $$dir $(TB_PERIOD) "$(3)" $$dir/$(2) > $$dir/runs.txt; then \
 	    missed=$$((missed + 1)); echo "missed  $$fault: every run passed"; \
 	  else \
 	    caught=$$((caught + 1)); \
 	    echo "caught  $$fault: $$(tail -n 1 $$dir/runs.txt), first $$(grep -m 1 '^FAIL' $$dir/runs.txt | cut -c 7-)"; \
 	  fi; \
-	done; \
+	done;
+
+bench-fault: $(foreach fault,$(TB_MODEL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
+	@caught=0; missed=0; \
+	$(call tb_catch,$(TB_MODEL_FAULTS),V$(TB_TOP),$(TB_RUNS)) \
+	$(call tb_catch,latency,Vhsa_latency_tb,+test=latency) \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ]
+
+# bank engine alone, with the bypass driven beyond what the partition's ports reach
+TB_BANK_RTL := rtl/hsa_pkg.sv rtl/hsa_clock_gate.sv rtl/hsa_sram.sv rtl/hsa_bank.sv
+TB_BANK_RUNS := +seed=1 +seed=2 +seed=3
+TB_FAULT.prior := s/compare_use_prior <= result_valid && result_address == lookup_address;/compare_use_prior <= 0;/
+TB_FAULT.result := s/compare_use_result <= compare_valid && compare_address == lookup_address;/compare_use_result <= 0;/
+TB_FAULT.address := s/compare_use_result <= compare_valid && compare_address == lookup_address;/compare_use_result <= compare_valid \&\& compare_address[7:2] == lookup_address[7:2] \&\& compare_address[0] == lookup_address[0];/
+TB_BANK_FAULTS := prior result address
+
+$(TB)/bank/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv
+	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(TB_BANK_RTL) tb/hsa_bank_tb.sv)
+
+# from zero and from random register and memory values
+bank-test: $(TB)/bank/Vhsa_bank_tb
+	tb/runs.sh $(TB)/bank/zero $(TB_PERIOD) "$(TB_BANK_RUNS)" $<
+	tb/runs.sh $(TB)/bank/random $(TB_PERIOD) "$(TB_BANK_RUNS)" $< +verilator+rand+reset+2 +verilator+seed+7
+
+$(TB)/fault/%/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv
+	$(call tb_plant,$*,rtl/hsa_bank.sv)
+	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(patsubst rtl/hsa_bank.sv,$(call tb_planted,$*,rtl/hsa_bank.sv),$(TB_BANK_RTL)) tb/hsa_bank_tb.sv)
+
+bank-test-fault: $(foreach fault,$(TB_BANK_FAULTS),$(TB)/fault/$(fault)/Vhsa_bank_tb)
+	@caught=0; missed=0; \
+	$(call tb_catch,$(TB_BANK_FAULTS),Vhsa_bank_tb,$(TB_BANK_RUNS)) \
 	echo "$$caught caught, $$missed missed"; \
 	[ $$missed -eq 0 ]
