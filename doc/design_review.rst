@@ -16,17 +16,17 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - Candidate A (P0 = q) owns layer 0 wire 17. A competitor C at q+47 must still find A live at its even compare in q+50, and the next occupant B of A's slot at q+48 must not find A at its compare in q+51. Clearing A's claim records at the end of the window, at the decision or at reuse breaks one of the two. Either C takes the hit with no displacement and A survives as a ghost, or B loses the hit to its own slot number.
      - high
      - Even-layer records are cleared from q+51 and odd-layer records from q+52, from taps of a (valid, slot) delay line started at P0. A set by the new occupant wins over a clear in the same cycle (specification, Slot reuse).
-     - testbench run ``window`` (competitors 44 to 48 cycles after A, the next occupant at A+48 on A's wires, a competitor at A+47 displacing A on even, odd or all layers), planned: bank pipeline model
+     - testbench run ``window`` (competitors 44 to 48 cycles after A, the next occupant at A+48 on A's wires, a competitor at A+47 displacing A on even, odd or all layers), and the bank pipeline protocol model (``make model``)
    * - R2
      - At full rate with 24 slots every slot is reused 48 cycles after it was allocated. B wrote its parameters at q+48, so A's record, built in q+53, left with B's position, angle, quality and bunch crossing and was sorted on the wrong quality. A new occupant with no even-layer hit kept A's count.
      - high
      - The new occupant's parameters, threshold and arrival phase are written at its P0+6. Its count is cleared in its first update (q+53), and A's decision is taken at that edge from the count and A's own decrements. About 250 flops are added (specification, Slot reuse).
-     - testbench runs ``workload`` (every link at full rate, every record against the reference model) and ``window`` (next occupant at A+48 with A's hits, with none, with odd layers only), planned: bank pipeline model
+     - testbench runs ``workload`` (every link at full rate, every record against the reference model) and ``window`` (next occupant at A+48 with A's hits, with none, with odd layers only), and the bank pipeline protocol model
    * - R3
      - Accesses X and Y reach entry e of one bank one cycle apart. Y reads at edge t+1 but X writes back at t+2. With only writes at or before the read edge forwarded, Y compared against the stale entry and X and Y could both own e.
      - medium
      - An access is served from the write-back results of the two accesses ahead of it in the same bank, the newer first (specification, Bank accesses).
-     - testbench run ``hotspot`` (one entry looked up by every candidate, by every other one and at random gaps), planned: bank pipeline model and a bank test with one entry every cycle
+     - testbench run ``hotspot`` (one entry looked up by every candidate, by every other one and at random gaps), the bank pipeline protocol model, and the bank testbench (``make bank-test``), which looks up one entry every cycle
    * - R4
      - ``rst_n`` is first high in cycle r. The registered reset still holds the input registers at the edge that ends r, so a word in r is lost, and crossing 0 could be counted from r or from r+1, which moves the 69-cycle latency by one.
      - medium
@@ -51,12 +51,12 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - The cell limits of 26,000 and 24,000 are twice the estimates, and the size check accepts 1.5 times the limit, so a synthesized count of three times the estimate still passes.
      - low
      - Not changed. Synthesis settings alone move the count by about half, so the limit stays at twice the estimate. The estimates of 13,000 and 12,000 cells stand, ``SLOTS`` is set from the first synthesis to come nearest them, and the outline fixed at RTL freeze turns later growth into a utilization miss.
-     - planned: record of the first synthesis in runs/
+     - the first-synthesis record in the run table (``runs/first_synthesis.rst``)
    * - R9
      - After reset the SRAM model reads unknown, so an entry's owner slot is unknown. A liveness test written as an indexed read of the claim records gives an unknown and spreads it into the counts.
      - low
      - Liveness is an AND-OR over the held records, which gives 0 for an unknown owner (specification, Claim records).
-     - the testbench runs in the four-state simulator, in which an unknown on the east link fails the beat compare. These runs fail at present on assertions evaluated before the registered reset is known (Ettringite-HSA verification, Results). Planned: the four-state reset simulation that checks every control output
+     - the testbench runs in the four-state simulator (``make bench-4state``), in which an unknown on the east link fails the beat compare, and the four-state reset check (``make xcheck``), which fails on the indexed form of the liveness test
    * - R10
      - It was open which threshold applies to a candidate just ahead of a configuration packet. A candidate in cycle 100 and a packet changing the threshold from 3 to 6 in cycle 103 would take 6 if the slot's write at P0+6 read the port.
      - medium
@@ -66,7 +66,7 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - The rule that two candidates compete when their P0 cycles differ by less than 48 disagreed with the ownership mechanism for three candidates on one hit: A (cycle 0, quality 9), B (30, quality 7), C (50, quality 5). Pairwise, B and C compete and B wins, but B lost the hit to A and holds no claim.
      - medium
      - A lookup competes only with the hit's live owner, and a candidate that lost a hit never competes for it again. C takes the hit, and B keeps none (interface, Hit ownership).
-     - testbench run ``abc`` (A, B and C on one wire, alone and at full rate), planned: bank pipeline model
+     - testbench run ``abc`` (A, B and C on one wire, alone and at full rate), and both protocol models
    * - R12
      - Two survivors of quality 5 in one crossing, one from station 2 in phase 0 and one from station 1 in phase 1, could be sent in either order, so the reference model and a correct design could disagree on the frame.
      - low
