@@ -61,15 +61,21 @@ latency: $(TB)/latency/Vhsa_latency_tb
 	tb/runs.sh $(TB)/latency $(TB_PERIOD) +test=latency $<
 	@grep '^LATENCY' $(TB)/latency/test=latency.log
 
-# Each fault is planted in a copy of the reference model or of the latency
-# testbench under build/, and at least one run must fail on it.
+# Each fault is planted in a copy of the reference model, the latency testbench
+# or an RTL file under build/, and at least one run must fail on it.
 TB_MODEL_FAULTS := tie window two_cycle order threshold
+TB_RTL_FAULTS := test_mode reuse
 TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
 TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
 TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
 TB_FAULT.order := s/return a\[41:40\] < b\[41:40\]/return a[41:40] > b[41:40]/
 TB_FAULT.threshold := s/candidate.count >= candidate.threshold/candidate.count > candidate.threshold/
 TB_FAULT.latency := s/EVEN_LATENCY = 5/EVEN_LATENCY = 4/
+TB_FAULT.test_mode := s/assign reset_n = reset_sampled_n | test_mode;/assign reset_n = reset_sampled_n;/
+TB_FAULT_FILE.test_mode := rtl/hsa_top.sv
+TB_FAULT.reuse := s/claim_set\[1\]\[slot\] = requester_wins && compare_parity/claim_set[1][slot] = requester_wins \&\& (compare_parity || slot == 13)/
+TB_FAULT_FILE.reuse := rtl/hsa_bank.sv
+tb_fault_file = $(or $(TB_FAULT_FILE.$(1)),model/hsa_model.sv)
 
 # $(call tb_plant,FAULT,FILE): a copy of the file with the fault, beside the build
 tb_planted = $(TB)/fault/$(1).$(notdir $(2))
@@ -79,9 +85,10 @@ define tb_plant
 	@! cmp -s $(call tb_planted,$(1),$(2)) $(2) || { echo "fault $(1): nothing planted"; exit 1; }
 endef
 
+# RTL faults build without the RTL's assertions, as the mutation check runs them
 $(TB)/fault/%/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
-	$(call tb_plant,$*,model/hsa_model.sv)
-	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(patsubst model/hsa_model.sv,$(call tb_planted,$*,model/hsa_model.sv),$(TB_BENCH)))
+	$(call tb_plant,$*,$(call tb_fault_file,$*))
+	$(call tb_build,$(@D),$(TB_TOP),$(if $(TB_FAULT_FILE.$*),--no-assert) $(patsubst $(call tb_fault_file,$*),$(call tb_planted,$*,$(call tb_fault_file,$*)),$(TB_RTL) $(TB_BENCH)))
 
 $(TB)/fault/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
 	$(call tb_plant,latency,tb/hsa_latency_tb.sv)
@@ -98,9 +105,9 @@ tb_catch = for fault in $(1); do \
 	  fi; \
 	done;
 
-bench-fault: $(foreach fault,$(TB_MODEL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
+bench-fault: $(foreach fault,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
 	@caught=0; missed=0; \
-	$(call tb_catch,$(TB_MODEL_FAULTS),V$(TB_TOP),$(TB_RUNS)) \
+	$(call tb_catch,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS),V$(TB_TOP),$(TB_RUNS)) \
 	$(call tb_catch,latency,Vhsa_latency_tb,+test=latency) \
 	echo "$$caught caught, $$missed missed"; \
 	[ $$missed -eq 0 ]
