@@ -1,12 +1,12 @@
 Ettringite-HSA verification
 ===========================
 
-The block is verified at its top-level ports against a reference model written from the Ettringite-HSA interface, independently of the RTL. A self-checking testbench drives the four west links, runs the model beside the design and compares the east link in every cycle from the first reset on. A second testbench probes the count registers inside the partitions to measure the lookup latency of every bank. Both were written from the interface alone, with the port lists of ``hsa_top`` and ``hsa_station`` and the package ``hsa_pkg``.
+The block is verified at its top-level ports against a reference model written from the Ettringite-HSA interface, independently of the RTL. A self-checking testbench drives the four west links, runs the model beside the design and compares the east link in every cycle from the first reset on. A second testbench probes the count registers inside the partitions to measure the lookup latency of every bank. Both were written from the interface alone, with the port lists of ``hsa_top`` and ``hsa_station`` and the package ``hsa_pkg``. A third testbench drives one bank engine at its own ports, written from the Ettringite-HSA station units (Bank engine), because the partition never presents it the accesses that its two-deep bypass exists for.
 
 Reference model
 ---------------
 
-The class ``hsa_model`` in ``model/hsa_model.sv`` is called once a cycle with ``rst_n`` and the four link words and returns the ``east_frame`` and ``east_data`` expected in that cycle. It processes the accepted candidates of each station one at a time in arrival order, as the interface defines the outcome (Hit ownership), rather than following the pipeline. It covers:
+The class ``hsa_model`` in ``model/hsa_model.sv`` is called once a cycle with ``rst_n``, ``test_mode`` and the four link words and returns the ``east_frame`` and ``east_data`` expected in that cycle. It processes the accepted candidates of each station one at a time in arrival order, as the interface defines the outcome (Hit ownership), rather than following the pipeline. It covers:
 
 * configuration packets, applied from the cycle after the packet,
 * acceptance by enable, the two-cycle rule and ``SLOTS`` slots held for 48 cycles,
@@ -14,17 +14,20 @@ The class ``hsa_model`` in ``model/hsa_model.sv`` is called once a cycle with ``
 * ownership with liveness a\ :sub:`X` - a\ :sub:`O` < 48, displacement, and no second attempt by a candidate that lost a hit,
 * the decision 48 cycles after arrival with the threshold in effect at arrival,
 * survivor records, and frames at 3X+69 to 3X+71 sorted by quality, arrival phase and station,
-* reset: every word in flight discarded, a word in the first cycle with ``rst_n`` high ignored, cycle 0 one cycle later, outputs 0 until cycle 69.
+* reset: every word in flight discarded, a word in the first cycle with ``rst_n`` high ignored, cycle 0 one cycle later, outputs 0 until cycle 69,
+* ``test_mode``: in a cycle with ``test_mode`` high the block is not held in reset, whatever ``rst_n`` does.
 
-The model's output is unknown until it has seen ``rst_n`` low, and nothing is compared before that.
+The model holds the block in reset in every cycle with ``rst_n`` low and in the first cycle with ``rst_n`` high, unless ``test_mode`` is high in that cycle. This follows the reset register, which is cleared by ``rst_n`` alone and released on the clock, with ``test_mode`` ORed in behind it (Ettringite-HSA interface, Reset and Scan and test). The model's output is unknown until it has first held the block in reset, and nothing is compared before that.
 
 Top-level testbench
 -------------------
 
-``hsa_top_tb`` (``tb/hsa_top_tb.sv``) instantiates ``hsa_top`` as ``dut`` with ``scan_en``, ``test_mode`` and ``scan_in`` tied to 0. Each run builds a schedule of link words and reset cycles before the clock starts. Inputs are driven and outputs sampled at the falling edge, so the bench holds no race with the design's registers. In every cycle it:
+``hsa_top_tb`` (``tb/hsa_top_tb.sv``) instantiates ``hsa_top`` as ``dut`` with ``scan_en`` and ``scan_in`` tied to 0. ``test_mode`` is 0 except in one stretch of the reset run. Each run builds a schedule of link words, reset cycles and test-mode cycles before the clock starts. Inputs are driven and outputs sampled at the falling edge, so the bench holds no race with the design's registers.
+
+``rst_n`` is 1 from time 0, by its declaration, and is driven low a quarter period later, before the first rising edge of the clock. The reset register is asynchronous, and a simulator clears it only on an edge of ``rst_n``, so a reset that started low would leave a register that starts at a random value unreset until the first clock edge. The first reset lasts four cycles. In every cycle the bench:
 
 * compares ``east_frame`` and ``east_data`` with the model, as four-state values, and stops at the first mismatch with the cycle and the expected and seen beats,
-* checks, in a cycle with ``rst_n`` low, that both are 0 a quarter cycle after ``rst_n`` was driven low, so before the end of that cycle,
+* checks, in every cycle in which the block is held in reset, that both are 0 a quarter cycle after the inputs were driven, so before the end of that cycle,
 * collects each frame and checks that records are ordered by the interface's key, that no record follows an empty one and that every record names a candidate the bench sent,
 * measures the end-to-end latency of every survivor from its own record of the cycle the candidate entered and the cycle in which the reset was released, and fails unless every survivor leaves after exactly 69 cycles.
 
@@ -52,7 +55,7 @@ The runs are the plusargs entries of the design description. The last column nam
      - Random traffic with ghosts on all links, packets with thresholds 0 to 15 and enable off, candidates that break the two-cycle rule.
      - all rules
    * - ``+test=hotspot``
-     - One entry looked up by every candidate, by every other one and at random gaps, with rising, equal and falling quality.
+     - One entry looked up by every candidate, by every other one and at random gaps, with rising, equal and falling quality. The partition serves these from the bypass of the access two ahead only. The bypass of the access one ahead is left to the bank testbench.
      - R3
    * - ``+test=window``
      - Competitors 44 to 48 cycles after the owner A, stronger, equal and weaker. The next occupant of A's slot at A+48 on A's wires, with no hit and with odd layers only. A competitor at A+47 displacing A on the even, the odd and all eight layers, four retractions a cycle.
@@ -61,19 +64,21 @@ The runs are the plusargs entries of the design description. The last column nam
      - A (quality 9), B (30 cycles later, 7) and C (50 cycles later, 5) on one wire, alone and at full rate. C takes the hit and B none.
      - R11
    * - ``+test=reset``
-     - One-cycle and six-cycle resets in mid-traffic with frames on the east link. Packets and candidates in the cycle in which ``rst_n`` is first high and in the cycle after it. Threshold and enable back at their reset values.
-     - R4, Reset
+     - One-cycle and six-cycle resets in mid-traffic with frames on the east link. Packets and candidates in the cycle in which ``rst_n`` is first high and in the cycle after it. Threshold and enable back at their reset values. Then ``rst_n`` low for three cycles with ``test_mode`` high (``scan_en`` low) in mid-traffic, with frames on the east link, a candidate in the first of these cycles that displaces an earlier owner and one in the first cycle with ``rst_n`` high. ``test_mode`` rises four cycles ahead of ``rst_n`` and falls five cycles after it, so the reset register has been released. Nothing may be reset.
+     - R4, Reset, Scan and test
    * - ``+test=config``
      - Candidate, packet and candidate in cycles 100 to 102. A threshold change after every candidate. Thresholds 0, 8, 9 and 15, enable off and on next to candidates, and packets in every cycle whose other bits look like strong hits.
      - R5, R10
    * - ``+test=rules``
-     - Duplicate layers (an invalid lower field too), one hit named twice, no valid hit, candidates in every cycle, the edges of the hit fields. An owner with both layers of every bank on wires of their own, challenged by weaker, equal and stronger candidates on the even and the odd layers.
-     - Candidate acceptance
+     - Duplicate layers (an invalid lower field too), one hit named twice, no valid hit, candidates in every cycle, the edges of the hit fields. An owner with both layers of every bank on wires of their own, challenged by weaker, equal and stronger candidates on the even and the odd layers. Then a slot reuse stream on every link (below).
+     - Candidate acceptance, R1
    * - ``+test=order``
      - Eight survivors of one quality in a crossing, and random phases with quality ties.
      - R12
 
-All twelve runs take about 2.5 s together in the simulator on the RTL.
+The slot reuse stream sends a candidate every two cycles on one link, so candidate k+24 always takes the slot that candidate k leaves, whatever the slot is. In case k, A (candidate k) owns one layer of a bank, B (candidate k+24, in A's slot) claims only the other layer of that bank on the same wire, and C (candidate k+25) claims A's hit. C must take it, whatever its quality, because A's window has closed and B holds no claim record of A's layer. A record of A's parity set by B's win on the other parity would make A's entry live again. C then loses the hit on equal or lower quality, or displaces B on higher quality, and either shows in the owned-hit counts. The bank of case k is (k + k div 24) mod 4 and A's layer is even for cases 0 to 95 and odd for cases 96 to 191, so over the 192 cases every slot meets every bank with either layer as A's. The three roles of one candidate fall in three different banks. Every candidate's count is stated by hand (one for each role it has) with threshold 0.
+
+All twelve runs take about 4 s together in the simulator on the RTL.
 
 Figures
 ~~~~~~~
@@ -106,56 +111,130 @@ Bank   Even layer    Odd layer
 
 End-to-end latency in the same runs is 69 cycles.
 
+Bank testbench
+--------------
+
+``hsa_bank_tb`` (``tb/hsa_bank_tb.sv``) instantiates one ``hsa_bank`` with its SRAM and the kit's simulation models. It is run by ``make bank-test`` and not by the sign-off bench check, which takes one top only. In the partition the bank sees an even-layer access and an odd-layer access of one candidate in consecutive cycles, which name different entries, so one entry is looked up at most every other cycle and the bypass from the access one ahead (``compare_use_result``) is never used on a matching address (design review, R3). This testbench drives the bank's ports directly.
+
+A slot that makes an access in cycle n is closed on that parity in cycle n + H + 2, as a window tap would, and is free again from n + H. H is 23, 48 or 8 cycles for seeds 1, 2 and 3. One access in eight may take a slot a cycle early, so that its claim record is set in the cycle in which the previous occupant's record of that parity is closed. The schedule holds:
+
+* one entry looked up every cycle, every other cycle and at gaps of 1 to 5 cycles, with 24 accesses each of rising, equal, falling and random quality,
+* the entry among entries one address bit away from it (every wire bit and the parity bit), one or two cycles apart,
+* two entries in turn, so that the access two ahead names the same entry and the one ahead does not,
+* extra closes of random slots, which end an owner's liveness early,
+* a two-cycle reset with the SRAM still written, followed by the same entries again.
+
+The reference is written from the units document (Bank engine). It keeps the owner and quality of every entry that has been written and the held bit and wire of every claim record. In the compare cycle t+3 of an access presented in cycle t, the owner is live when its record of the access's parity is held with the access's wire. The requester wins when the owner is not live or its quality is higher, a live owner it beats is displaced, and the records then change at the edge, clears first and the requester's set last, so that a set wins over a clear. A reset clears the records and leaves the entries. In every cycle the testbench compares ``result_won`` and ``result_displaced`` with the reference's result of the access presented four cycles earlier, and with 0 where there is none, because the response crossbar adds the four banks' results in every cycle. A run fails unless it saw displacements, ties, losses, compares on the entry of the access one ahead and on that of the access two ahead only, and a set that met a close.
+
 Make targets
 ------------
 
-==================  ==========================================================================
-Target              Action
-==================  ==========================================================================
-``bench``           builds the bench in the simulator under ``build/tb/verilator`` and runs
-                    every plusargs entry of the design description, one log each
-``bench-4state``    the same runs in the four-state simulator under ``build/tb/four-state``
-``latency``         builds and runs the latency testbench, prints the ``LATENCY`` lines
-``bench-fault``     plants each fault below in a copy under ``build/tb/fault`` and fails
-                    unless at least one run fails on it
-==================  ==========================================================================
+====================  ==========================================================================
+Target                Action
+====================  ==========================================================================
+``bench``             builds the bench in the simulator under ``build/tb/verilator`` and runs
+                      every plusargs entry of the design description, one log each
+``bench-4state``      the same runs in the four-state simulator under ``build/tb/four-state``
+``bench-starts``      every run from 20 random register and memory values (seeds 1 to 20) and
+                      from all ones, on a build that gives every register its own random value,
+                      with the RTL's assertions, under ``build/tb/starts``
+``latency``           builds and runs the latency testbench, prints the ``LATENCY`` lines
+``bench-fault``       plants each fault below in a copy under ``build/tb/fault`` and fails
+                      unless at least one run fails on it
+``bank-test``         the bank testbench with seeds 1 to 3, from zero and from a random start
+``bank-test-fault``   plants each bank fault below and fails unless a bank run fails on it
+====================  ==========================================================================
 
-A run passes when the simulator exits 0, its last line is ``BENCH PASS`` and no line reads ``BENCH FAIL``. Each target closes with the number of runs passed and failed. The simulator builds with four jobs and simulates on one thread.
+A run passes when the simulator exits 0, its last line is ``BENCH PASS`` and no line reads ``BENCH FAIL``. Each target closes with the number of runs passed and failed. The simulator builds with four jobs and simulates on one thread. RTL faults are built without the RTL's assertions, as the mutation check of the sign-off command runs the design, so that a fault is caught by a run and not by an assertion.
 
-=============  ===================================  =======================================
+=============  ===================================  ===================================================
 Fault          Planted in                           Change
-=============  ===================================  =======================================
+=============  ===================================  ===================================================
 tie            reference model                      equal quality displaces the owner
 window         reference model                      liveness ends one cycle early
 two_cycle      reference model                      the rule looks two cycles back
 order          reference model                      arrival phase sorted descending
 threshold      reference model                      the count must exceed the threshold
+test_mode      ``hsa_top``                          ``test_mode`` no longer holds the reset off
+reuse          ``hsa_bank``                         the odd-layer record of slot 13 set by an
+                                                    even-layer win
 latency        latency testbench                    expected even-layer latency of 4
-=============  ===================================  =======================================
+prior          ``hsa_bank`` (bank testbench)        the bypass from the access two ahead removed
+result         ``hsa_bank`` (bank testbench)        the bypass from the access one ahead removed
+address        ``hsa_bank`` (bank testbench)        wire bit 1 left out of the one-ahead compare
+=============  ===================================  ===================================================
 
 Results
 -------
 
 On the RTL of this revision:
 
-==================  ===========================================================================
-Target              Result
-==================  ===========================================================================
-``bench``           12 passed, 0 failed, throughput 240.50 M/s at 8.316 ns, 24 slots, end-to-end
-                    69 cycles in every run
-``latency``         passed, 5 and 6 cycles in every bank of every station, end-to-end 69
-``bench-fault``     6 caught, 0 missed
-``bench-4state``    12 passed, 0 failed, with the same traffic and figures as in the two-state
-                    simulator
-==================  ===========================================================================
+====================  ===========================================================================
+Target                Result
+====================  ===========================================================================
+``bench``             12 passed, 0 failed, throughput 240.50 M/s at 8.316 ns, 24 slots, end-to-end
+                      69 cycles in every run
+``bench-4state``      12 passed, 0 failed, with the same traffic and figures as in the two-state
+                      simulator
+``bench-starts``      every run passes from each of the 21 starts, with the RTL's assertions
+``latency``           passed, 5 and 6 cycles in every bank of every station, end-to-end 69
+``bench-fault``       8 caught, 0 missed (test_mode only by ``reset``, reuse only by ``rules``)
+``bank-test``         6 passed, 0 failed
+``bank-test-fault``   3 caught, 0 missed, each in all three seeds
+====================  ===========================================================================
 
-The runs were also made by hand with the RTL in the two-state simulator from random register and memory values, as the sign-off check of the netlists starts them, and from all ones. All twelve runs pass from 20 random starts and from all ones when the immediate assertions of the RTL are left out. With the assertions, two of the 20 random starts stop at the first clock edge on an assertion in ``hsa_frame`` while ``rst_n`` is low.
+On the previous revision of the bench, in which ``rst_n`` was low from time 0, starts 16 and 20 failed every run at the first clock edge on the first survivor-protocol assertion in ``hsa_frame`` (``!(arrived[s] && arrived_before[s])``), because the reset register had not been cleared yet and the assertion was not disabled. The bank testbench's runs show each of the cases it must exercise hundreds of times.
+
+============  ======  ========  =========  ====  ============  =============  ===========
+Seed          H       Results   Displaced  Ties  One ahead     Two ahead      Set meets
+                                                 (same entry)  only           close
+============  ======  ========  =========  ====  ============  =============  ===========
+1             23      1,000     162        120   349           337            3
+2             48      716       130        66    195           232            5
+3             8       1,000     204        116   331           340            2
+============  ======  ========  =========  ====  ============  =============  ===========
+
+Sign-off checks on the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command was run on this revision with ``--only lock,design,bench,coverage,mutants`` (6 cores, about 8 minutes). Lock, design, bench, coverage and mutants passed. Coverage is 100% of 359 lines and 109 branches. The bench check took 38 s with its build, and the twelve runs take about 4 s of that.
+
+================  ======================  ============================================
+Mutant draw       Caught                  Not counted
+================  ======================  ============================================
+all modules       28 of 30 (bar 26)       1 proved equivalent, 2 set aside by rule
+control logic     19 of 20 (bar 14)       none
+================  ======================  ============================================
+
+Numbers 90 and 91, which survived the previous bench, make a bank of station 2 set its even-layer claim record on an odd-layer win. Rebuilt with the previous bench and model, the mutated design passed all twelve runs with either. The rules case that had been added for them challenged an owner's layers one by one, in whatever slot the owner had, and never reused the slot. The present bench fails ``rules`` with both, in the slot reuse stream, and ``reset`` with 90. The ``reuse`` fault above is the same kind of fault in the odd-layer record of one slot, and only the slot reuse stream catches it. Numbers 5 and 95, ``test_mode`` stuck at 0 in a partition's internal reset, are no longer drawn. The same fault in the top's internal reset is caught by the ``reset`` run (the ``test_mode`` fault above). In a partition it cannot be shown at the ports, because the partition's ``rst_n`` is the top's internal reset, which already holds ``test_mode``, so ``rst_n | test_mode`` equals ``rst_n`` in the block as placed. A planted copy passed every run.
+
+Three mutants survive. No stimulus at the top's ports can show them, because each changes the design only in states that cannot be reached from reset. The command's proof starts from zeros with the SRAM's read data left free, and it did not settle them in its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Number
+     - Change
+     - Why no run reaches it
+   * - 15
+     - ``entry_owner == slot`` stuck at 1 in a bank's liveness (``owner_live``)
+     - The term is redundant whenever a record matches. A slot's record is set to wire w of a parity only at the edge at which the slot wins that entry and the entry takes the slot as owner. The owner changes only when another slot wins the entry, and that slot sees the record match and the owner live (through the bypass where needed), so the old owner is displaced and its record cleared at the same edge. Records are otherwise only cleared. So a matching record always belongs to the entry's owner, and dropping the owner compare changes no result. The SRAM's power-up contents cannot break this, because no record names an entry that has not been written since reset.
+   * - 29
+     - ``u_slots.g_slot[5].data`` never reset
+     - The slot's parameters and threshold are read only for a valid decision, at q+53 of the slot's candidate, and that candidate wrote them at the edge that ends q+5. A reset empties the window delay line, so no decision reaches a slot that has not been written since the reset.
+   * - 108
+     - a displaced owner's odd-layer record not cleared (``displaced[slot] && compare_parity`` stuck at 0)
+     - The stale record names the entry that the owner lost. It could only make that entry live again if the entry's owner were the same slot, and the owner changes only by a win, which sets the record to that wire anyway. Within the window the slot makes no second access on that layer, and its odd-layer close at q+51 clears the record before its next occupant's first odd-layer compare at q+52. The RTL's assertion that at most one record matches the compared entry does fire on this fault, but mutants run without assertions.
+
+The arguments for 15 and 108 also hold at the bank's own ports, where a slot may look up one entry any number of times, so the bank testbench cannot reach them either. Planted in every slot of every bank and built without assertions, each of the two passed all twelve runs and the three bank runs. Number 25, bit 1 of the lookup address stuck at 0 in the one-ahead bypass compare, was set aside by rule. It cannot show at the top's ports (consecutive accesses of one bank differ in parity), but the bank testbench catches a fault of the same compare (``address`` above).
 
 Not checked
 -----------
 
 * A candidate refused for want of a slot. With 24 slots and the two-cycle rule no candidate is ever refused, so the slot check is only reachable with ``SLOTS`` below 24, which no run builds.
-* ``scan_out`` and the scan and test inputs. They are tied to 0, and the interface gives no value for ``scan_out`` in functional mode.
+* ``scan_out``, ``scan_en`` and ``scan_in``. They are tied to 0, and the interface gives no value for ``scan_out`` in functional mode. ``test_mode`` is only raised in functional mode, with ``scan_en`` low, and never across the release of the reset register.
 * The partition ports (``surv_data`` in cycle a+56 with the slot number in bits [46:42]). Only the top-level ports are compared.
 * Lookup latency under contention. The latency testbench sends one candidate per link at a time.
+* The bank testbench is run only in the two-state simulator, and only on the bank. The other units have no testbench of their own.
 * The bench is not run on netlists here. Gate-level runs are made by the sign-off command.
