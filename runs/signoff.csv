@@ -1,0 +1,16 @@
+name,figure,value
+hsa_station,bench_end_to_end_cycles,69
+hsa_station,bench_slots,24
+hsa_station,bench_throughput_mcps,240.5
+hsa_station,cell_area_um2,379602
+hsa_station,core_area_um2,1.16258e+06
+hsa_station,die_area_um2,1.192e+06
+hsa_station,excepted_endpoints,0
+hsa_station,exceptions,4
+hsa_station,hold_slack_ns,0.069939
+hsa_station,period_ns,8.316
+hsa_station,power_mw,18.531
+hsa_station,setup_slack_ns,2.17383
+hsa_station,synth_cells,10687
+hsa_station,timed_endpoints,19952
+hsa_station,wire_length_um,857053
