@@ -13,7 +13,7 @@ module hsa_latency_tb;
   localparam int ROUND_CYCLES = END_TO_END_CYCLES + 20;
 
   logic                   clk;
-  logic                   rst_n;
+  logic                   rst_n = 1'b1;
   logic [STATIONS-1:0]    west_valid;
   logic [LINK_BITS-1:0]   west_data [STATIONS];
   logic [EAST_BITS-1:0]   east_data;
@@ -183,7 +183,6 @@ module hsa_latency_tb;
 
   initial begin
     clk = 0;
-    rst_n = 0;
     west_valid = '0;
     for (int s = 0; s < STATIONS; s++)
       west_data[s] = '0;
@@ -198,6 +197,9 @@ module hsa_latency_tb;
     period_ns = 8.316;
     void'($value$plusargs("period_ns=%f", period_ns));
 
+    // rst_n falls before the first rising edge, as in the top-level bench
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
