@@ -183,7 +183,7 @@ Target                Result
 ``bank-test-fault``   3 caught, 0 missed, each in all three seeds
 ====================  ===========================================================================
 
-On the previous revision of the bench, in which ``rst_n`` was low from time 0, starts 16 and 20 failed every run at the first clock edge on the first survivor-protocol assertion in ``hsa_frame`` (``!(arrived[s] && arrived_before[s])``), because the reset register had not been cleared yet and the assertion was not disabled. The bank testbench's runs show each of the cases it must exercise hundreds of times.
+On the previous revision of the bench, in which ``rst_n`` was low from time 0, starts 16 and 20 failed every run at the first clock edge on the first survivor-protocol assertion in ``hsa_frame`` (``!(arrived[s] && arrived_before[s])``), because the reset register had not been cleared yet and the assertion was not disabled. The latency testbench now drives its reset the same way, and passed by hand from random starts 3, 16 and 20 and from all ones. The bank testbench's runs show each of the cases it must exercise hundreds of times.
 
 ============  ======  ========  =========  ====  ============  =============  ===========
 Seed          H       Results   Displaced  Ties  One ahead     Two ahead      Set meets
