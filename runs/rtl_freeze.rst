@@ -1,0 +1,19 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 98a4b93. That commit made the last change for a report: the reset is asserted at once and released on the clock, and clock gates are held open during reset, after the partition's first whole sign-off failed gate-level simulation from random starts (``station_signoff_1.rst``). After the freeze an RTL change needs a reason from a report, a review or a failing test, and is recorded here.
+
+=====================================  =================  ==========================================
+Figure at the freeze                   Value              Source
+=====================================  =================  ==========================================
+Partition, synthesized cells           10,691             synthesis log, station-3
+Partition, logic cells (sign-off)      10,432 of 26,000   sign-off size check, station-3
+Partition, registers                   3,834
+Top, synthesized cells                 5,435              synthesis log, top-4
+Top, registers                         2,209
+Partition core                         1,320.0 x 880.74   fixed from here on
+Partition placed utilization           52.4%              sign-off placement check, station-3
+Coverage, lines and branches           100% and 100%      sign-off coverage check
+=====================================  =================  ==========================================
+
+Coverage runs in CI from this point, with mutants, beside the bench.
