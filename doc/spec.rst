@@ -303,6 +303,21 @@ shift     fast    1.578 (``scan_in``)          1.668 (``scan_out``)         0.04
 
 The survivor outputs of ``u_station1`` have almost no early margin, so a partition rebuilt with faster survivor outputs must be checked flat again for hold at the frame builder. Bits [47:40] of ``surv_data`` are not read at the top, which takes the arrival phase and the station from its own counters.
 
+Protocol decisions
+------------------
+
+Hit ownership was model-checked before the bank and slot RTL was written, in a message model and a cycle-by-cycle model of one bank's pipeline (Ettringite-HSA protocol models). Writing them required the following rules, which the design follows.
+
+* Equal quality keeps the live owner. A requester that loses writes nothing, holds no claim record and never competes for that hit again.
+* Port B writes only when the requester wins, so only a win loads a write-back (bypass) register. Of the two bypass registers the newer one wins, and a read in the cycle of a write to the same address returns the old contents.
+* Claim records are not bypassed, because they change at the edge that ends the compare and the next compare reads them one cycle later.
+* A set by the next occupant wins over a close of the same record in the same cycle. With the hand-on at exactly 48 cycles the set comes one cycle after the close, so the priority is never used at full rate.
+* A displaced owner whose window has closed is never live again, is not displaced and gets no retraction.
+* At q+53 a decrement belongs to the old occupant's decision and an increment to the next occupant.
+* Slots may be allocated in any free order, and the SRAM may power up with any contents.
+
+Each fault that the models were shown to find (early reallocation, a close that overtakes its own claim result, records cleared at q+48 or at the decision, one bypass register instead of two) is given as a stimulus at the link in that document, and the testbench runs carry these cases.
+
 Verification
 ------------
 
