@@ -120,8 +120,8 @@ station-gds: $(STATION)/final.gds
 # abstract and timing views, one corner a session
 VIEW_CORNERS := slow typ fast
 $(STATION)/views.sha256: $(STATION)/final.def FORCE
-	@flow/stamp.sh $@ $< flow/views.tcl $(STATION_SDC)
-$(STATION)/views/hsa_station.lef: $(STATION)/views.sha256
+	@flow/stamp.sh $@ $< flow/views.tcl flow/station.tcl $(STATION_SDC)
+$(STATION)/views/hsa_station.lef $(VIEW_CORNERS:%=$(STATION)/views/hsa_station_%.lib) &: $(STATION)/views.sha256
 	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,flow/views.tcl,views_$(corner),VIEW_CORNER=$(corner));)
 station-views: $(STATION)/views/hsa_station.lef
 

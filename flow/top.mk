@@ -25,7 +25,7 @@ TOP_ENV := MACRO_LEFS="$(MACRO_LEFS) $(STATION)/views/hsa_station.lef" \
 TOP_SESSION := flow/kit.tcl flow/top.tcl flow/open.tcl flow/report.tcl $(PNR_HOOKS) $(TOP_SDC)
 top_stage = $(call run_level,$(TOP),top,$(1),$(2),$(TOP_ENV) $(3))
 
-.PHONY: top-floorplan top-place top-early top-cts top-route top-final top-gds top-picture
+.PHONY: top-floorplan top-place top-early top-cts top-route top-final top-gds top-views top-picture
 
 # floorplan, scan flops and power grid
 $(TOP)/floorplan.sha256: $(TOP)/synth.v $(STATION)/views/hsa_station.lef FORCE
@@ -61,6 +61,13 @@ $(TOP)/final.gds: $(TOP)/final.def $(STATION)/final.gds flow/gds.py
 	$(TOP_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd gds=$@ > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
 	tail -n 1 $(TOP)/logs/gds.log
 top-gds: $(TOP)/final.gds
+
+# abstract and timing views, one corner a session, as the partition's
+$(TOP)/views.sha256: $(TOP)/final.def FORCE
+	@flow/stamp.sh $@ $< $(STATION_VIEWS) flow/views.tcl flow/top.tcl $(TOP_SDC)
+$(TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(TOP)/views/hsa_top_%.lib) &: $(TOP)/views.sha256
+	$(foreach corner,$(VIEW_CORNERS),$(call top_stage,flow/views.tcl,views_$(corner),VIEW_CORNER=$(corner));)
+top-views: $(TOP)/views/hsa_top.lef
 
 runs/hsa_top.png: $(TOP)/final.def flow/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \

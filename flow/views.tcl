@@ -1,4 +1,5 @@
 # One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+source flow/$::env(LEVEL).tcl
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 set corner $::env(VIEW_CORNER)
@@ -16,13 +17,13 @@ read_db $build/final.odb
 # The view leaves out the port drivers, which would be counted into every arc.
 set ::port_drivers 0
 set ::clock_tree_built 1
-read_sdc constraints/hsa_station_func.sdc
+read_sdc constraints/${design}_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 file mkdir $build/views
-write_timing_model -library_name hsa_station_$corner -cell_name hsa_station $build/views/hsa_station_$corner.lib
-# The top routes beside the partition and never across it, so every layer in use is blocked whole.
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+# A hardened block is routed around and never across, so every layer in use is blocked whole.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/hsa_station.lef
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 }
