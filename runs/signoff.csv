@@ -14,3 +14,19 @@ hsa_station,setup_slack_ns,2.17383
 hsa_station,synth_cells,10687
 hsa_station,timed_endpoints,19952
 hsa_station,wire_length_um,857053
+hsa_top,bench_end_to_end_cycles,69
+hsa_top,bench_slots,24
+hsa_top,bench_throughput_mcps,240.5
+hsa_top,cell_area_um2,221331
+hsa_top,core_area_um2,6.19827e+06
+hsa_top,die_area_um2,6.26282e+06
+hsa_top,excepted_endpoints,0
+hsa_top,exceptions,4
+hsa_top,hold_slack_ns,0.081224
+hsa_top,period_ns,8.316
+hsa_top,power_mw,88.115
+hsa_top,setup_slack_ns,2.81173
+hsa_top,synth_cells,5431
+hsa_top,throughput_per_slot,10.0208
+hsa_top,timed_endpoints,12442
+hsa_top,wire_length_um,797917
