@@ -9,6 +9,7 @@ export THREADS
 include $(wildcard tools/*.mk)
 include $(wildcard flow/flow.mk)
 include $(wildcard flow/top.mk)
+include $(wildcard flow/handoff.mk)
 include $(wildcard checks/checks.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard protocol/protocol.mk)
