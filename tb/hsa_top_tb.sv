@@ -794,6 +794,67 @@ package hsa_stimulus_pkg;
         put(link, 798, packet(0, 1));
         slot_reuse_stream(link, 800 + link);
       end
+
+      // one layer of a bank displaced, the other still live, threshold 1
+      for (int link = 0; link < STATIONS; link++) begin
+        put(link, 1300 + link, packet(1, 1));
+        other_layer_stream(link, 1302 + link);
+      end
+    endfunction
+
+    // A (owner of both layers of a bank), B (stronger, one of the layers),
+    // C (weaker or equal, the other layer) and D (the same hit as C), each
+    // spacing cycles after the one before. C must lose, because a displaced
+    // owner loses only its record of the layer taken, and D takes the hit from
+    // A when stronger and loses it when equal.
+    function void other_layer_case(int link, int n, int bank, bit odd_taken, bit stronger_later, int spacing, int tube);
+      word_t a, b, c, d;
+      int a_quality;
+      int b_quality;
+      int c_quality;
+      int d_quality;
+      int taken;
+      int kept;
+      int taken_tube;
+      int kept_tube;
+      a_quality = 4 + random_below(8);
+      b_quality = a_quality + 1 + random_below(15 - a_quality);
+      c_quality = random_below(a_quality + 1);
+      d_quality = a_quality + 1 + random_below(15 - a_quality);
+      if (!stronger_later)
+        d_quality = a_quality;
+      taken = 2 * bank + odd_taken;
+      kept = 2 * bank + !odd_taken;
+      taken_tube = odd_taken ? 127 - tube : tube;
+      kept_tube = odd_taken ? tube : 127 - tube;
+
+      a = candidate(a_quality);
+      a = with_hit(a, bank, 2 * bank, tube);
+      a = with_hit(a, 7 - bank, 2 * bank + 1, 127 - tube);
+      b = with_hit(candidate(b_quality), 2 * bank + 1 - odd_taken, taken, taken_tube);
+      c = with_hit(candidate(c_quality), 6 - bank, kept, kept_tube);
+      d = with_hit(candidate(d_quality), bank + 1, kept, kept_tube);
+      send(link, n, a, stronger_later ? MUST_DROP : 1);
+      send(link, n + spacing, b, 1);
+      send(link, n + 2 * spacing, c, MUST_DROP);
+      send(link, n + 3 * spacing, d, stronger_later ? 1 : MUST_DROP);
+    endfunction
+
+    // A stream at full rate, in which candidate p takes slot p mod SLOTS. A
+    // round holds the four roles of one case in each bank, in the order A of
+    // every bank, then B, C and D, and ends with an empty candidate, so that
+    // A moves to another slot in the next round. Over the rounds every slot
+    // is A's in every bank with either layer taken.
+    function void other_layer_stream(int link, int n);
+      int round_length;
+      round_length = 4 * BANKS + 1;
+      for (int round = 0; round < 2 * SLOTS; round++) begin
+        int first;
+        first = n + 2 * round_length * round;
+        for (int bank = 0; bank < BANKS; bank++)
+          other_layer_case(link, first + 2 * bank, bank, round / SLOTS, round % 2, 2 * BANKS, BANKS * round + bank);
+        send(link, first + 2 * (round_length - 1), empty_candidate(random_below(16)), MUST_DROP);
+      end
     endfunction
 
     // layer of slot reuse case k, or the other layer of its bank

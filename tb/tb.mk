@@ -64,7 +64,7 @@ latency: $(TB)/latency/Vhsa_latency_tb
 # Each fault is planted in a copy of the reference model, the latency testbench
 # or an RTL file under build/, and at least one run must fail on it.
 TB_MODEL_FAULTS := tie window two_cycle order threshold
-TB_RTL_FAULTS := test_mode reuse
+TB_RTL_FAULTS := test_mode reuse clear_even clear_odd
 TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
 TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
 TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
@@ -75,6 +75,10 @@ TB_FAULT.test_mode := s/assign reset_n = reset_sampled_n | test_mode;/assign res
 TB_FAULT_FILE.test_mode := rtl/hsa_top.sv
 TB_FAULT.reuse := s/claim_set\[1\]\[slot\] = requester_wins && compare_parity/claim_set[1][slot] = requester_wins \&\& (compare_parity || slot == 13)/
 TB_FAULT_FILE.reuse := rtl/hsa_bank.sv
+TB_FAULT.clear_even := s/(displaced\[slot\] && !compare_parity)/(displaced[slot] \&\& (slot == 18 ? compare_parity : !compare_parity))/
+TB_FAULT_FILE.clear_even := rtl/hsa_bank.sv
+TB_FAULT.clear_odd := s/(displaced\[slot\] && compare_parity)/(displaced[slot] \&\& (slot == 18 ? !compare_parity : compare_parity))/
+TB_FAULT_FILE.clear_odd := rtl/hsa_bank.sv
 tb_fault_file = $(or $(TB_FAULT_FILE.$(1)),model/hsa_model.sv)
 
 # $(call tb_plant,FAULT,FILE): a copy of the file with the fault, beside the build
