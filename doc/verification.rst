@@ -70,7 +70,7 @@ The runs are the plusargs entries of the design description. The last column nam
      - Candidate, packet and candidate in cycles 100 to 102. A threshold change after every candidate. Thresholds 0, 8, 9 and 15, enable off and on next to candidates, and packets in every cycle whose other bits look like strong hits.
      - R5, R10
    * - ``+test=rules``
-     - Duplicate layers (an invalid lower field too), one hit named twice, no valid hit, candidates in every cycle, the edges of the hit fields. An owner with both layers of every bank on wires of their own, challenged by weaker, equal and stronger candidates on the even and the odd layers. Then a slot reuse stream on every link (below).
+     - Duplicate layers (an invalid lower field too), one hit named twice, no valid hit, candidates in every cycle, the edges of the hit fields. An owner with both layers of every bank on wires of their own, challenged by weaker, equal and stronger candidates on the even and the odd layers. Then a slot reuse stream and an other-layer stream on every link (below).
      - Candidate acceptance, R1
    * - ``+test=order``
      - Eight survivors of one quality in a crossing, and random phases with quality ties.
@@ -78,7 +78,9 @@ The runs are the plusargs entries of the design description. The last column nam
 
 The slot reuse stream sends a candidate every two cycles on one link, so candidate k+24 always takes the slot that candidate k leaves, whatever the slot is. In case k, A (candidate k) owns one layer of a bank, B (candidate k+24, in A's slot) claims only the other layer of that bank on the same wire, and C (candidate k+25) claims A's hit. C must take it, whatever its quality, because A's window has closed and B holds no claim record of A's layer. A record of A's parity set by B's win on the other parity would make A's entry live again. C then loses the hit on equal or lower quality, or displaces B on higher quality, and either shows in the owned-hit counts. The bank of case k is (k + k div 24) mod 4 and A's layer is even for cases 0 to 95 and odd for cases 96 to 191, so over the 192 cases every slot meets every bank with either layer as A's. The three roles of one candidate fall in three different banks. Every candidate's count is stated by hand (one for each role it has) with threshold 0.
 
-All twelve runs take about 4 s together in the simulator on the RTL.
+The other-layer stream follows at threshold 1, again with a candidate every two cycles and every slot free at its start, so the p-th candidate of the stream takes slot p mod 24. In each case A owns the even and the odd layer of one bank on wires of their own. B, stronger than A, claims one of the two hits 8 cycles later. C, weaker than A or equal, claims A's other hit 8 cycles after B, and D claims it again 8 cycles after C, stronger than A or equal. All of them fall inside A's window. B displaces A from one layer only, so A's record of the other layer must still be held. C must therefore lose, and D either takes the hit from A (A drops, D survives with one hit) or loses it on the tie (A survives with one hit, D drops). B survives with one hit. A round holds one case in each bank, sent as the four A, the four B, the four C and the four D, followed by an empty candidate, 17 candidates in all. The empty candidate moves A to another slot in the next round, so over 48 rounds A takes every slot once in every bank with the even layer taken (rounds 0 to 23) and once with the odd layer taken (rounds 24 to 47). If a displacement cleared A's record of the other layer, C would take the hit without a displacement and survive, and D would then displace C instead of A, so A would survive when D is stronger.
+
+All twelve runs take about 3.5 s together in the simulator on the RTL.
 
 Figures
 ~~~~~~~
@@ -158,6 +160,12 @@ threshold      reference model                      the count must exceed the th
 test_mode      ``hsa_top``                          ``test_mode`` no longer holds the reset off
 reuse          ``hsa_bank``                         the odd-layer record of slot 13 set by an
                                                     even-layer win
+clear_even     ``hsa_bank``                         the even-layer record of slot 18 cleared by an
+                                                    odd-layer displacement instead of an even-layer
+                                                    one
+clear_odd      ``hsa_bank``                         the odd-layer record of slot 18 cleared by an
+                                                    even-layer displacement instead of an odd-layer
+                                                    one
 latency        latency testbench                    expected even-layer latency of 4
 prior          ``hsa_bank`` (bank testbench)        the bypass from the access two ahead removed
 result         ``hsa_bank`` (bank testbench)        the bypass from the access one ahead removed
@@ -167,7 +175,7 @@ address        ``hsa_bank`` (bank testbench)        wire bit 1 left out of the o
 Results
 -------
 
-On the RTL of this revision:
+On the RTL of this revision, with the other-layer stream in the bench:
 
 ====================  ===========================================================================
 Target                Result
@@ -178,7 +186,8 @@ Target                Result
                       simulator
 ``bench-starts``      every run passes from each of the 21 starts, with the RTL's assertions
 ``latency``           passed, 5 and 6 cycles in every bank of every station, end-to-end 69
-``bench-fault``       8 caught, 0 missed (test_mode only by ``reset``, reuse only by ``rules``)
+``bench-fault``       10 caught, 0 missed (test_mode only by ``reset``, reuse and clear_even only
+                      by ``rules``)
 ``bank-test``         6 passed, 0 failed
 ``bank-test-fault``   3 caught, 0 missed, each in all three seeds
 ====================  ===========================================================================
@@ -194,10 +203,10 @@ Seed          H       Results   Displaced  Ties  One ahead     Two ahead      Se
 3             8       1,000     204        116   331           340            2
 ============  ======  ========  =========  ====  ============  =============  ===========
 
-Sign-off checks on the RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off checks of the top on the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command was run on this revision with ``--only lock,design,bench,coverage,mutants`` (6 cores, about 8 minutes). Lock, design, bench, coverage and mutants passed. Coverage is 100% of 359 lines and 109 branches. The bench check took 38 s with its build, and the twelve runs take about 4 s of that.
+The sign-off command was run on the top with ``--only lock,design,bench,coverage,mutants`` (6 cores, about 8 minutes), with the bench as it was before the other-layer stream was added, and has not been rerun since. Lock, design, bench, coverage and mutants passed. Coverage is 100% of 359 lines and 109 branches. The bench check took 38 s with its build, and the twelve runs take about 4 s of that.
 
 ================  ======================  ============================================
 Mutant draw       Caught                  Not counted
@@ -229,6 +238,50 @@ Three mutants survive. No stimulus at the top's ports can show them, because eac
 
 The arguments for 15 and 108 also hold at the bank's own ports, where a slot may look up one entry any number of times, so the bank testbench cannot reach them either. Planted in every slot of every bank and built without assertions, each of the two passed all twelve runs and the three bank runs. Number 25, bit 1 of the lookup address stuck at 0 in the one-ahead bypass compare, was set aside by rule. It cannot show at the top's ports (consecutive accesses of one bank differ in parity), but the bank testbench catches a fault of the same compare (``address`` above).
 
+Mutants of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's mutation check (``--only mutants`` on the partition's configuration, four jobs, 170 s) runs the top-level bench with all four stations replaced by the mutated ``hsa_station``. It was run on this revision.
+
+================  ======================  ============================================
+Mutant draw       Caught                  Not counted
+================  ======================  ============================================
+all modules       26 of 30 (bar 26)       2 proved equivalent
+control logic     18 of 20 (bar 14)       1 proved equivalent
+================  ======================  ============================================
+
+Number 20 inverts ``!compare_parity`` in the even-layer record clear of slot 18 in bank 0, so that an owner displaced on the odd layer loses its even-layer record as well, and one displaced on the even layer keeps it. It passed all twelve runs of the bench before the other-layer stream, and ``rules`` now fails on it in that stream. The same fault was planted by hand in one slot of one bank of one station at a time, for every slot, bank and station, and also with the odd-layer clear inverted instead (768 copies, built without assertions). ``rules`` failed on every one. The ``clear_even`` and ``clear_odd`` faults above plant the two in slot 18 of every bank of every station.
+
+Six mutants survive. None of them can be shown at the top's ports, for the reasons below. Every input of the top is synchronous to ``clk``, and ``test_mode`` can hold the internal reset off only in whole cycles, so an internal reset always spans at least one rising edge. In the mutation check a register that is never reset is loaded from its input on every edge, also in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Number
+     - Change
+     - Why no run reaches it
+   * - 16
+     - ``lookup_address`` of bank 1 never reset
+     - Its input ``request_address`` is reset, so the register is 0 from the first edge of every reset, as in the design, and the two hold the same state from then on. Before that edge it feeds only registers that are themselves held in reset.
+   * - 22
+     - ``u_slots.stage_slot`` never reset
+     - The window delay line keeps shifting slot numbers during a reset, so a reset of n edges leaves slot numbers from before it in stages n+1 to 52, where the design holds zeros. ``stage_valid`` is reset in both, and a stage's valid bit and slot number move together, so a stage that is valid after the reset holds the slot of its own candidate in both. Every use of a stage's slot is qualified by that stage's valid bit: the slot release, both close taps, the slot write, the count updates, and the decision, which reaches the survivor record only through ``decision_valid``.
+   * - 25
+     - ``entry_owner == slot`` stuck at 1 in bank 3's ``owner_live``
+     - The change of number 15 of the top's draw, and the argument given there holds: a held record always names an entry whose owner is the record's slot.
+   * - 27
+     - bit 6 of bank 2's ``request_address`` inverted at the register output
+     - Every reader of the address sees the same inverted bit: the SRAM's read port, and through ``lookup_address`` and ``compare_address`` its write port, both bypass compares, the compared wire and the wire stored in a claim record. Every comparison is between two such values, so the bank works as the design with wire w of each layer kept in SRAM row w XOR 64 and its records holding w XOR 64. Its results carry no address. They could differ only if the design's results depended on the SRAM's contents at reset, and they do not, because an entry is only read as live through a held record, and a record is only set together with a write of its entry. The reset value seen (64) only travels down the pipeline with the valid bits low.
+   * - 92
+     - ``request_valid`` of bank 3 never reset
+     - Its input ``access_valid`` comes from ``odd_valid`` of the request crossbar and from ``p0_valid``, both reset, so the register is 0 from the first edge of every reset, as in the design. The only difference is at that edge, when a lookup that was in flight as the reset was asserted still enables an SRAM read. The read is of row 0, because ``request_address`` is already reset, and it changes no entry. Its data reach the compare only through ``stored_owner`` and ``stored_quality``, which are reset at the same time and reloaded on every edge, and a compare with ``compare_valid`` high always uses the read of its own lookup. So a reset while a lookup is in flight shows nothing at the ports.
+   * - 102
+     - ``requester_wins`` stuck at 1 in bank 0's odd-layer record set
+     - ``compare_parity`` is 1 only with ``compare_valid``, because the parity bit travels with the valid bit from ``access_parity``, which is ``odd_valid``. So the requester's odd-layer record is also set when it loses, naming an entry that another slot owns. The owner compare in ``owner_live`` makes such a record give no result. It could matter only if the entry's owner became the record's slot, which takes a win of that slot on that entry, or if it replaced another odd-layer record of the same slot in that bank. Neither can happen, because a slot's occupant makes exactly one odd-layer access in each bank, and with q the cycle in which it was in P0, its odd-layer close at q+51 clears the record before the next occupant's first odd-layer compare at q+52.
+
+The six were also planted by hand in every bank of every station, built without assertions, and each passed all twelve runs from zeros, from all ones and from random starts 1 to 3. In those runs the never-reset registers of 16 and 92 differed from the design's at 995 and 553 edges inside resets and at none after them. The stale slot numbers of 22 were seen 237,161 times in a stage at a clock edge, never with the stage valid. A losing requester's odd-layer record was set 41,960 times with 102, and records of other slots matched a compared entry 98,340 times, which the owner compare masked. With 25 no record ever matched an entry owned by another slot. The proof of the sign-off command starts from zeros with the SRAM's read data left free, and it did not settle these six in its time.
+
 Not checked
 -----------
 
@@ -237,4 +290,5 @@ Not checked
 * The partition ports (``surv_data`` in cycle a+56 with the slot number in bits [46:42]). Only the top-level ports are compared.
 * Lookup latency under contention. The latency testbench sends one candidate per link at a time.
 * The bank testbench is run only in the two-state simulator, and only on the bank. The other units have no testbench of their own.
+* A slot making a second odd-layer access in one bank while it holds a record there, which would show mutant 102. Neither the partition nor the bank testbench makes one.
 * The bench is not run on netlists here. Gate-level runs are made by the sign-off command.
