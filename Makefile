@@ -25,6 +25,7 @@ help:
 	@echo "make bench         testbench runs in the simulator"
 	@echo "make latency       lookup and end-to-end latency per bank"
 	@echo "make model         protocol models (outside CI)"
+	@echo "make handoff       hand-off views of both levels"
 
 lock:
 	$(SIGNOFF) lock
