@@ -32,10 +32,13 @@
  "bench": {
   "top": "hsa_top_tb",
   "files": [
+   "tb/bench_pkg.sv",
    "model/hsa_model.sv",
    "tb/hsa_top_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "plusargs": [

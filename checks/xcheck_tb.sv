@@ -18,9 +18,10 @@ module xcheck_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [STATIONS-1:0] link_valid = '0;
+  logic test_mode = 1'b0;
+  logic [STATIONS-1:0] west_valid = '0;
   // link data is unknown whenever valid is low
-  logic [STATIONS-1:0][LINK_BITS-1:0] link_data = 'x;
+  logic [STATIONS-1:0][LINK_BITS-1:0] west_data = 'x;
 
   int cycle = 0;
   int unknown = 0;
@@ -28,28 +29,7 @@ module xcheck_tb;
   int data_cycles = 0;
 
 `ifdef TOP_LEVEL
-  logic [EAST_BITS-1:0] east_data;
-  logic east_frame;
-  logic [SCAN_CHAINS-1:0] scan_out;
-
-  hsa_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .west0_valid (link_valid[0]),
-    .west0_data  (link_data[0]),
-    .west1_valid (link_valid[1]),
-    .west1_data  (link_data[1]),
-    .west2_valid (link_valid[2]),
-    .west2_data  (link_data[2]),
-    .west3_valid (link_valid[3]),
-    .west3_data  (link_data[3]),
-    .east_data   (east_data),
-    .east_frame  (east_frame),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     ('0),
-    .scan_out    (scan_out)
-  );
+  `include "../tb/hsa_top_dut.svh"
 `else
   logic surv_valid;
   logic [RECORD_BITS-1:0] surv_data;
@@ -59,8 +39,8 @@ module xcheck_tb;
   hsa_station dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .cand_valid    (link_valid[0]),
-    .cand_data     (link_data[0]),
+    .cand_valid    (west_valid[0]),
+    .cand_data     (west_data[0]),
     .cfg_threshold (CFG_THRESHOLD_RESET),
     .surv_valid    (surv_valid),
     .surv_data     (surv_data),
@@ -116,12 +96,12 @@ module xcheck_tb;
       @(negedge clk);
       check_unknowns();
       count_outputs();
-      link_valid = '0;
-      link_data = 'x;
+      west_valid = '0;
+      west_data = 'x;
       if (cycle >= IDLE_CYCLES && cycle < IDLE_CYCLES + 2 * CANDIDATES && (cycle - IDLE_CYCLES) % 2 == 0) begin
         for (int station = 0; station < STATIONS; station++) begin
-          link_valid[station] = 1'b1;
-          link_data[station] = candidate(station, (cycle - IDLE_CYCLES) / 2);
+          west_valid[station] = 1'b1;
+          west_data[station] = candidate(station, (cycle - IDLE_CYCLES) / 2);
         end
       end
     end

@@ -28,6 +28,7 @@
  "bench": {
   "top": "hsa_top_tb",
   "files": [
+   "tb/bench_pkg.sv",
    "rtl/hsa_link_input.sv",
    "rtl/hsa_config.sv",
    "rtl/hsa_frame.sv",
@@ -35,7 +36,9 @@
    "model/hsa_model.sv",
    "tb/hsa_top_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "instance": "dut.u_station0",

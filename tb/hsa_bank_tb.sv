@@ -4,6 +4,7 @@ module hsa_bank_tb;
   timeprecision 1ps;
 
   import hsa_pkg::*;
+  import bench_pkg::*;
 
   localparam int RESULT_DELAY = 4;
   localparam int COMPARE_DELAY = 3;
@@ -24,8 +25,8 @@ module hsa_bank_tb;
     bit [SLOT_BITS-1:0] slot;
   } close_t;
 
-  logic                    clk = 1'b0;
-  logic                    reset_n = 1'b1;
+  `include "bench_common.svh"
+
   logic                    access_valid = 1'b0;
   logic                    access_parity = 1'b0;
   logic [WIRE_BITS-1:0]    access_wire = '0;
@@ -40,7 +41,7 @@ module hsa_bank_tb;
 
   hsa_bank dut (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (rst_n),
     .scan_en          (1'b0),
     .access_valid     (access_valid),
     .access_parity    (access_parity),
@@ -61,10 +62,9 @@ module hsa_bank_tb;
   bit      reset_low [int];
   int      end_cycle;
 
-  // generator state
-  bit [31:0] random_state;
-  int        slot_free [SLOTS];
-  int        hold_cycles;
+  bench_random generator;
+  int          slot_free [SLOTS];
+  int          hold_cycles;
 
   // reference: entries as written, and the claim records
   bit                    entry_written [ENTRIES];
@@ -75,11 +75,9 @@ module hsa_bank_tb;
   bit                    expected_won;
   bit [SLOTS-1:0]        expected_displaced;
 
-  int  cycle;
-  int  seed;
-  real period_ns;
-  bit  started = 1'b0;
-  bit  failed = 1'b0;
+  int cycle;
+  int seed;
+  bit started = 1'b0;
 
   // what the run exercised
   int results;
@@ -89,17 +87,6 @@ module hsa_bank_tb;
   int one_ahead;
   int two_ahead;
   int set_and_close;
-
-  function automatic bit [31:0] random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int random_below(int limit);
-    return int'(random_word() % limit);
-  endfunction
 
   function automatic bit [ENTRY_ADDR_BITS-1:0] address_of(access_t access);
     return {access.parity, access.wire_number};
@@ -114,13 +101,13 @@ module hsa_bank_tb;
   function automatic int free_slot(int n);
     int candidates [$];
     int early;
-    early = random_below(8) == 0 ? 1 : 0;
+    early = generator.random_below(8) == 0 ? 1 : 0;
     for (int slot = 0; slot < SLOTS; slot++)
       if (slot_free[slot] <= n + early)
         candidates.push_back(slot);
     if (candidates.size() == 0)
       return -1;
-    return candidates[random_below(candidates.size())];
+    return candidates[generator.random_below(candidates.size())];
   endfunction
 
   function automatic bit put_access(int n, bit parity, int wire_number, int quality);
@@ -145,9 +132,9 @@ module hsa_bank_tb;
   // an extra close of a random slot, which ends its owner's liveness early
   function automatic void put_close(int n);
     bit parity;
-    parity = random_below(2);
+    parity = generator.random_below(2);
     if (!closes[parity].exists(n))
-      closes[parity][n] = '{1'b1, SLOT_BITS'(random_below(SLOTS))};
+      closes[parity][n] = '{1'b1, SLOT_BITS'(generator.random_below(SLOTS))};
   endfunction
 
   function automatic int quality_of(int pattern, int k);
@@ -155,7 +142,7 @@ module hsa_bank_tb;
       0: return k % 16;
       1: return 7;
       2: return 15 - k % 16;
-      default: return random_below(16);
+      default: return generator.random_below(16);
     endcase
   endfunction
 
@@ -167,9 +154,9 @@ module hsa_bank_tb;
         int gap;
         quality = quality_of(pattern, k);
         void'(put_access(n, parity, wire_number, quality));
-        if (random_below(6) == 0)
-          put_close(n + random_below(4));
-        gap = 1 + random_below(5);
+        if (generator.random_below(6) == 0)
+          put_close(n + generator.random_below(4));
+        gap = 1 + generator.random_below(5);
         n += spacing > 0 ? spacing : gap;
       end
     return n + 8;
@@ -181,18 +168,18 @@ module hsa_bank_tb;
       int pick;
       int quality;
       int flip;
-      pick = random_below(3);
-      quality = random_below(16);
-      flip = random_below(ENTRY_ADDR_BITS);
+      pick = generator.random_below(3);
+      quality = generator.random_below(16);
+      flip = generator.random_below(ENTRY_ADDR_BITS);
       if (pick == 0 && flip == WIRE_BITS)
         void'(put_access(n, !parity, wire_number, quality));
       else if (pick == 0)
         void'(put_access(n, parity, wire_number ^ (1 << flip), quality));
       else
         void'(put_access(n, parity, wire_number, quality));
-      if (random_below(8) == 0)
-        put_close(n + random_below(4));
-      n += random_below(3) == 0 ? 2 : 1;
+      if (generator.random_below(8) == 0)
+        put_close(n + generator.random_below(4));
+      n += generator.random_below(3) == 0 ? 2 : 1;
     end
     return n + 8;
   endfunction
@@ -200,7 +187,7 @@ module hsa_bank_tb;
   // two entries in turn, so that the access two ahead is on the same entry
   function automatic int alternating(int n, int first_wire, int second_wire, int count);
     for (int k = 0; k < count; k++) begin
-      void'(put_access(n, 0, k % 2 == 0 ? first_wire : second_wire, random_below(16)));
+      void'(put_access(n, 0, k % 2 == 0 ? first_wire : second_wire, generator.random_below(16)));
       n += 1;
     end
     return n + 8;
@@ -293,13 +280,6 @@ module hsa_bank_tb;
 
   // checks
 
-  task automatic fail(string message);
-    if (!failed)
-      $display("BENCH FAIL %s", message);
-    failed = 1;
-    $finish;
-  endtask
-
   function automatic access_t access_at(int n);
     access_t none;
     none = '0;
@@ -357,7 +337,7 @@ module hsa_bank_tb;
       compare(compared, even_close, odd_close);
     end
 
-    reset_n = !reset_low.exists(cycle);
+    rst_n = !reset_low.exists(cycle);
     access_valid = access.valid;
     access_parity = access.parity;
     access_wire = access.wire_number;
@@ -388,12 +368,9 @@ module hsa_bank_tb;
 
   initial begin
     seed = 1;
-    period_ns = 8.316;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    random_state = 32'h2545f491 ^ 32'(seed * 32'h9e3779b9);
-    if (random_state == 0)
-      random_state = 1;
+    generator = new(32'h2545f491 ^ 32'(seed * 32'h9e3779b9));
     hold_cycles = HOLD_CHOICES[seed % 3];
     for (int slot = 0; slot < SLOTS; slot++)
       slot_free[slot] = 0;
@@ -414,19 +391,8 @@ module hsa_bank_tb;
     build_schedule();
     $display("bank seed %0d: %0d accesses over %0d cycles", seed, accesses.num(), end_cycle);
 
-    // reset_n falls before the first rising edge, as in the top-level bench
-    #(period_ns / 4.0);
-    reset_n = 1'b0;
+    start_clock(end_cycle + 100);
     started = 1;
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-    join_none
-    fork
-      begin
-        #(period_ns * (end_cycle + 100));
-        fail("watchdog: the run did not end");
-      end
-    join_none
     wait (cycle >= end_cycle);
     finish_run();
   end

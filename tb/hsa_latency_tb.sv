@@ -12,32 +12,13 @@ module hsa_latency_tb;
   localparam int RESET_CYCLES = 3;
   localparam int ROUND_CYCLES = END_TO_END_CYCLES + 20;
 
-  logic                   clk;
-  logic                   rst_n = 1'b1;
-  logic [STATIONS-1:0]    west_valid;
-  logic [LINK_BITS-1:0]   west_data [STATIONS];
-  logic [EAST_BITS-1:0]   east_data;
-  logic                   east_frame;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  `include "bench_common.svh"
 
-  hsa_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .west0_valid (west_valid[0]),
-    .west0_data  (west_data[0]),
-    .west1_valid (west_valid[1]),
-    .west1_data  (west_data[1]),
-    .west2_valid (west_valid[2]),
-    .west2_data  (west_data[2]),
-    .west3_valid (west_valid[3]),
-    .west3_data  (west_data[3]),
-    .east_data   (east_data),
-    .east_frame  (east_frame),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     ({SCAN_CHAINS{1'b0}}),
-    .scan_out    (scan_out)
-  );
+  logic                 test_mode = 1'b0;
+  logic [STATIONS-1:0]  west_valid;
+  logic [LINK_BITS-1:0] west_data [STATIONS];
+
+  `include "hsa_top_dut.svh"
 
   // probes in the station partitions
   logic                 p0_valid [STATIONS];
@@ -61,11 +42,9 @@ module hsa_latency_tb;
     endcase
   endfunction
 
-  real period_ns;
-  int  cycle;
-  int  round_start;
-  int  layer;
-  bit  failed;
+  int cycle;
+  int round_start;
+  int layer;
 
   // per station in the current round
   int entered [STATIONS];
@@ -82,12 +61,6 @@ module hsa_latency_tb;
   int     frame_start;
   int     beats;
   bit [FRAME_BEATS*EAST_BITS-1:0] frame_bits;
-
-  task automatic fail(string message);
-    if (!failed)
-      $display("BENCH FAIL %s", message);
-    failed = 1;
-  endtask
 
   function automatic logic [LINK_BITS-1:0] packet(int threshold);
     logic [LINK_BITS-1:0] word;
@@ -182,27 +155,18 @@ module hsa_latency_tb;
   endtask
 
   initial begin
-    clk = 0;
     west_valid = '0;
     for (int s = 0; s < STATIONS; s++)
       west_data[s] = '0;
     cycle = 0;
-    failed = 0;
     survivors = 0;
     end_to_end_min = 0;
     end_to_end_max = 0;
     beats = FRAME_BEATS;
     frame_start = -1;
     frame_bits = '0;
-    period_ns = 8.316;
     void'($value$plusargs("period_ns=%f", period_ns));
-
-    // rst_n falls before the first rising edge, as in the top-level bench
-    #(period_ns / 4.0);
-    rst_n = 1'b0;
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-    join_none
+    start_clock(LAYERS * (RESET_CYCLES + 2 + ROUND_CYCLES) + 200);
 
     // one round for each layer, every station at once, from a fresh reset
     for (layer = 0; layer < LAYERS; layer++) begin

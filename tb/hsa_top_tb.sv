@@ -2,6 +2,7 @@ package hsa_stimulus_pkg;
 
   import hsa_pkg::*;
   import hsa_model_pkg::*;
+  import bench_pkg::*;
 
   typedef bit [PARAM_BITS+1:0] key_t;
 
@@ -12,7 +13,7 @@ package hsa_stimulus_pkg;
   localparam int MUST_DROP = -1;
   localparam int MUST_SURVIVE = -2;
 
-  class hsa_stimulus;
+  class hsa_stimulus extends bench_random;
 
     // words keyed by bench cycle and link, the cycles with rst_n low and
     // those with test_mode high
@@ -29,14 +30,11 @@ package hsa_stimulus_pkg;
     int window_last;
     int window_sent;
 
-    bit [31:0] random_state;
-    int        serial;
-    word_t     recent [STATIONS][$];
+    int    serial;
+    word_t recent [STATIONS][$];
 
     function new(int seed);
-      random_state = 32'h9e3779b9 ^ 32'(seed * 32'h85ebca6b);
-      if (random_state == 0)
-        random_state = 1;
+      super.new(32'h9e3779b9 ^ 32'(seed * 32'h85ebca6b));
       serial = 0;
       base = RESET_CYCLES + 1;
       end_cycle = 0;
@@ -61,18 +59,6 @@ package hsa_stimulus_pkg;
         default:    return 0;
       endcase
       return 1;
-    endfunction
-
-    // deterministic generator, so every simulator sees the same traffic
-    function bit [31:0] random_word();
-      random_state ^= random_state << 13;
-      random_state ^= random_state >> 17;
-      random_state ^= random_state << 5;
-      return random_state;
-    endfunction
-
-    function int random_below(int limit);
-      return int'(random_word() % limit);
     endfunction
 
     function word_t random_link_word();
@@ -305,6 +291,7 @@ package hsa_stimulus_pkg;
     // one entry looked up by every candidate, by every other one, and at random gaps
     function void test_hotspot();
       int hot_layer [STATIONS] = '{0, 3, 4, 7};
+      int bypass_layer [STATIONS] = '{2, 3, 6, 7};
       for (int link = 0; link < STATIONS; link++) begin
         int n;
         int layer;
@@ -351,7 +338,25 @@ package hsa_stimulus_pkg;
           put(link, n, word);
           n += 2 + random_below(5);
         end
+
+        // the one-bypass-register counterexample of the protocol models at
+        // threshold 1, with B two and three cycles behind A
+        put(link, n + 60, packet(1, 1));
+        n = bypass_case(link, n + 62, bypass_layer[link], 2);
+        n = bypass_case(link, n, bypass_layer[link], 3);
       end
+    endfunction
+
+    // X leaves a lower quality in the entry, A takes it, B ties with A and loses
+    function int bypass_case(int link, int n, int layer, int distance);
+      word_t x, a, b;
+      x = with_hit(candidate(3), 0, layer, 40);
+      a = with_hit(candidate(7), 1, layer, 40);
+      b = with_hit(candidate(7), 2, layer, 40);
+      send(link, n, x, 1);
+      send(link, n + 100, a, 1);
+      send(link, n + 100 + distance, b, MUST_DROP);
+      return n + 100 + WINDOW + 60;
     endfunction
 
     // competitor of owner A at A+44 to A+48, stronger, equal or weaker, with
@@ -463,6 +468,69 @@ package hsa_stimulus_pkg;
       n[1] = late_displacement_case(1, n[1], 1, 2);
       n[2] = late_displacement_case(2, n[2], 0, 1);
       n[3] = late_displacement_case(3, n[3], 3, 4);
+
+      // the protocol models' counterexamples, at threshold 1
+      for (int link = 0; link < STATIONS; link++) begin
+        put(link, n[link], packet(1, 1));
+        n[link] = early_reallocation_case(link, n[link] + 2, model_layer(link, 0));
+        n[link] = pair_case(link, n[link], model_layer(link, 1), 5, 5, 9, WINDOW - 1);
+        for (int distance = WINDOW - 4; distance < WINDOW; distance++)
+          n[link] = pair_case(link, n[link], model_layer(link, 1), 17, 9, 9, distance);
+        n[link] = decision_clear_case(link, n[link], model_layer(link, 0));
+      end
+    endfunction
+
+    // Link 0 takes the layer of a counterexample as the models found it, link 1
+    // the layer of the other parity in the same bank, links 2 and 3 the same
+    // two in bank 2.
+    function int model_layer(int link, int layer);
+      return (layer ^ (link & 1)) + 4 * (link / 2);
+    endfunction
+
+    // empty candidates every other cycle, so that the candidate at the end
+    // takes the slot of the candidate at the start
+    function void fill_window(int link, int first, int last);
+      for (int n = first; n < last; n += 2)
+        put(link, n, candidate(random_below(16)));
+    endfunction
+
+    // A with no hit on the layer, B in A's slot at A+48 and D at A+60 on one
+    // hit: A's close must not clear B's record, so D loses
+    function int early_reallocation_case(int link, int n, int layer);
+      word_t a, b, d;
+      a = with_hit(candidate(5), 1, (layer + 2) % LAYERS, 17);
+      b = with_hit(candidate(5), 0, layer, 17);
+      d = with_hit(candidate(5), 3, layer, 17);
+      send(link, n, a, 1);
+      fill_window(link, n + 2, n + WINDOW);
+      send(link, n + WINDOW, b, 1);
+      send(link, n + WINDOW + 12, d, MUST_DROP);
+      return n + WINDOW + 80;
+    endfunction
+
+    // A and C on one hit, C inside A's window. A stronger C takes the hit, and
+    // its retraction must reach A's decision. Otherwise A's record is still
+    // held and C loses.
+    function int pair_case(int link, int n, int layer, int tube, int a_quality, int c_quality, int distance);
+      word_t a, c;
+      bit taken;
+      taken = c_quality > a_quality;
+      a = with_hit(candidate(a_quality), 0, layer, tube);
+      c = with_hit(candidate(c_quality), 2, layer, tube);
+      send(link, n, a, taken ? MUST_DROP : 1);
+      send(link, n + distance, c, taken ? 1 : MUST_DROP);
+      return n + WINDOW + 60;
+    endfunction
+
+    // B in A's slot at A+48 on A's hit and quality finds no live owner
+    function int decision_clear_case(int link, int n, int layer);
+      word_t a, b;
+      a = with_hit(candidate(5), 0, layer, 17);
+      b = with_hit(candidate(5), 7, layer, 17);
+      send(link, n, a, 1);
+      fill_window(link, n + 2, n + WINDOW);
+      send(link, n + WINDOW, b, 1);
+      return n + WINDOW + 80;
     endfunction
 
     // A (quality 9), B (30 cycles later, 7) and C (50 cycles later, 5) on one wire
@@ -941,43 +1009,21 @@ module hsa_top_tb;
   import hsa_model_pkg::*;
   import hsa_stimulus_pkg::*;
 
-  logic                   clk = 1'b0;
-  logic                   rst_n = 1'b1;
-  logic                   test_mode = 1'b0;
-  logic [STATIONS-1:0]    west_valid;
-  logic [LINK_BITS-1:0]   west_data [STATIONS];
-  logic [EAST_BITS-1:0]   east_data;
-  logic                   east_frame;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  `include "bench_common.svh"
 
-  hsa_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .west0_valid (west_valid[0]),
-    .west0_data  (west_data[0]),
-    .west1_valid (west_valid[1]),
-    .west1_data  (west_data[1]),
-    .west2_valid (west_valid[2]),
-    .west2_data  (west_data[2]),
-    .west3_valid (west_valid[3]),
-    .west3_data  (west_data[3]),
-    .east_data   (east_data),
-    .east_frame  (east_frame),
-    .scan_en     (1'b0),
-    .test_mode   (test_mode),
-    .scan_in     ({SCAN_CHAINS{1'b0}}),
-    .scan_out    (scan_out)
-  );
+  logic                 test_mode = 1'b0;
+  logic [STATIONS-1:0]  west_valid;
+  logic [LINK_BITS-1:0] west_data [STATIONS];
+
+  `include "hsa_top_dut.svh"
 
   hsa_model model;
 
   string test_name;
   int    seed;
-  real   period_ns;
 
   hsa_stimulus stimulus;
   bit          started = 1'b0;
-  bit          failed = 1'b0;
   int          last_cycle;
 
   // bench cycle counter and the reset it drove
@@ -1002,14 +1048,6 @@ module hsa_top_tb;
   int window_seen;
 
   // checks
-  // the first failure ends the run, and nothing after it is reported
-  task automatic fail(string message);
-    if (!failed)
-      $display("BENCH FAIL %s", message);
-    failed = 1;
-    $finish;
-  endtask
-
   function automatic string beat_text(bit frame_bit, logic [EAST_BITS-1:0] data);
     return $sformatf("east_frame %b east_data %h", frame_bit, data);
   endfunction
@@ -1201,7 +1239,6 @@ module hsa_top_tb;
 
     test_name = "smoke";
     seed = 1;
-    period_ns = 8.316;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1213,21 +1250,9 @@ module hsa_top_tb;
     $display("run %s seed %0d: %0d words over %0d cycles, clock %.3f ns",
              test_name, seed, stimulus.schedule.num(), stimulus.end_cycle, period_ns);
 
-    // rst_n falls before the first rising edge, because a register that
-    // starts at a random value is only cleared by an edge on its reset
-    #(period_ns / 4.0);
-    rst_n = 1'b0;
-    started = 1;
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-    join_none
     last_cycle = stimulus.end_cycle;
-    fork
-      begin
-        #(period_ns * (last_cycle + 200));
-        fail("watchdog: the run did not end");
-      end
-    join_none
+    start_clock(last_cycle + 200);
+    started = 1;
 
     wait (cycle >= last_cycle);
     finish_run();

@@ -8,6 +8,9 @@ TB_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# code that the benches share, included from tb/
+TB_SHARED := tb/bench_pkg.sv tb/bench_common.svh tb/hsa_top_dut.svh
+
 # simulation models of the SRAM macro and of the kit cells in the RTL
 TB_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 TB_MODELS := +define+FUNCTIONAL \
@@ -20,25 +23,25 @@ TB_MODELS := +define+FUNCTIONAL \
 define tb_build
 	@rm -rf $(1) && mkdir -p $(1)
 	$(VERILATOR) --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-SPECIFYIGN --top-module $(2) -Mdir $(1) $(TB_MODELS) $(3) > $(1)/build.log 2>&1 \
+	  -Wno-SPECIFYIGN --top-module $(2) -Mdir $(1) +incdir+tb $(TB_MODELS) $(3) > $(1)/build.log 2>&1 \
 	  || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
 .PHONY: bench bench-4state bench-starts latency bench-fault bank-test bank-test-fault
 
-$(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
+$(TB)/verilator/V$(TB_TOP): $(TB_RTL) $(TB_BENCH) $(TB_SHARED)
 	$(call tb_build,$(@D),$(TB_TOP),$(TB_RTL) $(TB_BENCH))
 
 bench: $(TB)/verilator/V$(TB_TOP)
 	tb/runs.sh $(TB)/verilator $(TB_PERIOD) "$(TB_RUNS)" $<
 
 bench-4state:
-	tb/runs.sh $(TB)/four-state $(TB_PERIOD) "$(TB_RUNS)" $(call SIM_RUN,$(TB_MODELS) $(TB_RTL) $(TB_BENCH),$(TB_TOP))
+	tb/runs.sh $(TB)/four-state $(TB_PERIOD) "$(TB_RUNS)" $(call SIM_RUN,+incdir+tb $(TB_MODELS) $(TB_RTL) $(TB_BENCH),$(TB_TOP))
 
 # every run from random register and memory values, and from all ones
 TB_STARTS := $(shell seq 1 20) ones
 
-$(TB)/starts/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
+$(TB)/starts/V$(TB_TOP): $(TB_RTL) $(TB_BENCH) $(TB_SHARED)
 	$(call tb_build,$(@D),$(TB_TOP),--x-initial unique $(TB_RTL) $(TB_BENCH))
 
 bench-starts: $(TB)/starts/V$(TB_TOP)
@@ -54,7 +57,7 @@ bench-starts: $(TB)/starts/V$(TB_TOP)
 	[ $$failed -eq 0 ]
 
 # lookup latency per bank and end-to-end latency, with probes inside the partitions
-$(TB)/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
+$(TB)/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv $(TB_SHARED)
 	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) tb/hsa_latency_tb.sv)
 
 latency: $(TB)/latency/Vhsa_latency_tb
@@ -64,7 +67,7 @@ latency: $(TB)/latency/Vhsa_latency_tb
 # Each fault is planted in a copy of the reference model, the latency testbench
 # or an RTL file under build/, and at least one run must fail on it.
 TB_MODEL_FAULTS := tie window two_cycle order threshold
-TB_RTL_FAULTS := test_mode reuse clear_even clear_odd
+TB_RTL_FAULTS := test_mode reuse clear_even clear_odd close_early close_late bypass_prior
 TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
 TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
 TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
@@ -79,6 +82,12 @@ TB_FAULT.clear_even := s/(displaced\[slot\] && !compare_parity)/(displaced[slot]
 TB_FAULT_FILE.clear_even := rtl/hsa_bank.sv
 TB_FAULT.clear_odd := s/(displaced\[slot\] && compare_parity)/(displaced[slot] \&\& (slot == 18 ? !compare_parity : compare_parity))/
 TB_FAULT_FILE.clear_odd := rtl/hsa_bank.sv
+TB_FAULT.close_early := s/EVEN_CLOSE_TAP = WINDOW + 2/EVEN_CLOSE_TAP = WINDOW - 1/;s/ODD_CLOSE_TAP = WINDOW + 3/ODD_CLOSE_TAP = WINDOW - 1/
+TB_FAULT_FILE.close_early := rtl/hsa_pkg.sv
+TB_FAULT.close_late := s/EVEN_CLOSE_TAP = WINDOW + 2/EVEN_CLOSE_TAP = WINDOW + 4/;s/ODD_CLOSE_TAP = WINDOW + 3/ODD_CLOSE_TAP = WINDOW + 4/
+TB_FAULT_FILE.close_late := rtl/hsa_pkg.sv
+TB_FAULT.bypass_prior = $(TB_FAULT.prior)
+TB_FAULT_FILE.bypass_prior := rtl/hsa_bank.sv
 tb_fault_file = $(or $(TB_FAULT_FILE.$(1)),model/hsa_model.sv)
 
 # $(call tb_plant,FAULT,FILE): a copy of the file with the fault, beside the build
@@ -90,11 +99,11 @@ define tb_plant
 endef
 
 # RTL faults build without the RTL's assertions, as the mutation check runs them
-$(TB)/fault/%/V$(TB_TOP): $(TB_RTL) $(TB_BENCH)
+$(TB)/fault/%/V$(TB_TOP): $(TB_RTL) $(TB_BENCH) $(TB_SHARED)
 	$(call tb_plant,$*,$(call tb_fault_file,$*))
 	$(call tb_build,$(@D),$(TB_TOP),$(if $(TB_FAULT_FILE.$*),--no-assert) $(patsubst $(call tb_fault_file,$*),$(call tb_planted,$*,$(call tb_fault_file,$*)),$(TB_RTL) $(TB_BENCH)))
 
-$(TB)/fault/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv
+$(TB)/fault/latency/Vhsa_latency_tb: $(TB_RTL) tb/hsa_latency_tb.sv $(TB_SHARED)
 	$(call tb_plant,latency,tb/hsa_latency_tb.sv)
 	$(call tb_build,$(@D),hsa_latency_tb,$(TB_RTL) $(call tb_planted,latency,tb/hsa_latency_tb.sv))
 
@@ -124,17 +133,17 @@ TB_FAULT.result := s/compare_use_result <= compare_valid && compare_address == l
 TB_FAULT.address := s/compare_use_result <= compare_valid && compare_address == lookup_address;/compare_use_result <= compare_valid \&\& compare_address[7:2] == lookup_address[7:2] \&\& compare_address[0] == lookup_address[0];/
 TB_BANK_FAULTS := prior result address
 
-$(TB)/bank/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv
-	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(TB_BANK_RTL) tb/hsa_bank_tb.sv)
+$(TB)/bank/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv $(TB_SHARED)
+	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(TB_BANK_RTL) tb/bench_pkg.sv tb/hsa_bank_tb.sv)
 
 # from zero and from random register and memory values
 bank-test: $(TB)/bank/Vhsa_bank_tb
 	tb/runs.sh $(TB)/bank/zero $(TB_PERIOD) "$(TB_BANK_RUNS)" $<
 	tb/runs.sh $(TB)/bank/random $(TB_PERIOD) "$(TB_BANK_RUNS)" $< +verilator+rand+reset+2 +verilator+seed+7
 
-$(TB)/fault/%/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv
+$(TB)/fault/%/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv $(TB_SHARED)
 	$(call tb_plant,$*,rtl/hsa_bank.sv)
-	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(patsubst rtl/hsa_bank.sv,$(call tb_planted,$*,rtl/hsa_bank.sv),$(TB_BANK_RTL)) tb/hsa_bank_tb.sv)
+	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(patsubst rtl/hsa_bank.sv,$(call tb_planted,$*,rtl/hsa_bank.sv),$(TB_BANK_RTL)) tb/bench_pkg.sv tb/hsa_bank_tb.sv)
 
 bank-test-fault: $(foreach fault,$(TB_BANK_FAULTS),$(TB)/fault/$(fault)/Vhsa_bank_tb)
 	@caught=0; missed=0; \
