@@ -33,6 +33,8 @@ Top-level testbench
 
 Directed runs also state the outcome of chosen candidates by hand (dropped, or surviving with a given owned-hit count), which checks the model as well as the design. A run that sees no survivor fails. Random values come from the bench's own generator and are drawn in plain statements, so both simulators build the same traffic from one seed. A watchdog fails a run that has not ended 200 cycles after its planned end. The last line of a passing run is ``BENCH PASS``.
 
+The testbenches share three files in ``tb/``. ``bench_pkg.sv`` holds the generator (an xorshift class, ``bench_random``), which the stimulus class of ``hsa_top_tb`` extends and ``hsa_bank_tb`` instantiates. ``bench_common.svh`` is included in the module of ``hsa_top_tb``, ``hsa_latency_tb`` and ``hsa_bank_tb`` and holds the clock, ``rst_n``, the fail task, which ends the run at the first failure, and ``start_clock``, which drives ``rst_n`` low a quarter period after time 0, starts the clock and arms the watchdog. ``hsa_top_dut.svh`` holds the ``hsa_top`` instance and its outputs, and is included by ``hsa_top_tb``, ``hsa_latency_tb`` and the four-state reset check (``checks/xcheck_tb.sv``). That check keeps its own clock and reset, because it holds ``rst_n`` low from time 0 and reports through its own lines, and it has no generator. The sign-off bench lists ``tb/bench_pkg.sv`` first and ``tb`` as an include folder in the design description, for the top and for the partition.
+
 Runs
 ~~~~
 
@@ -55,10 +57,10 @@ The runs are the plusargs entries of the design description. The last column nam
      - Random traffic with ghosts on all links, packets with thresholds 0 to 15 and enable off, candidates that break the two-cycle rule.
      - all rules
    * - ``+test=hotspot``
-     - One entry looked up by every candidate, by every other one and at random gaps, with rising, equal and falling quality. The partition serves these from the bypass of the access two ahead only. The bypass of the access one ahead is left to the bank testbench.
+     - One entry looked up by every candidate, by every other one and at random gaps, with rising, equal and falling quality. The partition serves these from the bypass of the access two ahead only. The bypass of the access one ahead is left to the bank testbench. Then the one-bypass-register case of the protocol models at threshold 1 (below).
      - R3
    * - ``+test=window``
-     - Competitors 44 to 48 cycles after the owner A, stronger, equal and weaker. The next occupant of A's slot at A+48 on A's wires, with no hit and with odd layers only. A competitor at A+47 displacing A on the even, the odd and all eight layers, four retractions a cycle.
+     - Competitors 44 to 48 cycles after the owner A, stronger, equal and weaker. The next occupant of A's slot at A+48 on A's wires, with no hit and with odd layers only. A competitor at A+47 displacing A on the even, the odd and all eight layers, four retractions a cycle. Then four counterexamples of the protocol models at threshold 1 (below).
      - R1, R2
    * - ``+test=abc``
      - A (quality 9), B (30 cycles later, 7) and C (50 cycles later, 5) on one wire, alone and at full rate. C takes the hit and B none.
@@ -80,7 +82,43 @@ The slot reuse stream sends a candidate every two cycles on one link, so candida
 
 The other-layer stream follows at threshold 1, again with a candidate every two cycles and every slot free at its start, so the p-th candidate of the stream takes slot p mod 24. In each case A owns the even and the odd layer of one bank on wires of their own. B, stronger than A, claims one of the two hits 8 cycles later. C, weaker than A or equal, claims A's other hit 8 cycles after B, and D claims it again 8 cycles after C, stronger than A or equal. All of them fall inside A's window. B displaces A from one layer only, so A's record of the other layer must still be held. C must therefore lose, and D either takes the hit from A (A drops, D survives with one hit) or loses it on the tie (A survives with one hit, D drops). B survives with one hit. A round holds one case in each bank, sent as the four A, the four B, the four C and the four D, followed by an empty candidate, 17 candidates in all. The empty candidate moves A to another slot in the next round, so over 48 rounds A takes every slot once in every bank with the even layer taken (rounds 0 to 23) and once with the odd layer taken (rounds 24 to 47). If a displacement cleared A's record of the other layer, C would take the hit without a displacement and survive, and D would then displace C instead of A, so A would survive when D is stronger.
 
-All twelve runs take about 3.5 s together in the simulator on the RTL.
+Counterexamples of the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the protocol models (Hit ownership protocol models, Counterexamples and bench cases) is a directed case of its own, sent as the models give it at threshold 1, and every candidate of it has its outcome stated by hand. Link 0 sends each case on the layer that the models found it on. Link 1 uses the other layer of the same bank, and links 2 and 3 the same two layers in bank 2 (``window``) or the layers 3, 6 and 7 (``hotspot``). Where a case needs the slot of A handed on at A+48, empty candidates are sent every other cycle from A+2 to A+46, so A's slot is the only one free at A+48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 38 30
+
+   * - Counterexample
+     - Run
+     - Case
+     - Checked outcome
+   * - early reallocation
+     - ``window``
+     - A at q with no hit on layer 0, B in A's slot at q+48 with layer 0 wire 17 quality 5, D at q+60 on the same hit and quality
+     - A and B survive with count 1, D is dropped
+   * - close shortcut
+     - ``window``
+     - A at q with layer 1 wire 5 quality 5, C at q+47 on the same hit with quality 9
+     - A is dropped, C survives with count 1
+   * - records cleared at q+48
+     - ``window``
+     - A at q with layer 1 wire 17 quality 9, C at q+44, q+45, q+46 or q+47 on the same hit and quality, four cases
+     - A survives with count 1, C is dropped, in each case
+   * - records cleared at the decision
+     - ``window``
+     - A at q with layer 0 wire 17 quality 5, B in A's slot at q+48 on the same hit and quality
+     - A and B survive with count 1
+   * - one bypass register
+     - ``hotspot``
+     - X at q-100 with layer 2 wire 40 quality 3, A at q and B at q+2 on the same hit with quality 7, and the same with B at q+3
+     - X and A survive with count 1, B is dropped, in both cases
+
+The earlier cases of ``window`` come close to three of these but differ in threshold, quality or the number of A's hits. The equal-quality competitors at A+44 to A+47 on link 1 (layer 1) match the records cleared at q+48 with an owner of three hits, and the next occupant with A's hits and lower quality matches the records cleared at the decision. They are kept as they were.
+
+All twelve runs take about 4.7 s together in the simulator on the RTL.
 
 Figures
 ~~~~~~~
@@ -166,6 +204,10 @@ clear_even     ``hsa_bank``                         the even-layer record of slo
 clear_odd      ``hsa_bank``                         the odd-layer record of slot 18 cleared by an
                                                     even-layer displacement instead of an odd-layer
                                                     one
+close_early    ``hsa_pkg``                          both close taps at q+48, the records cleared
+                                                    three and four cycles early
+close_late     ``hsa_pkg``                          both close taps at the decision (q+53)
+bypass_prior   ``hsa_bank``                         the bypass from the access two ahead removed
 latency        latency testbench                    expected even-layer latency of 4
 prior          ``hsa_bank`` (bank testbench)        the bypass from the access two ahead removed
 result         ``hsa_bank`` (bank testbench)        the bypass from the access one ahead removed
@@ -175,7 +217,7 @@ address        ``hsa_bank`` (bank testbench)        wire bit 1 left out of the o
 Results
 -------
 
-On the RTL of this revision, with the other-layer stream in the bench:
+On the RTL of this revision, with the counterexample cases and the shared bench code:
 
 ====================  ===========================================================================
 Target                Result
@@ -186,27 +228,46 @@ Target                Result
                       simulator
 ``bench-starts``      every run passes from each of the 21 starts, with the RTL's assertions
 ``latency``           passed, 5 and 6 cycles in every bank of every station, end-to-end 69
-``bench-fault``       10 caught, 0 missed (test_mode only by ``reset``, reuse and clear_even only
-                      by ``rules``)
+``bench-fault``       13 caught, 0 missed (test_mode only by ``reset``, reuse and clear_even only
+                      by ``rules``, close_early in 9 runs, close_late in 11, bypass_prior in 9)
 ``bank-test``         6 passed, 0 failed
 ``bank-test-fault``   3 caught, 0 missed, each in all three seeds
+``xcheck-top``        passed, 16 survivors, no unknown control value after reset
+``xcheck-fails``      failed as it must on the indexed liveness read (``dut.surv_valid[0]`` unknown
+                      in cycle 80)
 ====================  ===========================================================================
 
-On the previous revision of the bench, in which ``rst_n`` was low from time 0, starts 16 and 20 failed every run at the first clock edge on the first survivor-protocol assertion in ``hsa_frame`` (``!(arrived[s] && arrived_before[s])``), because the reset register had not been cleared yet and the assertion was not disabled. The latency testbench now drives its reset the same way, and passed by hand from random starts 3, 16 and 20 and from all ones. The bank testbench's runs show each of the cases it must exercise hundreds of times.
+Every fault of ``bench-fault`` is first caught by the model compare, which stops a run before its directed outcomes are read. To see that the counterexample cases catch the design's faults by their stated outcomes alone, ``window`` and ``hotspot`` were also run by hand on planted copies with the model compare removed from the bench. On the unchanged RTL both passed.
+
+==============  ========  =====================================================================
+Fault           Run       Directed outcomes missed in the counterexample cases
+==============  ========  =====================================================================
+close_early     window    close shortcut (A survives) on every link, records cleared at q+48
+                          (C survives) at q+44 to q+47 on links 0 and 2 and at q+45 to q+47 on
+                          links 1 and 3, whose even-layer compare at q+47 still sees A
+close_late      window    records cleared at the decision (B dropped) on every link, early
+                          reallocation (D survives) on links 0 and 2
+bypass_prior    hotspot   one bypass register with B at q+2 (A dropped, B survives) on every
+                          link
+==============  ========  =====================================================================
+
+On the odd layers of links 1 and 3 the late close of ``close_late`` meets the next occupant's first set in the same cycle (q+53), and the set wins, so the early reallocation case passes there. The case with B at q+3 is not caught by ``bypass_prior`` or by the one-ahead bypass removed. In this design B reads the entry at the edge that ends A's P0+4, one edge after A's write, so B is served from the SRAM. No fault of the SRAM's write timing was planted, so this case has not been seen to fail.
+
+On the previous revision of the bench, in which ``rst_n`` was low from time 0, starts 16 and 20 failed every run at the first clock edge on the first survivor-protocol assertion in ``hsa_frame`` (``!(arrived[s] && arrived_before[s])``), because the reset register had not been cleared yet and the assertion was not disabled. The latency testbench now drives its reset the same way, and passed by hand from random starts 3, 16 and 20 and from all ones. The bank testbench's runs show each of the cases it must exercise, the set that meets a close one to three times a seed and the others hundreds of times. Since its generator moved to the shared package, the bank testbench builds a schedule that differs from the previous revision's in every seed, although the generator, its start value and the draws are the same. The cause was not found. The top-level bench's runs give the same summary lines in both simulators.
 
 ============  ======  ========  =========  ====  ============  =============  ===========
 Seed          H       Results   Displaced  Ties  One ahead     Two ahead      Set meets
                                                  (same entry)  only           close
 ============  ======  ========  =========  ====  ============  =============  ===========
-1             23      1,000     162        120   349           337            3
-2             48      716       130        66    195           232            5
-3             8       1,000     204        116   331           340            2
+1             23      1,000     166        127   342           337            1
+2             48      718       133        65    197           228            3
+3             8       1,000     211        126   342           343            2
 ============  ======  ========  =========  ====  ============  =============  ===========
 
 Sign-off checks of the top on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command was run on the top with ``--only lock,design,bench,coverage,mutants`` (6 cores, about 8 minutes), with the bench as it was before the other-layer stream was added, and has not been rerun since. Lock, design, bench, coverage and mutants passed. Coverage is 100% of 359 lines and 109 branches. The bench check took 38 s with its build, and the twelve runs take about 4 s of that.
+The sign-off command was run on the top with ``--only lock,design,bench,coverage,mutants`` and four jobs (about 11 minutes) on this revision's bench. Lock, design, bench, coverage and mutants passed. Coverage left nothing uncovered. The bench check took 36 s with its build in a run of ``--only lock,design,bench`` alone and 63 s beside the other checks, and the twelve runs take about 5 s of that.
 
 ================  ======================  ============================================
 Mutant draw       Caught                  Not counted
@@ -241,7 +302,7 @@ The arguments for 15 and 108 also hold at the bank's own ports, where a slot may
 Mutants of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's mutation check (``--only mutants`` on the partition's configuration, four jobs, 170 s) runs the top-level bench with all four stations replaced by the mutated ``hsa_station``. It was run on this revision.
+The partition's mutation check (``--only mutants`` on the partition's configuration, four jobs, 170 s) runs the top-level bench with all four stations replaced by the mutated ``hsa_station``. It was run on the bench before the counterexample cases and the shared code were added, and has not been rerun since.
 
 ================  ======================  ============================================
 Mutant draw       Caught                  Not counted
@@ -292,3 +353,4 @@ Not checked
 * The bank testbench is run only in the two-state simulator, and only on the bank. The other units have no testbench of their own.
 * A slot making a second odd-layer access in one bank while it holds a record there, which would show mutant 102. Neither the partition nor the bank testbench makes one.
 * The bench is not run on netlists here. Gate-level runs are made by the sign-off command.
+* The one-bypass-register case with B at q+3 has not been seen to fail on any planted fault (Results).
