@@ -32,5 +32,6 @@ Records of the runs that decided something:
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
 * ``rtl_freeze.rst``: the RTL freeze, its commit, the cell counts of both levels and the partition's placed utilization.
 * ``signoff_station.txt``: the report lines of the partition's whole sign-off run on station-3. Its first whole run failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
+* ``release_run.txt``: ``make signoff`` as one job from a clean checkout: both levels rebuilt to GDS with the same timing, ``SIGNOFF PASS`` at both levels, and the project's checks passed.
 * ``signoff_top.txt``: the report lines of the top's whole sign-off run on top-4. The first run passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
 * ``flat_timing_top.txt``: flat timing of the top with the four placed partitions, after the scan ports were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.
