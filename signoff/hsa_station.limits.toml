@@ -21,3 +21,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: core of about 1.5:1 at 53% utilization
+# with 609,700 um2 of cells and memories, 50% to 55% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1130000
+max = 1250000

@@ -59,3 +59,9 @@ min = 69
 [[goal]]
 figure = "bench_max_end_to_end_cycles"
 max = 69
+
+# outline at RTL freeze: four partitions stacked with channels of at most 40 um, about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 6100000
+max = 6300000
