@@ -1,8 +1,6 @@
 CHECKS := $(BUILD)/checks
 STATION_ORDER := $(STATION)/scan_chains.tsv
 TOP_ORDER := $(TOP)/scan_chains.tsv
-STATION_SPEF ?= $(STATION)/final.spef
-TOP_SPEF ?= $(TOP)/final.spef
 STA ?= sta -no_splash -exit -threads $(THREADS)
 COPIES := u_station0 u_station1 u_station2 u_station3
 
@@ -75,11 +73,13 @@ xcheck-fails: $(TOP_RTL)
 # flat timing, one corner and mode a session, the partition alone first for its own port timing
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
+# Each corner reads the parasitics extracted at its own RC.
 # $(call flat_run,LOG,MODE_CORNER,LEVEL,SETTINGS)
-flat_run = mkdir -p $(dir $(1)); status=0; FLAT_CORNER=$(lastword $(subst _, ,$(2))) \
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_run = mkdir -p $(dir $(1)); status=0; FLAT_CORNER=$(call flat_corner,$(2)) \
   FLAT_SDC=constraints/$(3)_$(firstword $(subst _, ,$(2))).sdc FLAT_TABLE=$(CHECKS)/flat/hsa_station_$(2).tsv \
-  STATION_NETLIST=$(STATION)/final.v STATION_SPEF=$(STATION_SPEF) $(4) $(STA) checks/flat_timing.tcl > $(1) 2>&1 \
-  || status=$$?
+  STATION_NETLIST=$(STATION)/final.v STATION_SPEF=$(STATION)/final_$(call flat_corner,$(2)).spef $(4) \
+  $(STA) checks/flat_timing.tcl > $(1) 2>&1 || status=$$?
 flat_lines := ^(flat|setup|hold|budget|[0-9]+ (ports|outputs|inputs)|Error)
 
 flat-timing: flat-timing-station flat-timing-top
@@ -91,7 +91,7 @@ $(CHECKS)/flat/hsa_station_%.tsv: FORCE
 	$(call passed,$(CHECKS)/flat/hsa_station_$*.log,$(flat_lines),^flat timing: pass)
 
 $(CHECKS)/flat/hsa_top_%.pass: $(CHECKS)/flat/hsa_station_%.tsv FORCE
-	@$(call flat_run,$(CHECKS)/flat/hsa_top_$*.log,$*,hsa_top,TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP_SPEF) \
+	@$(call flat_run,$(CHECKS)/flat/hsa_top_$*.log,$*,hsa_top,TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_$(call flat_corner,$*).spef \
 	  FLAT_COPIES="$(COPIES)"); \
 	$(call passed,$(CHECKS)/flat/hsa_top_$*.log,$(flat_lines),^flat timing: pass)
 	touch $@

@@ -3,7 +3,8 @@ set stage final
 source flow/open.tcl
 stage_checks {placement power_grid clocked timed routed route_violations antennas}
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
 source flow/report.tcl
 report_clock_skew -scene slow > $build/reports/final.skew.rpt
 check_placement -verbose
@@ -13,4 +14,3 @@ check_power_grid -net VSS
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-write_spef $build/final.spef

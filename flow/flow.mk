@@ -30,6 +30,9 @@ run_level = mkdir -p $(1)/logs && $(5) LEVEL=$(2) BUILD=$(1) $(PNR) $(3) > $(1)/
   || { tail -n 30 $(1)/logs/$(4).log; exit 1; }; grep -h '^timing \|^scan: chain\|^check' $(1)/logs/$(4).log || true
 run_stage = $(call run_level,$(STATION),station,$(1),$(2),$(3))
 
+# parasitics of the routed layout at each corner's RC
+extract = BUILD=$(1) $(2) $(OPENROAD) flow/extract.tcl > $(1)/logs/extract.log 2>&1 || { tail -n 30 $(1)/logs/extract.log; exit 1; }
+
 # A stage that reads the previous stage's database and runs flow/STAGE.tcl redoes when that database,
 # its scripts or its session change: $(call layout_stage,LEVEL,FOLDER,STAGE,PREVIOUS,SCRIPTS,SESSION,ENV)
 define layout_stage
@@ -41,7 +44,7 @@ $(1)-$(3): $(2)/$(3).odb
 endef
 
 .PHONY: FORCE station-synth station-floorplan station-place station-equiv station-check \
-  station-check-fails station-equiv-fails station-ci station-cts station-route station-final station-gds station-views \
+  station-check-fails station-equiv-fails station-ci station-cts station-groute station-route station-final station-gds station-views \
   station-picture station-counts
 FORCE:
 .DELETE_ON_ERROR:
@@ -101,13 +104,17 @@ station-ci: station-synth station-place station-check station-check-fails statio
 # clock tree and timing repair
 $(eval $(call layout_stage,station,$(STATION),cts,place,flow/cts.tcl,$(SESSION)))
 
-# global and detailed routing, antennas and fill
-$(eval $(call layout_stage,station,$(STATION),route,cts,flow/route.tcl,$(SESSION)))
+# global routing, repair and antennas
+$(eval $(call layout_stage,station,$(STATION),groute,cts,flow/groute.tcl,$(SESSION)))
+
+# fill and detailed routing
+$(eval $(call layout_stage,station,$(STATION),route,groute,flow/route.tcl,$(SESSION)))
 
 # extracted timing and the final database, DEF and netlist
 $(STATION)/final.sha256: $(STATION)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/finish.tcl flow/shift_timing.tcl $(SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(SESSION)
 $(STATION)/final.def: $(STATION)/final.sha256
+	$(call extract,$(STATION))
 	$(call run_stage,flow/finish.tcl,final)
 	$(call run_stage,flow/shift_timing.tcl,final_shift)
 station-final: $(STATION)/final.def

@@ -1,27 +1,7 @@
-set previous cts
+set previous groute
 source flow/open.tcl
 stage_checks {placement power_grid clocked timed routed route_violations antennas}
-
-if {[llength $diode_blocks]} {
-  source flow/block_diodes.tcl
-}
-
-# Metal2 takes the pin access of the memories and the cells, so the upper layers carry more of the load.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
-
-global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-repair_antennas $diode -ratio_margin 30
-estimate_parasitics -global_routing
-set stage global_route
-source flow/report.tcl
 
 filler_placement $fillers
 global_connect
@@ -30,3 +10,4 @@ check_antennas -report_file $build/reports/antenna.rpt
 check_placement -verbose
 
 write_db $build/route.odb
+write_def $build/route.def

@@ -7,7 +7,8 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/${design}_shift.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
 if {![check_setup -verbose]} {
   error "shift constraints leave ends untimed"
 }

@@ -25,7 +25,7 @@ TOP_ENV := MACRO_LEFS="$(MACRO_LEFS) $(STATION)/views/hsa_station.lef" \
 TOP_SESSION := flow/kit.tcl flow/top.tcl flow/open.tcl flow/report.tcl $(PNR_HOOKS) $(TOP_SDC)
 top_stage = $(call run_level,$(TOP),top,$(1),$(2),$(TOP_ENV) $(3))
 
-.PHONY: top-floorplan top-place top-early top-cts top-route top-final top-gds top-views top-picture
+.PHONY: top-floorplan top-place top-early top-cts top-groute top-route top-final top-gds top-views top-picture
 
 # floorplan, scan flops and power grid
 $(TOP)/floorplan.sha256: $(TOP)/synth.v $(STATION)/views/hsa_station.lef FORCE
@@ -45,13 +45,17 @@ top-early: $(TOP)/place.odb
 # clock tree and timing repair
 $(eval $(call layout_stage,top,$(TOP),cts,place,flow/cts.tcl,$(TOP_SESSION),$(TOP_ENV)))
 
-# diodes at the partitions, global and detailed routing, antennas and fill
-$(eval $(call layout_stage,top,$(TOP),route,cts,flow/route.tcl flow/block_diodes.tcl,$(TOP_SESSION),$(TOP_ENV)))
+# diodes at the partitions, global routing, repair and antennas
+$(eval $(call layout_stage,top,$(TOP),groute,cts,flow/groute.tcl flow/block_diodes.tcl,$(TOP_SESSION),$(TOP_ENV)))
+
+# fill and detailed routing
+$(eval $(call layout_stage,top,$(TOP),route,groute,flow/route.tcl,$(TOP_SESSION),$(TOP_ENV)))
 
 # extracted timing in both modes, and the final database, DEF and netlist
 $(TOP)/final.sha256: $(TOP)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
 $(TOP)/final.def: $(TOP)/final.sha256
+	$(call extract,$(TOP),$(TOP_ENV))
 	$(call top_stage,flow/finish.tcl,final)
 	$(call top_stage,flow/shift_timing.tcl,final_shift)
 top-final: $(TOP)/final.def

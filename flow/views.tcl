@@ -19,7 +19,7 @@ set ::port_drivers 0
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef $build/[dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
 
 file mkdir $build/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib

@@ -1,0 +1,20 @@
+# Parasitics at the corners' RC, as sign-off takes them: capacitance 12% over nominal at the slow
+# corner and 12% under it at the fast one, resistance nominal at both.
+set build $::env(BUILD)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $build/route.def
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/final_slow.spef
+
+# factors apply to the values now held, so the fast corner is reached from the slow one
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build/final_fast.spef
