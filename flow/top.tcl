@@ -35,7 +35,9 @@ set clock_skew 0.15
 set hold_margin 0.05
 
 # routing
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal4 at the top carries no pins and no grid, only the straps' via stacks, which the router
+# counts as obstacles, so it keeps a smaller share back than in the partition.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.10 Metal5 0.15 TopMetal1 0.15}
 set diode sg13g2_antennanp
 set diode_blocks {hsa_station}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
