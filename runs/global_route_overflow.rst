@@ -45,7 +45,7 @@ none (top-5)                               352    68    0    101%       +2.794
 placement density 0.60 to 0.50             516    34    0    102%       +2.357
 placement density 0.60 to 0.45             619    94    2    106%       stopped
 placement density 0.60 to 0.65             453    100   0    104%       +2.688
-placement density 0.60 to 0.70            450    107   0    102%       +2.610
+placement density 0.60 to 0.70             450    107   0    102%       +2.610
 west strip 110 to 72 um (east strip 274)   425    129   0    112%       +2.776
 east pins 600 um either side of middle     704    52    0    105%       +2.474
 Metal4 adjustment 0.15 to 0.10 (top-6)     185    33    0    100%       +2.792
