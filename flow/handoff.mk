@@ -2,30 +2,40 @@ HANDOFF := $(BUILD)/handoff
 TCLSH ?= tclsh
 comma := ,
 
-.PHONY: handoff handoff-station handoff-top
+.PHONY: handoff handoff-station handoff-top handoff-check handoff-check-fails
 
-handoff: handoff-station handoff-top
+handoff: handoff-station handoff-top handoff-check handoff-check-fails
 
 # each level from its own build folder, views and constraints
 handoff-station: $(STATION)/final.gds $(STATION)/views/hsa_station.lef $(VIEW_CORNERS:%=$(STATION)/views/hsa_station_%.lib)
 handoff-station: private HANDOFF_DESIGN := hsa_station
 handoff-station: private HANDOFF_FROM := $(STATION)
 handoff-station: private HANDOFF_SDC := $(STATION_SDC)
+handoff-station: private HANDOFF_LEVEL := station
 handoff-top: $(TOP)/final.gds $(TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(TOP)/views/hsa_top_%.lib)
 handoff-top: private HANDOFF_DESIGN := hsa_top
 handoff-top: private HANDOFF_FROM := $(TOP)
 handoff-top: private HANDOFF_SDC := $(TOP_SDC)
+handoff-top: private HANDOFF_LEVEL := top
+handoff-top: private HANDOFF_ENV := $(TOP_ENV)
 handoff-top: private HANDOFF_NOTE := The partition hsa_station, placed four times, is handed over in ../hsa_station.
 
 FINAL_REPORTS := final.setup final.hold final.limits final.skew final_shift.setup final_shift.hold final_shift.limits
 HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_DESIGN)
+HANDOFF_MODES := func shift
 HANDOFF_FILES = $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/views/$(HANDOFF_DESIGN).lef \
   $(VIEW_CORNERS:%=$(HANDOFF_FROM)/views/$(HANDOFF_DESIGN)_%.lib) $(HANDOFF_FROM)/final.v $(HANDOFF_FROM)/final.spef \
-  $(HANDOFF_FROM)/final.def $(HANDOFF_SDC) $(FINAL_REPORTS:%=$(HANDOFF_FROM)/reports/%.rpt)
+  $(HANDOFF_FROM)/final_slow.spef $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.def \
+  $(HANDOFF_SDC) $(FINAL_REPORTS:%=$(HANDOFF_FROM)/reports/%.rpt)
 
 # copy a file into the level's folder and list it in its README: $(call hand_over,FILE,NAME,DESCRIPTION)
 hand_over = cp $(1) $(HANDOFF_DIR)/$(2); $(call list_file,$(2),$(3))
 list_file = printf '%-36s %s\n' '$(1)' '$(2)' >> $(HANDOFF_DIR)/README.txt
+
+# the mode's constraints as the final session holds them: $(call write_constraints,MODE)
+write_constraints = mkdir -p $(HANDOFF_FROM)/logs && $(HANDOFF_ENV) LEVEL=$(HANDOFF_LEVEL) BUILD=$(HANDOFF_FROM) HANDOFF_MODE=$(1) \
+  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/constraints/$(HANDOFF_DESIGN)_$(1).sdc $(PNR) flow/handoff_sdc.tcl \
+  > $(HANDOFF_FROM)/logs/handoff_sdc_$(1).log 2>&1 || { tail -n 30 $(HANDOFF_FROM)/logs/handoff_sdc_$(1).log; exit 1; }
 
 handoff-station handoff-top:
 	@missing=0; for file in $(HANDOFF_FILES); do \
@@ -45,7 +55,9 @@ handoff-station handoff-top:
 	$(call hand_over,$(HANDOFF_FROM)/views/$(HANDOFF_DESIGN)_typ.lib,$(HANDOFF_DESIGN)_typ.lib,timing view at the typical corner (1.20 V and 25 C))
 	$(call hand_over,$(HANDOFF_FROM)/views/$(HANDOFF_DESIGN)_fast.lib,$(HANDOFF_DESIGN)_fast.lib,timing view at the fast corner (1.32 V and -40 C))
 	$(call hand_over,$(HANDOFF_FROM)/final.v,$(HANDOFF_DESIGN).v,netlist of the final stage)
-	$(call hand_over,$(HANDOFF_FROM)/final.spef,$(HANDOFF_DESIGN).spef,parasitics extracted at the final stage)
+	$(call hand_over,$(HANDOFF_FROM)/final.spef,$(HANDOFF_DESIGN).spef,parasitics extracted at the final stage (nominal RC))
+	$(call hand_over,$(HANDOFF_FROM)/final_slow.spef,$(HANDOFF_DESIGN)_slow.spef,parasitics for the slow corner (capacitance 1.12 times nominal))
+	$(call hand_over,$(HANDOFF_FROM)/final_fast.spef,$(HANDOFF_DESIGN)_fast.spef,parasitics for the fast corner (capacitance 0.88 times nominal))
 
 # pins and port budgets
 	$(TCLSH) flow/pin_order.tcl $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins.tsv
@@ -53,9 +65,9 @@ handoff-station handoff-top:
 	$(TCLSH) flow/port_budgets.tcl $(HANDOFF_DESIGN) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).budgets.txt
 	$(call list_file,$(HANDOFF_DESIGN).budgets.txt,input and output delays outside the block in both modes)
 
-# constraints with the paths that the flow reads them by, so that they are read from this folder
-	$(foreach mode,func shift,$(call hand_over,constraints/$(HANDOFF_DESIGN)_$(mode).sdc,constraints/$(HANDOFF_DESIGN)_$(mode).sdc,constraints of $(mode) mode);)
-	$(foreach file,$(filter-out %_func.sdc %_shift.sdc,$(HANDOFF_SDC)),$(call hand_over,$(file),$(file),sourced by the constraints of both modes);)
+# constraints of both modes, written from the final database
+	$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(mode)) \
+	  && $(call list_file,constraints/$(HANDOFF_DESIGN)_$(mode).sdc,constraints of $(mode) mode);)
 
 # timing reports of the final stage
 	$(call hand_over,$(HANDOFF_FROM)/reports/final.setup.rpt,reports/final.setup.rpt,setup in func mode at the slow corner)
@@ -66,7 +78,43 @@ handoff-station handoff-top:
 	$(call hand_over,$(HANDOFF_FROM)/reports/final_shift.hold.rpt,reports/final_shift.hold.rpt,hold in shift mode at the fast corner)
 	$(call hand_over,$(HANDOFF_FROM)/reports/final_shift.limits.rpt,reports/final_shift.limits.rpt,slew$(comma) capacitance and fanout violators in shift mode (empty when there are none))
 
-# The port budgets' reference comes from a file that the sign-off command installs, so it is named and not copied.
-	grep -h '^ *source ' $(HANDOFF_SDC) | { grep -v ' constraints/' || true; } | sort -u \
-	  | sed 's/^ *source \(.*\)/\nThe constraints also source \1, which is not part of this hand-off./' >> $(HANDOFF_DIR)/README.txt
+	printf '\n%s\n%s\n%s\n%s\n' \
+	  "An integrator reads constraints/$(HANDOFF_DESIGN)_func.sdc for normal operation and constraints/$(HANDOFF_DESIGN)_shift.sdc" \
+	  "for scan shift. Each reads alone, with the netlist and the Liberty and SPEF of one corner. Both were written from the" \
+	  "final database, with every port delay timed from the clock pin of the register nearest the clock's mean arrival" \
+	  "(-reference_pin), and give the slack of the final reports." >> $(HANDOFF_DIR)/README.txt
 	@echo "hand-off of $(HANDOFF_DESIGN): $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
+
+# The hand-off constraints read alone in a new session on the hand-off netlist and parasitics, and give the
+# slack of every path in the final reports: setup at the slow corner and hold at the fast one.
+# The tolerance is the 1 ps resolution of the reports.
+HANDOFF_TOLERANCE := 0.001
+HANDOFF_CHECK := $(HANDOFF)/check
+
+# $(call check_handoff,DESIGN,MODE,CORNER,CONSTRAINTS,LOG)
+check_handoff = HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CONSTRAINTS=$(4) \
+  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_LIBS="$(if $(filter slow,$(3)),$(SLOW_LIBS),$(FAST_LIBS)) \
+  $(if $(filter hsa_top,$(1)),$(HANDOFF)/hsa_station/hsa_station_$(3).lib)" $(PNR) flow/handoff_check.tcl > $(5) 2>&1
+
+handoff-check: handoff-station handoff-top
+	@mkdir -p $(HANDOFF_CHECK); status=0; \
+	$(foreach design,hsa_station hsa_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+	  log=$(HANDOFF_CHECK)/$(design)_$(mode)_$(corner).log; \
+	  $(call check_handoff,$(design),$(mode),$(corner),$(HANDOFF)/$(design)/constraints/$(design)_$(mode).sdc,$$log) || status=1; \
+	  grep -q ': pass$$' $$log || { status=1; echo "hand-off check $(design) $(mode) $(corner): no pass in $$log"; }; \
+	  grep -h '^hand-off check' $$log || true;))) \
+	exit $$status
+
+# constraints with a dropped port delay, a stray source line or a wider uncertainty, which the check must refuse
+handoff-check-fails: handoff-station
+	@mkdir -p $(HANDOFF_CHECK); \
+	for fault in dropped_delay:'has no max output delay' stray_source:'the constraints source' \
+	  wider_uncertainty:'differs from the final report'; do \
+	  name=$${fault%%:*}; reason=$${fault#*:}; \
+	  tests/cases/broken_handoff_sdc.sh $$name $(HANDOFF)/hsa_station/constraints/hsa_station_func.sdc $(HANDOFF_CHECK)/$$name.sdc; \
+	  if $(call check_handoff,hsa_station,func,slow,$(HANDOFF_CHECK)/$$name.sdc,$(HANDOFF_CHECK)/$$name.log); then \
+	    echo "the hand-off check passed constraints with the fault $$name"; exit 1; \
+	  fi; \
+	  grep -h ": fail: .*$$reason" $(HANDOFF_CHECK)/$$name.log || { echo "the hand-off check failed $$name for another reason"; exit 1; }; \
+	done
+	@echo "the hand-off check refused every faulty copy of the constraints"

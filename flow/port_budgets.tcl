@@ -91,7 +91,8 @@ if {![dict size $budgets]} {
 set table [open $out_file w]
 puts $table "Port budgets of $design as delays in ns outside the block, read from [join [lsort -unique $read] {, }]."
 if {[dict size $outside]} {
-  puts $table "Not read: [join [dict keys $outside] {, }]."
+  puts $table "Helpers that the project's constraints source, not read here: [join [dict keys $outside] {, }]."
+  puts $table "The hand-off constraints in constraints/ give every reference as a clock pin and need none of them."
 }
 puts $table ""
 puts $table [format "%-6s %-10s %-7s %-7s %-20s %s" mode direction max min clock ports]
