@@ -283,4 +283,5 @@ where the reference keeps the hit with A on equal quality. Bench case: X at
 q-100 with layer 2 wire 40 quality 3 (so the entry holds a lower quality),
 A at q with layer 2 wire 40 quality 7, B at q+2 with layer 2 wire 40 quality
 7. Expected: B loses, A survives with count 1, B does not survive. The same
-case with B at q+3 covers the newer bypass register.
+case with B at q+3 is served from the SRAM, not from a bypass register, and
+guards the timing of A's write (a write one cycle late fails it).

@@ -208,10 +208,13 @@ close_early    ``hsa_pkg``                          both close taps at q+48, the
                                                     three and four cycles early
 close_late     ``hsa_pkg``                          both close taps at the decision (q+53)
 bypass_prior   ``hsa_bank``                         the bypass from the access two ahead removed
+write_late     ``hsa_sram``                         port B writes one cycle late, through a register
+                                                    on its enable, address and data
 latency        latency testbench                    expected even-layer latency of 4
 prior          ``hsa_bank`` (bank testbench)        the bypass from the access two ahead removed
 result         ``hsa_bank`` (bank testbench)        the bypass from the access one ahead removed
 address        ``hsa_bank`` (bank testbench)        wire bit 1 left out of the one-ahead compare
+write          ``hsa_sram`` (bank testbench)        the write one cycle late, as in write_late
 =============  ===================================  ===================================================
 
 Results
@@ -228,10 +231,11 @@ Target                Result
                       simulator
 ``bench-starts``      every run passes from each of the 21 starts, with the RTL's assertions
 ``latency``           passed, 5 and 6 cycles in every bank of every station, end-to-end 69
-``bench-fault``       13 caught, 0 missed (test_mode only by ``reset``, reuse and clear_even only
-                      by ``rules``, close_early in 9 runs, close_late in 11, bypass_prior in 9)
+``bench-fault``       14 caught, 0 missed (test_mode only by ``reset``, reuse and clear_even only
+                      by ``rules``, close_early in 9 runs, close_late in 11, bypass_prior in 9,
+                      write_late in 7)
 ``bank-test``         6 passed, 0 failed
-``bank-test-fault``   3 caught, 0 missed, each in all three seeds
+``bank-test-fault``   4 caught, 0 missed, each in all three seeds
 ``xcheck-top``        passed, 16 survivors, no unknown control value after reset
 ``xcheck-fails``      failed as it must on the indexed liveness read (``dut.surv_valid[0]`` unknown
                       in cycle 80)
@@ -249,9 +253,11 @@ close_late      window    records cleared at the decision (B dropped) on every l
                           reallocation (D survives) on links 0 and 2
 bypass_prior    hotspot   one bypass register with B at q+2 (A dropped, B survives) on every
                           link
+write_late      hotspot   one bypass register with B at q+3 (A dropped, B survives) on every
+                          link
 ==============  ========  =====================================================================
 
-On the odd layers of links 1 and 3 the late close of ``close_late`` meets the next occupant's first set in the same cycle (q+53), and the set wins, so the early reallocation case passes there. The case with B at q+3 is not caught by ``bypass_prior`` or by the one-ahead bypass removed. In this design B reads the entry at the edge that ends A's P0+4, one edge after A's write, so B is served from the SRAM. No fault of the SRAM's write timing was planted, so this case has not been seen to fail.
+On the odd layers of links 1 and 3 the late close of ``close_late`` meets the next occupant's first set in the same cycle (q+53), and the set wins, so the early reallocation case passes there. The case with B at q+3 is not caught by ``bypass_prior`` or by the one-ahead bypass removed. B reads the entry at the edge that ends A's P0+4, one edge after A's write, so B is served from the SRAM and the case checks the SRAM's write timing. With ``write_late`` A's write lands at B's read edge, and B reads X's contents. X and A took the same slot (the lowest free one), so B finds A live with X's quality 3, wins and displaces A. With the model compare removed, A and B on each link were the only outcomes that ``hotspot`` missed (eight in all), and the same bench passed ``hotspot`` on the unchanged RTL. In ``bench-fault`` the model compare stops seven runs first (the three ``random`` runs, ``hotspot``, ``reset``, ``config`` and ``rules``), in ``random`` with seed 1 at cycle 125. The bank testbench fails every seed on the same fault (``write``), first at cycle 332 of seed 1 with a displacement of slot 8 expected and none seen.
 
 On the previous revision of the bench, in which ``rst_n`` was low from time 0, starts 16 and 20 failed every run at the first clock edge on the first survivor-protocol assertion in ``hsa_frame`` (``!(arrived[s] && arrived_before[s])``), because the reset register had not been cleared yet and the assertion was not disabled. The latency testbench now drives its reset the same way, and passed by hand from random starts 3, 16 and 20 and from all ones. The bank testbench's runs show each of the cases it must exercise, the set that meets a close one to three times a seed and the others hundreds of times. Since its generator moved to the shared package, the bank testbench builds a schedule that differs from the previous revision's in every seed, although the generator, its start value and the draws are the same. The cause was not found. The top-level bench's runs give the same summary lines in both simulators.
 
@@ -353,4 +359,4 @@ Not checked
 * The bank testbench is run only in the two-state simulator, and only on the bank. The other units have no testbench of their own.
 * A slot making a second odd-layer access in one bank while it holds a record there, which would show mutant 102. Neither the partition nor the bank testbench makes one.
 * The bench is not run on netlists here. Gate-level runs are made by the sign-off command.
-* The one-bypass-register case with B at q+3 has not been seen to fail on any planted fault (Results).
+* The benches simulate the SRAM from the kit's functional model of the macro, so the macro's own write timing is taken as given. The case with B at q+3 was seen to fail only on the wrapper's write moved one cycle late (Results).

@@ -67,7 +67,7 @@ latency: $(TB)/latency/Vhsa_latency_tb
 # Each fault is planted in a copy of the reference model, the latency testbench
 # or an RTL file under build/, and at least one run must fail on it.
 TB_MODEL_FAULTS := tie window two_cycle order threshold
-TB_RTL_FAULTS := test_mode reuse clear_even clear_odd close_early close_late bypass_prior
+TB_RTL_FAULTS := test_mode reuse clear_even clear_odd close_early close_late bypass_prior write_late
 TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
 TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
 TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
@@ -88,6 +88,8 @@ TB_FAULT.close_late := s/EVEN_CLOSE_TAP = WINDOW + 2/EVEN_CLOSE_TAP = WINDOW + 4
 TB_FAULT_FILE.close_late := rtl/hsa_pkg.sv
 TB_FAULT.bypass_prior = $(TB_FAULT.prior)
 TB_FAULT_FILE.bypass_prior := rtl/hsa_bank.sv
+TB_FAULT.write_late := s/^);$$/);\n\n  logic late_enable;\n  logic [7:0] late_addr;\n  logic [15:0] late_data;\n\n  always_ff @(posedge clk) begin\n    late_enable <= write_enable;\n    late_addr <= write_addr;\n    late_data <= write_data;\n  end/;s/(write_enable)/(late_enable)/;s/(write_addr)/(late_addr)/;s/(write_data)/(late_data)/
+TB_FAULT_FILE.write_late := rtl/hsa_sram.sv
 tb_fault_file = $(or $(TB_FAULT_FILE.$(1)),model/hsa_model.sv)
 
 # $(call tb_plant,FAULT,FILE): a copy of the file with the fault, beside the build
@@ -131,7 +133,10 @@ TB_BANK_RUNS := +seed=1 +seed=2 +seed=3
 TB_FAULT.prior := s/compare_use_prior <= result_valid && result_address == lookup_address;/compare_use_prior <= 0;/
 TB_FAULT.result := s/compare_use_result <= compare_valid && compare_address == lookup_address;/compare_use_result <= 0;/
 TB_FAULT.address := s/compare_use_result <= compare_valid && compare_address == lookup_address;/compare_use_result <= compare_valid \&\& compare_address[7:2] == lookup_address[7:2] \&\& compare_address[0] == lookup_address[0];/
-TB_BANK_FAULTS := prior result address
+TB_FAULT.write = $(TB_FAULT.write_late)
+TB_FAULT_FILE.write := rtl/hsa_sram.sv
+TB_BANK_FAULTS := prior result address write
+tb_bank_fault_file = $(or $(TB_FAULT_FILE.$(1)),rtl/hsa_bank.sv)
 
 $(TB)/bank/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv $(TB_SHARED)
 	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(TB_BANK_RTL) tb/bench_pkg.sv tb/hsa_bank_tb.sv)
@@ -142,8 +147,8 @@ bank-test: $(TB)/bank/Vhsa_bank_tb
 	tb/runs.sh $(TB)/bank/random $(TB_PERIOD) "$(TB_BANK_RUNS)" $< +verilator+rand+reset+2 +verilator+seed+7
 
 $(TB)/fault/%/Vhsa_bank_tb: $(TB_BANK_RTL) tb/hsa_bank_tb.sv $(TB_SHARED)
-	$(call tb_plant,$*,rtl/hsa_bank.sv)
-	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(patsubst rtl/hsa_bank.sv,$(call tb_planted,$*,rtl/hsa_bank.sv),$(TB_BANK_RTL)) tb/bench_pkg.sv tb/hsa_bank_tb.sv)
+	$(call tb_plant,$*,$(call tb_bank_fault_file,$*))
+	$(call tb_build,$(@D),hsa_bank_tb,--x-initial unique $(patsubst $(call tb_bank_fault_file,$*),$(call tb_planted,$*,$(call tb_bank_fault_file,$*)),$(TB_BANK_RTL)) tb/bench_pkg.sv tb/hsa_bank_tb.sv)
 
 bank-test-fault: $(foreach fault,$(TB_BANK_FAULTS),$(TB)/fault/$(fault)/Vhsa_bank_tb)
 	@caught=0; missed=0; \
