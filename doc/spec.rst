@@ -256,7 +256,23 @@ top        Metal1 to Metal5, TopMetal1 outside the      TopMetal2 straps over th
            partitions                                   TopMetal1 pins
 =========  ===========================================  ==========================================
 
-Metal5 runs horizontally and crosses the SRAMs' vertical Metal4 supply stripes, which it connects to the TopMetal1 straps above. The SRAM's ``VDDARRAY`` pins are tied to ``VDD``.
+The partition's grid uses Metal1, Metal5 and TopMetal1. The Metal1 rails along the cell rows are tied by via stacks straight to vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um for each net, which are also the partition's supply pins. Over each SRAM, horizontal Metal5 straps 2.0 um wide at a pitch of 20 um cross the SRAM's vertical Metal4 supply stripes and connect them to the TopMetal1 straps above. The SRAM's ``VDDARRAY`` pins are tied to ``VDD``. The floorplan check holds these layers, with no Metal5 strap in the core and no supply strap on another layer.
+
+Metal5 serves only the SRAMs because it gains almost nothing in the core. It runs horizontally like the rails, so a strap lowers the drop only on the one rail under it. A trial of run station-4 (commit e5ca5ea), station-4-m5 in the run table, put 1.2 um Metal5 straps on every eighth rail of each net, a pair every 30.24 um, each tied to its rail by single-cut stacks every 7.68 um on the Metal2 and Metal4 tracks. That grid routed without violations and kept timing, but it took 11% of the Metal5 capacity and 5% of Metal2 for a worst drop 0.02 mV lower on ``VDD``, which is already 23 times under its limit. The trial was placed anew, so part of its differences in drop, power and hold come from placement. The drops are from the sign-off command's IR check on each layout.
+
+==========================================================  ===================  ===================
+Figure, partition                                           Current grid         Metal5 in the core
+==========================================================  ===================  ===================
+Metal5 capacity at global route, after derating (tracks)    291,714              258,875
+Metal2 capacity at global route, after derating (tracks)    83,735               79,424
+Overflow of the first global routes (tracks)                49                   162
+Overflow after global routing (tracks)                      0                    0
+Setup WNS at global route and final (ns)                    2.159, 2.170         2.142, 2.162
+Hold WNS at global route and final (ns)                     0.100, 0.059         0.100, 0.029
+Workload power (mW)                                         18.5                 19.1
+Static drop on ``VDD``, worst and mean (mV)                 0.776, 0.205         0.753, 0.175
+Static drop on ``VSS``, worst and mean (mV)                 0.721, 0.197         0.648, 0.169
+==========================================================  ===================  ===================
 
 The static IR-drop limit is 3% per rail at the activity of the workload run. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top. The drop inside an SRAM is not analysed, because its abstract shows only the Metal4 pins, and its current is taken from its Liberty power.
 

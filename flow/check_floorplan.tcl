@@ -35,6 +35,9 @@ set west_targets {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mo
 set east_targets {surv_valid surv_data* scan_out*}
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
+set grid_layers {Metal1 Metal5 TopMetal1}
+set memory_strap_layer Metal5
+set core_metal5_straps 0
 set longest_chain 1000
 regexp {STATION_CHAINS\s*=\s*(\d+)} [read [open rtl/hsa_pkg.sv]] -> chain_target
 
@@ -155,6 +158,83 @@ foreach net {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 verdict pin_layers [expr {![llength $wrong_layer] && $supply_layers eq $supply_pin_layer}] \
   "signal pins at most $top_signal_layer, off: [lrange $wrong_layer 0 4]; supply pins on $supply_layers"
+
+# supply grid: Metal1 rails, TopMetal1 straps that are the supply pins, Metal5 straps over the memories
+proc via_layers {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+# Shapes shorter than 10 um are the landing pads of via stacks, not straps.
+set least_strap 10000
+set off_grid {}
+set rails 0
+set top_straps 0
+set core_straps 0
+set memory_straps {}
+foreach net {VDD VSS} {
+  set pin_boxes {}
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lappend pin_boxes [box $shape]
+    }
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      lassign [box $shape] sx0 sy0 sx1 sy1
+      set memory ""
+      foreach inst $memories {
+        lassign [box [$inst getBBox]] x0 y0 x1 y1
+        if {$sx0 >= $x0 - $halo && $sy0 >= $y0 - $halo && $sx1 <= $x1 + $halo && $sy1 <= $y1 + $halo} {
+          set memory [$inst getName]
+        }
+      }
+      if {[$shape isVia]} {
+        if {$memory ne "" && [via_layers $shape] eq [list Metal4 $memory_strap_layer]} {
+          dict lappend memory_straps $memory $net:via
+        }
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$layer ni $grid_layers} {
+        lappend off_grid "$net $layer"
+      } elseif {$length < $least_strap} {
+        continue
+      } elseif {$layer eq "Metal1"} {
+        incr rails
+      } elseif {$layer eq $supply_pin_layer} {
+        incr top_straps
+        if {[$shape getDX] > [$shape getDY] || [$shape yMin] > $core_y0 || [$shape yMax] < $core_y1
+            || [box $shape] ni $pin_boxes} {
+          lappend off_grid "$net $layer strap at x [microns [$shape xMin]] is no full-height pin"
+        }
+      } elseif {$layer eq $memory_strap_layer && $memory ne ""} {
+        dict lappend memory_straps $memory $net:strap
+      } else {
+        incr core_straps
+      }
+    }
+  }
+}
+set bare_memories {}
+foreach inst $memories {
+  set found [expr {[dict exists $memory_straps [$inst getName]] ? [dict get $memory_straps [$inst getName]] : {}}]
+  foreach item {VDD:strap VSS:strap VDD:via VSS:via} {
+    if {$item ni $found} {
+      lappend bare_memories "[$inst getName] $item"
+    }
+  }
+}
+set off_grid [lsort -unique $off_grid]
+verdict grid_layers [expr {![llength $off_grid] && ![llength $bare_memories] && $rails && $top_straps
+  && $core_straps == $core_metal5_straps}] \
+  "$rails Metal1 rails, $top_straps $supply_pin_layer straps, $core_straps $memory_strap_layer straps off the memories\
+  ($core_metal5_straps allowed); shapes off $grid_layers and straps that are no full-height pin: [lrange $off_grid 0 3];\
+  memories without $memory_strap_layer straps or their Metal4 vias: [lrange $bare_memories 0 3]"
 
 # routing layers: the flow's setting, and any wire already routed
 set highest [lindex [split $signal_layers -] end]

@@ -94,7 +94,7 @@ station-check-fails: $(STATION)/place.odb
 	BUILD=$(STATION) $(PNR) tests/cases/damaged_floorplan.tcl > $(STATION)/logs/damage.log 2>&1
 	if CHECK_DB=$(STATION)/damaged.odb BUILD=$(STATION) $(PNR) flow/check_floorplan.tcl > $(STATION)/logs/check_damaged.log 2>&1; then \
 	  echo "the floorplan check passed a damaged floorplan"; exit 1; fi
-	for item in memories memory_pins keep_outs pin_sides scan_chains; do \
+	for item in memories memory_pins keep_outs pin_sides scan_chains grid_layers; do \
 	  grep -q "^check $$item: miss" $(STATION)/logs/check_damaged.log || { echo "the floorplan check missed a fault: $$item"; exit 1; }; \
 	done
 	@echo "the floorplan check failed the damaged floorplan on every planted fault"

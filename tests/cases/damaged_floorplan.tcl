@@ -1,5 +1,6 @@
 # Writes a copy of the placed partition with one fault of each kind that the floorplan check
-# must catch: a turned memory, a link pin on the east edge, a cell in a keep-out and a cut chain.
+# must catch: a turned memory, a link pin on the east edge, a cell in a keep-out, a cut chain
+# and a memory without its Metal5 supply straps.
 source flow/kit.tcl
 read_db $::env(BUILD)/place.odb
 set block [ord::get_db_block]
@@ -10,7 +11,8 @@ foreach inst [$block getInsts] {
     lappend memories $inst
   }
 }
-set south [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $memories] 0]
+set by_height [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $memories]
+set south [lindex $by_height 0]
 $south setPlacementStatus PLACED
 $south setOrient R0
 
@@ -23,6 +25,19 @@ foreach inst [$block getInsts] {
     $inst setLocation [$memory_box xMin] [expr {[$memory_box yMin] - 2000}]
     [$inst findITerm SCD] disconnect
     break
+  }
+}
+
+set strapped [[lindex $by_height end] getBBox]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal5" && [$shape getDX] > 10000
+          && [$shape yMin] > [$strapped yMin] && [$shape yMax] < [$strapped yMax]
+          && [$shape xMin] < [$strapped xMax] && [$shape xMax] > [$strapped xMin]} {
+        odb::dbSBox_destroy $shape
+      }
+    }
   }
 }
 
