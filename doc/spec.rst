@@ -306,18 +306,18 @@ Pins                                                   Direction  func, ns     s
 ``scan_out``                                           output     5.0          12.0
 =====================================================  =========  ===========  ============
 
-Flat timing of the top holds each copy in place to the partition's own port timing. The worst margins over the four copies, from the run recorded in the run table (``flat_timing_top.txt``), are below. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+Flat timing of the top holds each copy in place to the partition's own port timing, with each level's parasitics extracted at the corner's RC. The worst margins over the four copies, from run top-6 with station-4 (``flat_timing_top.txt``), are below in ns. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
 ========  ======  ===========================  ===========================  ==============================  ==============================
 Mode      Corner  Input late                   Output late                  Input early                     Output early
 ========  ======  ===========================  ===========================  ==============================  ==============================
-func      slow    0.864 (``rst_n``)            1.059 (``scan_out``)         0.108 (``scan_in``)             0.001 (``surv_data``)
-func      fast    2.078 (``scan_in``)          1.368 (``scan_out``)         0.047 (``scan_in``)             0.015 (``surv_data``)
-shift     slow    0.989 (``scan_in``)          1.359 (``scan_out``)         0.108 (``scan_in``)             0.001 (``surv_data``)
-shift     fast    1.578 (``scan_in``)          1.668 (``scan_out``)         0.047 (``scan_in``)             0.015 (``surv_data``)
+func      slow    0.804 (``rst_n``)            0.848 (``scan_out``)         0.137 (``scan_in``)             0.008 (``surv_data``)
+func      fast    2.129 (``scan_in``)          1.369 (``scan_out``)         0.044 (``scan_in``)             0.030 (``surv_data``)
+shift     slow    0.902 (``scan_in``)          1.148 (``scan_out``)         0.137 (``scan_in``)             0.008 (``surv_data``)
+shift     fast    1.629 (``scan_in``)          1.669 (``scan_out``)         0.044 (``scan_in``)             0.030 (``surv_data``)
 ========  ======  ===========================  ===========================  ==============================  ==============================
 
-The survivor outputs of ``u_station1`` have almost no early margin, so a partition rebuilt with faster survivor outputs must be checked flat again for hold at the frame builder. Bits [47:40] of ``surv_data`` are not read at the top, which takes the arrival phase and the station from its own counters.
+The survivor outputs of ``u_station2`` have almost no early margin, so a partition rebuilt with faster survivor outputs must be checked flat again for hold at the frame builder. Bits [47:40] of ``surv_data`` are not read at the top, which takes the arrival phase and the station from its own counters.
 
 Protocol decisions
 ------------------
