@@ -258,7 +258,7 @@ top        Metal1 to Metal5, TopMetal1 outside the      TopMetal2 straps over th
 
 The partition's grid uses Metal1, Metal5 and TopMetal1. The Metal1 rails along the cell rows are tied by via stacks straight to vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um for each net, which are also the partition's supply pins. Over each SRAM, horizontal Metal5 straps 2.0 um wide at a pitch of 20 um cross the SRAM's vertical Metal4 supply stripes and connect them to the TopMetal1 straps above. The SRAM's ``VDDARRAY`` pins are tied to ``VDD``. The floorplan check holds these layers, with no Metal5 strap in the core and no supply strap on another layer.
 
-Metal5 serves only the SRAMs because it gains almost nothing in the core. It runs horizontally like the rails, so a strap lowers the drop only on the one rail under it. A trial of run station-4 (commit e5ca5ea), station-4-m5 in the run table, put 1.2 um Metal5 straps on every eighth rail of each net, a pair every 30.24 um, each tied to its rail by single-cut stacks every 7.68 um on the Metal2 and Metal4 tracks. That grid routed without violations and kept timing, but it took 11% of the Metal5 capacity and 5% of Metal2 for a worst drop 0.02 mV lower on ``VDD``, which is already 23 times under its limit. The trial was placed anew, so part of its differences in drop, power and hold come from placement. The drops are from the sign-off command's IR check on each layout.
+Metal5 serves only the SRAMs because it gains almost nothing in the core. It runs horizontally like the rails, so a strap lowers the drop only on the one rail under it. A trial of run station-4 (commit e5ca5ea), station-4m5 in the run table, put 1.2 um Metal5 straps on every eighth rail of each net, a pair every 30.24 um, each tied to its rail by single-cut stacks every 7.68 um on the Metal2 and Metal4 tracks. That grid routed without violations and kept timing, but it took 11% of the Metal5 capacity and 5% of Metal2 for a worst drop 0.02 mV lower on ``VDD``, which is already 23 times under its limit. The trial was placed anew, so part of its differences in drop, power and hold come from placement. The drops are from the sign-off command's IR check on each layout.
 
 ==========================================================  ===================  ===================
 Figure, partition                                           Current grid         Metal5 in the core

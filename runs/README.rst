@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one layout run of a level, named by the level and a sequence number. Slack is in ns at the slow corner (setup) and the fast corner (hold), with OCV and uncertainty in. Overflow is the global router's count of overflowing tracks at the end of global routing. DRC is the router's marker count after detailed routing. Area is the placed cell and macro area over the core.
+Each row is one layout run of a level, named by the level and a sequence number. Slack is in ns at the slow corner (setup) and the fast corner (hold), with OCV and uncertainty in. After routing it is extracted at nominal RC up to station-3 and top-4, and at each corner's RC from station-4 and top-5. Overflow is the global router's count of tracks over the adjusted capacity. Up to station-3 and top-4 the column gave the count after the router's main rounds, before its extra rounds: station-3 in fact ended at 0 and top-4 at 1 (``global_route_overflow.rst``). From station-4 it is the count at the end of global routing, where the flow stops unless it is 0, with the count after the first routes in brackets. DRC is the router's marker count after detailed routing. Area is the placed cell and macro area over the core.
 
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
 Run         Commit   Stage reached  WNS      TNS    Hold WNS  Overflow   DRC   Area
@@ -22,6 +22,17 @@ station-3   cc807ea  placement      +2.001   0      -0.155    not run    --    5
 station-3   cc807ea  global route   +2.159   0      +0.100    10         --    --
 station-3   cc807ea  GDS            +2.198   0      +0.071    10         0     52%
 top-4       cc807ea  GDS            +2.796   0      +0.078    1          0     80.5%
+station-4   e5ca5ea  placement      +2.001   0      -0.155    not run    --    51%
+station-4   e5ca5ea  global route   +2.159   0      +0.100    0 (49)     --    --
+station-4   e5ca5ea  GDS            +2.170   0      +0.059    0 (49)     0     52%
+station-4m5 trial    global route   +2.142   0      +0.100    0 (162)    --    --
+station-4m5 trial    GDS            +2.162   0      +0.029    0 (162)    0     --
+top-5       e5ca5ea  global route   +2.794   0      +0.071    0 (352)    --    --
+top-5       e5ca5ea  GDS            +2.728   0      +0.061    0 (352)    0     80.5%
+top-5       e5ca5ea  7 trials, GR   record   --     --        0 to 2     --    --
+top-6       99faa1c  placement      +2.195   0      +0.089    not run    --    80%
+top-6       99faa1c  global route   +2.792   0      +0.071    0 (185)    --    --
+top-6       99faa1c  GDS            +2.743   0      +0.061    0 (185)    0     80.5%
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
 
 Records of the runs that decided something:
@@ -34,4 +45,7 @@ Records of the runs that decided something:
 * ``signoff_station.txt``: the report lines of the partition's whole sign-off run on station-3. Its first whole run failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
 * ``release_run.txt``: ``make signoff`` as one job from a clean checkout: both levels rebuilt to GDS with the same timing, ``SIGNOFF PASS`` at both levels, and the project's checks passed.
 * ``signoff_top.txt``: the report lines of the top's whole sign-off run on top-4. The first run passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
+* ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).
+* Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
+* ``flat_timing_corners.rst``: flat timing with each level extracted at the corner's RC, before and after, on station-4 and top-6. Every budget holds in all four copies.
 * ``flat_timing_top.txt``: flat timing of the top with the four placed partitions, after the scan ports were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.
