@@ -1,26 +1,100 @@
 Integration notes
 =================
 
-Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station``. ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF, the constraints of both modes, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
+Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of both modes written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
+
+The figures below belong to the current layouts, run station-4 (commit e5ca5ea) of the partition and run top-6 (commit 99faa1c) of the top, as listed in ``runs/README.rst``. A figure from another run names it.
 
 Pins and routing
 ----------------
 
-=============  ===============================================================================
-Edge           Pins
-=============  ===============================================================================
-west           ``clk`` at the centre, ``rst_n``, ``west<s>_valid`` and ``west<s>_data`` beside
-               partition s (``u_station0`` at the north)
-east           ``east_data`` and ``east_frame`` at the centre
-south          ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=============  ===============================================================================
+Every signal pin lies on the west, east or south edge. Positions are pin centres in um along the edge from the south-west corner, so they are y on the west and east edges and x on the south edge. ``flow/pin_order.tcl`` writes the order of every edge from the final DEF into ``hsa_top.pins.tsv`` and ``hsa_station.pins.tsv``, which are handed over with the pin layer and direction.
 
-The pin order of every edge is in ``hsa_top.pins.tsv``. Signals use Metal1 to Metal5 and TopMetal1. The supply pins ``VDD`` and ``VSS`` are TopMetal2 straps across the whole width of the block, so the chip grid joins them on TopMetal2 at the east and west edges. The abstract blocks every layer over the whole block outside its pins, so the chip routes nothing across it.
+=====  ===========================================================  =====================  ======
+Edge   Pins of ``hsa_top``                                          Position (um)          Layer
+=====  ===========================================================  =====================  ======
+west   ``west3_valid``, ``west3_data`` beside ``u_station3``        184.38 to 864.78       Metal3
+west   ``west2_valid``, ``west2_data`` beside ``u_station2``        1,114.68 to 1,799.28   Metal3
+west   ``clk``, ``rst_n``                                           1,847.58, 1,849.68     Metal3
+west   ``west1_valid``, ``west1_data`` beside ``u_station1``        2,049.18 to 2,731.68   Metal3
+west   ``west0_valid``, ``west0_data`` beside ``u_station0``        2,981.58 to 3,657.78   Metal3
+east   ``east_frame``, then ``east_data``                           1,557.78 to 1,994.58   Metal3
+south  ``scan_in``, with ``scan_en`` and ``test_mode`` among them   20.64 to 111.84        Metal2
+south  ``scan_out``                                                 1,448.64 to 1,491.84   Metal2
+=====  ===========================================================  =====================  ======
+
+The pins of ``hsa_top`` are at least 2.1 um apart on the west and east edges and 2.4 um on the south edge. Signals are routed on Metal1 to Metal5, and on TopMetal1 outside the partitions. The abstract blocks every layer over the whole block outside its pins, so the chip routes nothing across it.
+
+=====  ===========================================================  =====================  ======
+Edge   Pins of ``hsa_station``                                      Position (um)          Layer
+=====  ===========================================================  =====================  ======
+west   ``scan_in``                                                  20.58 to 33.18         Metal3
+west   ``cfg_threshold``                                            150.78 to 163.38       Metal3
+west   ``cand_data``                                                167.58 to 873.18       Metal3
+west   ``cand_valid``, ``rst_n``, ``test_mode``, ``scan_en``,       688.38 to 705.18       Metal3
+       ``clk``, in this order among the ``cand_data`` pins
+east   ``surv_data``                                                205.38 to 524.58       Metal3
+east   ``scan_out`` among the ``surv_data`` pins                    390.18 to 486.78       Metal3
+east   ``surv_valid``                                               528.78                 Metal3
+=====  ===========================================================  =====================  ======
+
+The partition's pins are at least 4.2 um apart.
+
+Supplies and power grid
+-----------------------
+
+Both levels have the supply pins ``VDD`` and ``VSS`` and no other supply. The partition's SRAMs take their ``VDDARRAY`` pins from ``VDD``. The grids are built by ``flow/grid_station.tcl`` and ``flow/grid_top.tcl`` and described in the Ettringite-HSA specification (Routing layers and power grid).
+
+===========  ===================================================  ===================================================
+Level        Supply pins                                          Grid layers
+===========  ===================================================  ===================================================
+hsa_top      horizontal TopMetal2 straps, 6.0 um wide at a        Metal1 rails, TopMetal1 straps 2.2 um wide at
+             pitch of 56 um for each net, from x = 5.28 to        75.6 um in the strips and channels, TopMetal2
+             1,681.92 um                                          straps over all, joined to the partitions'
+                                                                  TopMetal1 pins
+hsa_station  vertical TopMetal1 straps, 2.2 um wide at a pitch    Metal1 rails tied straight to the TopMetal1
+             of 75.6 um for each net, from y = 6.9 to 888.9 um    straps, Metal5 straps 2.0 um wide at 20 um over
+                                                                  the SRAMs
+===========  ===================================================  ===================================================
+
+The chip grid joins the block's TopMetal2 straps at their east and west ends, which lie 5.28 um inside the die edge.
 
 Clock, reset and modes
 ----------------------
 
-``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and 40 ns in scan shift. The insertion delay from the ``clk`` pin to the registers is about 2.2 ns at the slow corner, and the budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees the block as one sink group with that latency. ``rst_n`` is active low and synchronous to ``clk``. It is asserted at once inside the block and released on the clock, and it must be low for at least one clock edge.
+``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in both modes, with 5% early and late derates on cells and nets.
+
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the views of each level (``build/hsa_station/views/hsa_station_<corner>.lib`` and ``build/hsa_top/views/hsa_top_<corner>.lib``). The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.47 to 0.50 ns longer at the slow corner.
+
+===========  =========  =======  =========  =========  =========  =========
+Level        Run        Corner   Min, rise  Min, fall  Max, rise  Max, fall
+===========  =========  =======  =========  =========  =========  =========
+hsa_station  station-4  slow     1.163      1.125      1.384      1.322
+hsa_station  station-4  typical  0.745      0.728      0.898      0.862
+hsa_station  station-4  fast     0.492      0.482      0.599      0.579
+hsa_top      top-6      slow     1.722      1.649      2.067      1.997
+hsa_top      top-6      typical  1.094      1.059      1.299      1.263
+hsa_top      top-6      fast     0.698      0.688      0.845      0.819
+===========  =========  =======  =========  =========  =========  =========
+
+The budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees ``hsa_top`` as one sink group with the latency of its view. The partition's figures are needed only where the partition is timed on its own.
+
+``rst_n`` is active low and synchronous to ``clk``. It clears a reset register at the top at once and is released through it on the clock. The register's output, ORed with ``test_mode``, resets every register of both levels asynchronously, and it must be low for at least one clock edge. The cycles around a reset are given in the Ettringite-HSA interface (Reset) and the register in the Ettringite-HSA top-level units (Reset register).
+
+============================  ===============================================================
+Cycle                         Block
+============================  ===============================================================
+t, ``rst_n`` low              every register at its reset value from cycle t on,
+                              ``east_frame`` and ``east_data`` 0 by the end of the cycle,
+                              every word of cycle t and earlier discarded
+r, ``rst_n`` first high       still in reset, a word at the west ports ignored
+r+1                           cycle 0 of crossing 0, the first cycle in which a candidate may
+                              be accepted
+0 to 68                       ``east_frame`` and ``east_data`` 0
+69                            first beat of the frame of crossing 0
+============================  ===============================================================
+
+After reset every station has threshold 4 and is enabled. The SRAMs are not cleared, and their contents have no effect.
 
 =============  ===========  =============  ==================================================
 Mode           ``scan_en``  ``test_mode``  Use
@@ -29,13 +103,29 @@ Mode           ``scan_en``  ``test_mode``  Use
 ``shift``      1            1              scan shift at 25 MHz, internal reset held inactive
 =============  ===========  =============  ==================================================
 
-Scan chains 0 to 2 belong to the top and hold 735 to 737 flops each. Chains 3 to 18 belong to the partitions (chains 3+4s to 6+4s to station s) and hold 957 to 959 flops each. The SRAMs are not on the chains and keep their BIST pins tied off.
+``scan_en`` and ``test_mode`` are held by case analysis in each mode and carry no port budget, so they must stay constant while the block runs in a mode.
+
+Scan chains
+-----------
+
+The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` and ``build/hsa_station/scan_chains.tsv``.
+
+=================  ================  ===================  ==================
+Bits of the ports  Level             Chains in the level  Flops a chain
+=================  ================  ===================  ==================
+0 to 2             ``hsa_top``       0 to 2               737, 737, 735
+3+4s to 6+4s       ``u_station<s>``  0 to 3               959, 959, 959, 957
+=================  ================  ===================  ==================
+
+The chains hold 2,209 flops at the top and 3,834 in each partition. The longest chain takes 959 shift cycles. The SRAMs are not on the chains and keep their BIST pins tied off.
 
 Timing budgets at the ports
 ---------------------------
 
+The budgets are the delays outside the block, counted from the registers' mean clock arrival. They are set in ``constraints/hsa_top_ports.sdc`` and the mode files, and ``signoff/hsa_top.toml`` gives the sign-off command the same figures for the shift mode and the scan ports. ``make handoff`` writes them to ``hsa_top.budgets.txt``.
+
 =====================================  ======  =========  =========
-Ports                                  Mode    Input      Output
+Ports of ``hsa_top``                   Mode    Input      Output
 =====================================  ======  =========  =========
 ``west*``, ``rst_n``                   both    3.7 ns
 ``east*``                              both               3.3 ns
@@ -45,35 +135,91 @@ Ports                                  Mode    Input      Output
 ``scan_out``                           shift              10.0 ns
 =====================================  ======  =========  =========
 
-The budgets assume a driver of sg13g2_buf_4 on every input and 20 fF on every output. Minimum delays are 0 ns.
+The budgets assume a driver of sg13g2_buf_4 on every input and 20 fF on every port. Minimum delays are 0 ns.
+
+The partition is timed alone against its own budgets (``constraints/hsa_station_*.sdc``, ``signoff/hsa_station.toml``), which only a flat timing of the block needs.
+
+=====================================================  =========  ===========  ============
+Ports of ``hsa_station``                               Direction  func, ns     shift, ns
+=====================================================  =========  ===========  ============
+``cand_valid``, ``cand_data``, ``cfg_threshold``       input      3.0          3.0
+``rst_n``                                              input      3.0          3.0
+``surv_valid``, ``surv_data``                          output     3.5          3.5
+``scan_in``                                            input      5.0          12.0
+``scan_out``                                           output     5.0          12.0
+=====================================================  =========  ===========  ============
+
+In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``runs/flat_timing_top.txt``, top-6 with station-4, each level extracted at the corner's RC) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+
+=====  ======  ========================  ========================  ========================  ========================
+Mode   Corner  Input late                Output late               Input early               Output early
+=====  ======  ========================  ========================  ========================  ========================
+func   slow    0.804 ``rst_n``           0.848 ``scan_out[1]``     0.137 ``scan_in[0]``      0.008 ``surv_data[8]``
+               u_station0                u_station1                u_station3                u_station2
+func   fast    2.129 ``scan_in[1]``      1.369 ``scan_out[3]``     0.044 ``scan_in[0]``      0.030 ``surv_data[8]``
+               u_station0                u_station0                u_station3                u_station2
+shift  slow    0.902 ``scan_in[1]``      1.148 ``scan_out[1]``     0.137 ``scan_in[0]``      0.008 ``surv_data[8]``
+               u_station0                u_station1                u_station3                u_station2
+shift  fast    1.629 ``scan_in[1]``      1.669 ``scan_out[3]``     0.044 ``scan_in[0]``      0.030 ``surv_data[8]``
+               u_station0                u_station0                u_station3                u_station2
+=====  ======  ========================  ========================  ========================  ========================
+
+The thinnest margin is the hold side of ``surv_data[8]`` of ``u_station2``, so a partition rebuilt with faster survivor outputs must be timed flat again. The flat design's worst slack in the same runs was 2.351 ns for setup (func, slow) and 0.059 ns for hold (fast), and the typical corner was not timed flat. The record of these runs is ``runs/flat_timing_corners.rst``.
 
 Hand-off constraints
 --------------------
 
 Each level is handed over with one constraints file a mode, ``constraints/hsa_station_func.sdc`` and ``constraints/hsa_station_shift.sdc`` for the partition and ``constraints/hsa_top_func.sdc`` and ``constraints/hsa_top_shift.sdc`` for the block. Each reads alone, with the level's netlist, the kit's Liberty and the SPEF of the same corner (``_slow.spef`` with the slow Liberty, ``_fast.spef`` with the fast). The top also reads the partition's Liberty view from ``../hsa_station``. The nominal ``.spef`` is handed over as well, for timing at the typical corner.
 
-The project's constraints place the port delays at the registers' mean clock arrival, which a helper of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to this netlist (``g_bank[2].u_bank.g_claim[0].g_parity[1].held$_DFF_PP0_/CLK`` in the partition and ``u_frame.delayed[0][165]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
+The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``g_bank[2].u_bank.g_claim[0].g_parity[1].held$_DFF_PP0_/CLK`` in the partition and ``u_frame.delayed[0][165]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
 
 ``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 2.120 ns against 2.170 ns).
 
-The check was run on the layouts of the current working tree.
+The check was run by ``make handoff`` on station-4 and top-6 (project at commit a178346, layouts of commits e5ca5ea and 99faa1c), and the reference pins above belong to those netlists.
 
-===========  =====  ======  =====  =====  ===============  =================  ================
-Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)  Largest gap (ps)
-===========  =====  ======  =====  =====  ===============  =================  ================
-hsa_station  func   slow    setup  40     2.170            2.1702             0.5
-hsa_station  func   fast    hold   40     0.059            0.0592             0.5
-hsa_station  shift  slow    setup  20     26.854           26.8542            0.4
-hsa_station  shift  fast    hold   20     0.059            0.0592             0.5
-hsa_top      func   slow    setup  40     2.728            2.7277             0.5
-hsa_top      func   fast    hold   40     0.061            0.0611             0.5
-hsa_top      shift  slow    setup  21     27.817           27.8167            0.5
-hsa_top      shift  fast    hold   21     0.061            0.0611             0.5
-===========  =====  ======  =====  =====  ===============  =================  ================
+===========  =====  ======  =====  =====  ===============  =================
+Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
+===========  =====  ======  =====  =====  ===============  =================
+hsa_station  func   slow    setup  40     2.170            2.1702
+hsa_station  func   fast    hold   40     0.059            0.0592
+hsa_station  shift  slow    setup  20     26.854           26.8542
+hsa_station  shift  fast    hold   20     0.059            0.0592
+hsa_top      func   slow    setup  40     2.743            2.7434
+hsa_top      func   fast    hold   40     0.061            0.0608
+hsa_top      shift  slow    setup  21     27.632           27.6317
+hsa_top      shift  fast    hold   21     0.061            0.0608
+===========  =====  ======  =====  =====  ===============  =================
+
+Every path of every report agreed within 0.5 ps.
 
 Other timers may time a reference pin differently. Read in OpenSTA 3.1.0, the partition's functional constraints at the slow corner gave a setup WNS within 1 ps of the report, but paths to output ports up to 95 ps more slack. That version takes the capture clock of an output delay at the reference pin's late arrival and gives no reconvergence credit, where the router takes the early arrival and credits the common part of the tree. An integrator's timer should be compared on a path to ``scan_out`` or ``surv_data`` before its output slack is relied on.
 
-Power
------
+Power and IR drop
+-----------------
 
-At the workload's activity (every link at full rate) the block takes 88.1 mW at the typical corner, of which 74.1 mW are the sixteen SRAMs. The static drop was 0.065% in the partition and 0.114% at the top, against 1.5% each, with the block fed from its TopMetal2 pins. The chip's own grid must keep its drop at those pins within the chip's share of the 3% per rail.
+Power and static drop are those of the whole sign-off run of station-4 (``build/signoff/hsa_station/report.json``) and of the whole sign-off run of top-6 (``build/signoff/hsa_top/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+
+==================================  =====================  =====================
+Figure                              ``hsa_station``        ``hsa_top``
+==================================  =====================  =====================
+Run                                 station-4              top-6
+Power (mW)                          18.53                  87.87
+Of which blocks inside (mW)         1.38, four SRAMs       74.14, four partitions
+Worst static drop on ``VDD``        0.065%, 0.776 mV       0.093%, 1.12 mV
+Worst static drop on ``VSS``        0.060%, 0.721 mV       0.129%, 1.55 mV
+Limit on each rail                  1.5%                   1.5%
+==================================  =====================  =====================
+
+The top counts each partition with the 18.53 mW of the partition's run. Added, the worst drops of the two levels come to 0.158% on ``VDD`` and 0.189% on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Left to chip integration
+------------------------
+
+The following are left to the chip's own flow.
+
+* Metal fill and density. The block has filler cells in its rows but no metal fill, and the DRC of both whole sign-off runs left the density rules out ("density was not checked" in both reports). Fill inside the outline and the density check over it must be done on the merged GDS, since the abstract blocks every layer.
+* The SRAM's layout. DRC and LVS of the partition take ``RM_IHPSG13_2P_256x16_c2_bm_bist`` as the kit's black box, and those of the top take ``hsa_station`` as a black box signed off at its own level. The chip's checks of the merged GDS are the first to run over the SRAM together with the wiring above it.
+* The chip's share of the drop. The drop of the chip's grid up to the block's TopMetal2 pins comes on top of the block's figures and must be held within the chip's own budget. Dynamic drop was not analysed at either level, and neither was the drop inside the SRAMs, whose current is taken from their Liberty power.
+* Clock tree balancing. The port budgets count from the registers' mean clock arrival, so the chip's other sinks of ``clk`` must be balanced to the insertion delay of the block's view (Clock, reset and modes). The jitter of the clock at the pin must fit within the 250 ps of setup and 50 ps of hold uncertainty that the block was signed off with.
+* Antenna diodes at the pins. No input of ``hsa_top`` has a diode at its pin. Its abstract gives each of the 555 inputs a gate area and partial metal areas and no diffusion area, and each of the 148 outputs a diffusion area. Where the chip's wire to an input would break the kit's antenna rule with that gate area, the chip must place a diode beside the pin. The block's own nets pass the antenna check at both levels.
+* ``scan_en`` and ``test_mode`` held at 0 by the chip in normal operation.
