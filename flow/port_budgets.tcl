@@ -75,7 +75,7 @@ foreach mode {func shift} {
   foreach command {all_inputs all_outputs set_clock_uncertainty set_propagated_clock set_timing_derate set_driving_cell set_load} {
     interp alias $sdc $command {} list
   }
-  # the sign-off helper is not read, so its reference at the registers' mean clock arrival is noted by name
+  # the sign-off procedures are not read, so their reference at the registers' mean clock arrival is noted by name
   interp eval $sdc {proc at_mean_arrival {clock} { list -clock $clock -reference_pin mean_arrival }}
   interp eval $sdc [list source constraints/${design}_$mode.sdc]
   interp delete $sdc
@@ -91,7 +91,7 @@ if {![dict size $budgets]} {
 set table [open $out_file w]
 puts $table "Port budgets of $design as delays in ns outside the block, read from [join [lsort -unique $read] {, }]."
 if {[dict size $outside]} {
-  puts $table "Helpers that the project's constraints source, not read here: [join [dict keys $outside] {, }]."
+  puts $table "Files that the project's constraints source, not read here: [join [dict keys $outside] {, }]."
   puts $table "The hand-off constraints in constraints/ give every reference as a clock pin and need none of them."
 }
 puts $table ""

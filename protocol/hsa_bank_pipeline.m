@@ -95,7 +95,7 @@ var
   reference_quality: array [Slot] of Quality;
   reference_count: array [Slot] of Count;
 
--- helpers
+-- functions
 
 function at(position: Position; s: Slot): boolean;
 begin
