@@ -70,15 +70,69 @@ module hsa_bank
   logic [1:0][SLOTS-1:0]      claim_set;
   logic [1:0][SLOTS-1:0]      claim_clear;
 
-  // request register, drives port A
+  // Each stage's fields load only with a lookup in the stage ahead. A held
+  // field is read by no later stage, since every use is qualified by that
+  // stage's valid or by a bypass match that requires it.
+  logic request_clk;
+  logic lookup_clk;
+  logic compare_clk;
+  logic result_clk;
+
+  hsa_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .reset_n     (reset_n),
+    .gated_clk   (request_clk)
+  );
+
+  hsa_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .reset_n     (reset_n),
+    .gated_clk   (lookup_clk)
+  );
+
+  hsa_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .reset_n     (reset_n),
+    .gated_clk   (compare_clk)
+  );
+
+  // the result stage also clears result_won and result_displaced after a lookup
+  hsa_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (compare_valid || result_valid),
+    .test_enable (scan_en),
+    .reset_n     (reset_n),
+    .gated_clk   (result_clk)
+  );
+
+  // stage valids
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
+      lookup_valid <= 1'b0;
+      compare_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      request_valid <= access_valid;
+      lookup_valid <= request_valid;
+      compare_valid <= lookup_valid;
+      result_valid <= compare_valid;
+    end
+  end
+
+  // request register, drives port A
+  always_ff @(posedge request_clk or negedge reset_n) begin
+    if (!reset_n) begin
       request_address <= '0;
       request_slot <= '0;
       request_quality <= '0;
     end else begin
-      request_valid <= access_valid;
       request_address <= {access_parity, access_wire};
       request_slot <= access_slot;
       request_quality <= access_quality;
@@ -95,39 +149,35 @@ module hsa_bank
     .write_data   (write_data)
   );
 
-  // sram read cycle, bypass selection for the compare
-  always_ff @(posedge clk or negedge reset_n) begin
+  // sram read cycle
+  always_ff @(posedge lookup_clk or negedge reset_n) begin
     if (!reset_n) begin
-      lookup_valid <= 1'b0;
       lookup_address <= '0;
       lookup_slot <= '0;
       lookup_quality <= '0;
-      compare_use_result <= 1'b0;
-      compare_use_prior <= 1'b0;
     end else begin
-      lookup_valid <= request_valid;
       lookup_address <= request_address;
       lookup_slot <= request_slot;
       lookup_quality <= request_quality;
-      compare_use_result <= compare_valid && compare_address == lookup_address;
-      compare_use_prior <= result_valid && result_address == lookup_address;
     end
   end
 
-  // compare stage and read data register at the sram pins
-  always_ff @(posedge clk or negedge reset_n) begin
+  // compare stage, bypass selection and read data register at the sram pins
+  always_ff @(posedge compare_clk or negedge reset_n) begin
     if (!reset_n) begin
-      compare_valid <= 1'b0;
       compare_address <= '0;
       compare_slot <= '0;
       compare_quality <= '0;
+      compare_use_result <= 1'b0;
+      compare_use_prior <= 1'b0;
       stored_owner <= '0;
       stored_quality <= '0;
     end else begin
-      compare_valid <= lookup_valid;
       compare_address <= lookup_address;
       compare_slot <= lookup_slot;
       compare_quality <= lookup_quality;
+      compare_use_result <= compare_valid && compare_address == lookup_address;
+      compare_use_prior <= result_valid && result_address == lookup_address;
       stored_owner <= read_data[SLOT_BITS-1:0];
       stored_quality <= read_data[ENTRY_USED_BITS-1:SLOT_BITS];
     end
@@ -166,9 +216,8 @@ module hsa_bank
   assign write_data = ENTRY_BITS'({compare_quality, compare_slot});
 
   // write-back results, kept two cycles for the bypass
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge result_clk or negedge reset_n) begin
     if (!reset_n) begin
-      result_valid <= 1'b0;
       result_address <= '0;
       result_owner <= '0;
       result_quality <= '0;
@@ -177,7 +226,6 @@ module hsa_bank
       prior_owner <= '0;
       prior_quality <= '0;
     end else begin
-      result_valid <= compare_valid;
       result_address <= compare_address;
       result_owner <= requester_wins ? compare_slot : entry_owner;
       result_quality <= requester_wins ? compare_quality : entry_quality;

@@ -28,8 +28,6 @@ module hsa_slots
   output logic [RECORD_BITS-1:0]     surv_data
 );
 
-  logic [DECISION_TAP:1]       stage_valid;
-  logic [SLOT_BITS-1:0]        stage_slot [1:DECISION_TAP];
   logic [SLOT_DATA_BITS-1:0]   carried [SLOT_WRITE_TAP+1];
   logic [SLOT_DATA_BITS-1:0]   slot_data [SLOTS];
 
@@ -53,39 +51,35 @@ module hsa_slots
   logic                        survives;
   logic [RECORD_BITS-2:0]      surv_record;
 
-  // window delay line of (valid, slot), stage k holds the candidate of P0 k cycles ago
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      stage_valid <= '0;
-      for (int stage = 1; stage <= DECISION_TAP; stage++) begin
-        stage_slot[stage] <= '0;
-      end
-    end else begin
-      stage_valid <= {stage_valid[DECISION_TAP-1:1], p0_valid};
-      stage_slot[1] <= p0_slot;
-      for (int stage = 2; stage <= DECISION_TAP; stage++) begin
-        stage_slot[stage] <= stage_slot[stage-1];
-      end
-    end
-  end
+  // Window delay line of (valid, slot): stage k holds the candidate of P0 k
+  // cycles ago. The early and late stages are registers; the stages between
+  // them are a ring of entries, one written per cycle, so that only one entry
+  // is clocked in a cycle instead of the whole line. A slot register holds
+  // while the stage ahead of it is empty, which is exactly when its value
+  // would not change, because p0_slot itself loads only on an accepted
+  // candidate.
+  localparam int EARLY_TAP = SLOT_WRITE_TAP > ODD_RESULT_TAP ? SLOT_WRITE_TAP : ODD_RESULT_TAP;
+  localparam int LATE_TAPS_MIN = RELEASE_TAP < EVEN_CLOSE_TAP ? RELEASE_TAP : EVEN_CLOSE_TAP;
+  localparam int LATE_TAP = LATE_TAPS_MIN < ODD_CLOSE_TAP ? LATE_TAPS_MIN : ODD_CLOSE_TAP;
+  localparam int RING_ENTRIES = LATE_TAP - 1 - EARLY_TAP;
+  localparam int RING_BITS = $clog2(RING_ENTRIES);
 
-  assign release_valid = stage_valid[RELEASE_TAP];
-  assign release_slot = stage_slot[RELEASE_TAP];
-  assign even_close_valid = stage_valid[EVEN_CLOSE_TAP];
-  assign even_close_slot = stage_slot[EVEN_CLOSE_TAP];
-  assign odd_close_valid = stage_valid[ODD_CLOSE_TAP];
-  assign odd_close_slot = stage_slot[ODD_CLOSE_TAP];
+  logic [EARLY_TAP:0]          early_valid;
+  logic [SLOT_BITS-1:0]        early_slot [EARLY_TAP+1];
 
-  // parameters and threshold carried to the slot write
+  assign early_valid[0] = p0_valid;
+  assign early_slot[0] = p0_slot;
+
+  // early stages, which carry the parameters and threshold to the slot write
   assign carried[0] = {p0_threshold, p0_parameters};
 
-  for (genvar stage = 1; stage <= SLOT_WRITE_TAP; stage++) begin : g_carry
+  for (genvar stage = 1; stage <= EARLY_TAP; stage++) begin : g_carry
     logic                      carry_clk;
-    logic [SLOT_DATA_BITS-1:0] data;
+    logic [SLOT_BITS-1:0]      slot;
 
     hsa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage == 1 ? p0_valid : stage_valid[stage-1]),
+      .enable      (early_valid[stage-1]),
       .test_enable (scan_en),
       .reset_n     (reset_n),
       .gated_clk   (carry_clk)
@@ -93,14 +87,130 @@ module hsa_slots
 
     always_ff @(posedge carry_clk or negedge reset_n) begin
       if (!reset_n) begin
-        data <= '0;
+        slot <= '0;
       end else begin
-        data <= carried[stage-1];
+        slot <= early_slot[stage-1];
       end
     end
 
-    assign carried[stage] = data;
+    if (stage <= SLOT_WRITE_TAP) begin : g_data
+      logic [SLOT_DATA_BITS-1:0] data;
+
+      always_ff @(posedge carry_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          data <= '0;
+        end else begin
+          data <= carried[stage-1];
+        end
+      end
+
+      assign carried[stage] = data;
+    end
+
+    assign early_slot[stage] = slot;
+
+    // a held slot register already holds the value it would load
+    assert property (@(posedge clk) disable iff (!reset_n) early_valid[stage-1] || early_slot[stage-1] == slot);
   end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      early_valid[EARLY_TAP:1] <= '0;
+    end else begin
+      early_valid[EARLY_TAP:1] <= early_valid[EARLY_TAP-1:0];
+    end
+  end
+
+  // ring between the early and late stages
+  logic [RING_BITS-1:0]        ring_pointer;
+  logic [RING_ENTRIES-1:0]     ring_valid;
+  logic [SLOT_BITS-1:0]        ring_slot [RING_ENTRIES];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ring_pointer <= '0;
+    end else if (ring_pointer == RING_BITS'(RING_ENTRIES - 1)) begin
+      ring_pointer <= '0;
+    end else begin
+      ring_pointer <= ring_pointer + 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < RING_ENTRIES; entry++) begin : g_ring
+    logic ring_clk;
+
+    hsa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_pointer == RING_BITS'(entry)),
+      .test_enable (scan_en),
+      .reset_n     (reset_n),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        ring_valid[entry] <= 1'b0;
+        ring_slot[entry] <= '0;
+      end else begin
+        ring_valid[entry] <= early_valid[EARLY_TAP];
+        ring_slot[entry] <= early_slot[EARLY_TAP];
+      end
+    end
+  end
+
+  // the entry about to be written holds the stage just ahead of the late ones
+  logic                        ring_out_valid;
+  logic [SLOT_BITS-1:0]        ring_out_slot;
+
+  assign ring_out_valid = ring_valid[ring_pointer];
+  assign ring_out_slot = ring_slot[ring_pointer];
+
+  // late stages
+  logic [DECISION_TAP:LATE_TAP-1] late_valid;
+  logic [SLOT_BITS-1:0]           late_slot [LATE_TAP-1:DECISION_TAP];
+
+  assign late_valid[LATE_TAP-1] = ring_out_valid;
+  assign late_slot[LATE_TAP-1] = ring_out_slot;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      late_valid[DECISION_TAP:LATE_TAP] <= '0;
+    end else begin
+      late_valid[DECISION_TAP:LATE_TAP] <= late_valid[DECISION_TAP-1:LATE_TAP-1];
+    end
+  end
+
+  for (genvar stage = LATE_TAP; stage <= DECISION_TAP; stage++) begin : g_late
+    logic                 late_clk;
+    logic [SLOT_BITS-1:0] slot;
+
+    hsa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (late_valid[stage-1]),
+      .test_enable (scan_en),
+      .reset_n     (reset_n),
+      .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        slot <= '0;
+      end else begin
+        slot <= late_slot[stage-1];
+      end
+    end
+
+    assign late_slot[stage] = slot;
+
+    assert property (@(posedge clk) disable iff (!reset_n) late_valid[stage-1] || late_slot[stage-1] == slot);
+  end
+
+  assign release_valid = late_valid[RELEASE_TAP];
+  assign release_slot = late_slot[RELEASE_TAP];
+  assign even_close_valid = late_valid[EVEN_CLOSE_TAP];
+  assign even_close_slot = late_slot[EVEN_CLOSE_TAP];
+  assign odd_close_valid = late_valid[ODD_CLOSE_TAP];
+  assign odd_close_slot = late_slot[ODD_CLOSE_TAP];
 
   // slot parameters and threshold, written six cycles after P0 so that the
   // previous occupant's record still reads its own
@@ -110,7 +220,7 @@ module hsa_slots
 
     hsa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_valid[SLOT_WRITE_TAP] && stage_slot[SLOT_WRITE_TAP] == SLOT_BITS'(slot)),
+      .enable      (early_valid[SLOT_WRITE_TAP] && early_slot[SLOT_WRITE_TAP] == SLOT_BITS'(slot)),
       .test_enable (scan_en),
       .reset_n     (reset_n),
       .gated_clk   (slot_clk)
@@ -130,8 +240,8 @@ module hsa_slots
   // owned-hit counts: raised for the requester, lowered by retractions
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      first_update[slot] = stage_valid[EVEN_RESULT_TAP] && stage_slot[EVEN_RESULT_TAP] == SLOT_BITS'(slot);
-      raised[slot] = first_update[slot] || (stage_valid[ODD_RESULT_TAP] && stage_slot[ODD_RESULT_TAP] == SLOT_BITS'(slot));
+      first_update[slot] = early_valid[EVEN_RESULT_TAP] && early_slot[EVEN_RESULT_TAP] == SLOT_BITS'(slot);
+      raised[slot] = first_update[slot] || (early_valid[ODD_RESULT_TAP] && early_slot[ODD_RESULT_TAP] == SLOT_BITS'(slot));
       count_base[slot] = first_update[slot] ? '0 : count[slot];
       if (raised[slot]) begin
         count_next[slot] = count_base[slot] + COUNT_BITS'(result_wins);
@@ -141,16 +251,28 @@ module hsa_slots
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        count[slot] <= '0;
-      end
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        count[slot] <= count_next[slot];
+  // a count changes only when it is raised or has retractions
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_count
+    logic                  count_clk;
+    logic [COUNT_BITS-1:0] value;
+
+    hsa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (raised[slot] || retract_count[slot] != '0),
+      .test_enable (scan_en),
+      .reset_n     (reset_n),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        value <= '0;
+      end else begin
+        value <= count_next[slot];
       end
     end
+
+    assign count[slot] = value;
   end
 
   // count checks
@@ -166,7 +288,7 @@ module hsa_slots
     closing_retract = '0;
     decision_data = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (stage_slot[DECISION_TAP] == SLOT_BITS'(slot)) begin
+      if (late_slot[DECISION_TAP] == SLOT_BITS'(slot)) begin
         closing_count = count[slot];
         closing_retract = retract_count[slot];
       end
@@ -177,15 +299,32 @@ module hsa_slots
   end
 
   // decision register: the closing slot's count and its retractions of this edge
+  logic decision_clk;
+
+  hsa_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (late_valid[DECISION_TAP]),
+    .test_enable (scan_en),
+    .reset_n     (reset_n),
+    .gated_clk   (decision_clk)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= late_valid[DECISION_TAP];
+    end
+  end
+
+  // read only with decision_valid
+  always_ff @(posedge decision_clk or negedge reset_n) begin
+    if (!reset_n) begin
       decision_slot <= '0;
       decision_count <= '0;
       decision_retract <= '0;
     end else begin
-      decision_valid <= stage_valid[DECISION_TAP];
-      decision_slot <= stage_slot[DECISION_TAP];
+      decision_slot <= late_slot[DECISION_TAP];
       decision_count <= closing_count;
       decision_retract <= closing_retract;
     end
