@@ -71,5 +71,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
 
+# workload power of release 1.1, 20% under release 1.0
+[[goal]]
+figure = "power_mw"
+max = 14.8
+
 [power]
 workload = "test=workload"
