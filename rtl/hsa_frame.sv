@@ -182,12 +182,14 @@ module hsa_frame
     assert property (@(posedge clk) disable iff (!rst_n) !surv_valid[s] || surv_data[s][RECORD_PHASE_LSB +: PHASE_BITS] == arrival_phase);
   end
 
-  // frame delay line, shifted once per crossing at phase 1
-  frame_t                                 delayed [FRAME_DELAY_STAGES];
+  // frame ring, the oldest entry written once per crossing at phase 1
+  frame_t                                 entry [FRAME_DELAY_STAGES];
   frame_t                                 sorting;
   frame_t                                 leaving;
   logic                                   shift;
   logic                                   shift_clk;
+  logic [FRAME_DELAY_STAGES-1:1]          pointer;
+  logic [FRAME_DELAY_STAGES-1:0]          oldest;
   logic [FRAME_RECORDS-1:0][RANK_BITS-1:0] next_rank;
   logic [FRAME_RECORDS-1:0][RANK_BITS-1:0] rank;
 
@@ -201,23 +203,62 @@ module hsa_frame
     .gated_clk   (shift_clk)
   );
 
+  // Entry 0 is the oldest when no pointer bit is set, so that the pointer
+  // resets to zero and no register of the ring resets to one.
+  assign oldest = {pointer, ~|pointer};
+
   always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < FRAME_DELAY_STAGES; k++) begin
-        delayed[k] <= '0;
-      end
+      pointer <= '0;
       rank <= '0;
     end else begin
-      delayed[0] <= collected;
-      for (int k = 1; k < FRAME_DELAY_STAGES; k++) begin
-        delayed[k] <= delayed[k-1];
-      end
+      pointer <= oldest[FRAME_DELAY_STAGES-2:0];
       rank <= next_rank;
     end
   end
 
-  assign sorting = delayed[FRAME_DELAY_STAGES-2];
-  assign leaving = delayed[FRAME_DELAY_STAGES-1];
+  for (genvar e = 0; e < FRAME_DELAY_STAGES; e++) begin : g_entry
+    logic   write;
+    logic   entry_clk;
+    frame_t held;
+
+    assign write = shift && oldest[e];
+
+    hsa_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .reset_n     (rst_n),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= collected;
+      end
+    end
+
+    assign entry[e] = held;
+  end
+
+  // the oldest entry leaves, the second oldest is sorted
+  always_comb begin
+    sorting = '0;
+    leaving = '0;
+    for (int e = 0; e < FRAME_DELAY_STAGES; e++) begin
+      if (oldest[(e + FRAME_DELAY_STAGES - 1) % FRAME_DELAY_STAGES]) begin
+        sorting = sorting | entry[e];
+      end
+      if (oldest[e]) begin
+        leaving = leaving | entry[e];
+      end
+    end
+  end
+
+  // the read selects must stay one-hot
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(oldest));
 
   // sort key, smaller first: quality descending, then phase ascending
   logic [FRAME_RECORDS-1:0][KEY_BITS-1:0] key;
