@@ -3,9 +3,29 @@ set stage cts
 source flow/open.tcl
 stage_checks {placement power_grid clocked timed}
 
+# gated nets that their own gate drives within the slew aim
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set direct_nets {}
+foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate"] {
+  set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set worst 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= $clock_slew} {
+    lappend direct_nets [get_full_name $net]
+  }
+}
+puts "clock tree: [llength $direct_nets] gated nets driven by their gate alone"
+if {[llength $direct_nets]} {
+  set_cts_config -skip_nets $direct_nets
+}
+
 # The cells' fanout limit of 8 binds the tree as well, so no cluster takes more sinks.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_size $clock_fanout -max_skew $clock_skew
+# Roots are sized by their load, so a gate with a few sinks gets a small buffer.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout \
+  -max_skew $clock_skew -max_slew $clock_slew
 estimate_parasitics -placement
 
 # port budgets now count from the mean arrival at the registers

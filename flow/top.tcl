@@ -32,6 +32,9 @@ set place_density 0.60
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set clock_skew 0.15
+# Sign-off holds clock pins to 150 ps at the typical corner. The tree aims at that at the slow
+# corner, and the flops' clock power hardly changes with slew in this range.
+set clock_slew 0.15
 set hold_margin 0.05
 
 # routing
