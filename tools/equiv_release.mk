@@ -1,9 +1,9 @@
 RELEASE := 2ee517a
-RELEASE_UNITS := hsa_bank hsa_slots hsa_station
+RELEASE_UNITS := hsa_bank hsa_slots hsa_station hsa_frame hsa_top
 RELEASE_EQUIV := $(BUILD)/equiv_release
 RELEASE_BUDGET ?= 1200
 
-.PHONY: equiv-release equiv-release-fails equiv-release-frame equiv-release-frame-hsa_frame equiv-release-frame-hsa_top $(addprefix equiv-release-,$(RELEASE_UNITS))
+.PHONY: equiv-release equiv-release-fails $(addprefix equiv-release-,$(RELEASE_UNITS))
 
 # each unit of the current RTL against release 1.0, sequentially from reset
 $(addprefix equiv-release-,$(RELEASE_UNITS)): equiv-release-%:
@@ -12,18 +12,6 @@ $(addprefix equiv-release-,$(RELEASE_UNITS)): equiv-release-%:
 	  || { tail -n 30 $(RELEASE_EQUIV)/$*.log; exit 1; }
 	tail -n 2 $(RELEASE_EQUIV)/$*.log
 equiv-release: $(addprefix equiv-release-,$(RELEASE_UNITS))
-
-# the frame builder of another branch, alone and within the top
-FRAME_BRANCH ?= power-frame
-FRAME_RTL := $(RELEASE_EQUIV)/hsa_frame.$(FRAME_BRANCH).sv
-equiv-release-frame: equiv-release-frame-hsa_frame equiv-release-frame-hsa_top
-equiv-release-frame-hsa_frame equiv-release-frame-hsa_top: equiv-release-frame-%:
-	mkdir -p $(RELEASE_EQUIV)
-	git show $(FRAME_BRANCH):rtl/hsa_frame.sv > $(FRAME_RTL)
-	RELEASE=$(RELEASE) BUDGET=$(RELEASE_BUDGET) tools/equiv_release.sh $* $(RELEASE_EQUIV)/$*.$(FRAME_BRANCH) \
-	  rtl/hsa_frame.sv=$(FRAME_RTL) > $(RELEASE_EQUIV)/$*.$(FRAME_BRANCH).log 2>&1 \
-	  || { tail -n 30 $(RELEASE_EQUIV)/$*.$(FRAME_BRANCH).log; exit 1; }
-	tail -n 2 $(RELEASE_EQUIV)/$*.$(FRAME_BRANCH).log
 
 # a bank whose request gate opens on an idle cycle instead of a lookup must be refused
 equiv-release-fails:
