@@ -8,7 +8,7 @@ set_input_delay {*}$outside -min 0.0 $link_inputs
 # survivors to the frame builder
 set survivor_outputs [get_ports {surv_valid surv_data*}]
 set_output_delay {*}$outside -max $survivor_output_max $survivor_outputs
-set_output_delay {*}$outside -min 0.0 $survivor_outputs
+set_output_delay {*}$outside -min $survivor_output_min $survivor_outputs
 
 # scan chains, passed through the top unchanged
 set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_in*}]

@@ -35,9 +35,10 @@ input_ns = [0.0, 3.0]
 name = "rst_n"
 input_ns = [0.0, 3.0]
 
+# held 0.15 ns past the mean clock arrival, since the top captures survivors after it (flat timing)
 [[timing.port]]
 name = "surv_*"
-output_ns = [0.0, 3.5]
+output_ns = [-0.15, 3.5]
 
 # scan ports rebudgeted from flat timing: the top's scan pins are on its south edge
 [[timing.port]]
