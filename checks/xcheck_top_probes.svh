@@ -8,7 +8,10 @@
   `BANK_PROBES(station, 1) \
   `BANK_PROBES(station, 2) \
   `BANK_PROBES(station, 3) \
-  `PROBE(dut.u_station``station``.u_slots.stage_valid) \
+  `PROBE(dut.u_station``station``.u_slots.early_valid) \
+  `PROBE(dut.u_station``station``.u_slots.ring_pointer) \
+  `PROBE(dut.u_station``station``.u_slots.ring_valid) \
+  `PROBE(dut.u_station``station``.u_slots.late_valid) \
   `PROBE(dut.u_station``station``.u_slots.decision_valid) \
   `PROBE(dut.u_station``station``.u_slots.surv_valid)
 
@@ -22,6 +25,7 @@
 `PROBE(dut.packet_valid)
 `PROBE(dut.cand_valid)
 `PROBE(dut.u_config.enable)
+`PROBE(dut.u_frame.pointer)
 `STATION_PROBES(0)
 `STATION_PROBES(1)
 `STATION_PROBES(2)
