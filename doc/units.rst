@@ -134,6 +134,8 @@ t+5    ``prior_*``                 kept for the bypass of the access two behind
 
 ``result_won`` and ``result_displaced`` of an access presented in cycle t are therefore valid in cycle t+4 and for that cycle only.
 
+The four valid bits are loaded every cycle. The other fields of a stage load through a clock gate on the valid bit of the stage ahead of them: the request fields on ``access_valid``, the lookup fields on ``request_valid``, and the compare fields, bypass flags and read data register on ``lookup_valid``. The result and prior fields load on ``compare_valid`` or ``result_valid``, so that ``result_won`` and ``result_displaced`` return to 0 in the cycle after a result and change in no other cycle. A held field differs from what it would have loaded only in a stage that holds no access, and every use of a field is qualified by its stage's valid bit or by a bypass flag that requires it.
+
 Bypass
 ~~~~~~
 
@@ -206,7 +208,7 @@ Port                     Dir    Width     Function
 Window delay line
 ~~~~~~~~~~~~~~~~~
 
-``stage_valid[k]`` and ``stage_slot[k]`` (k = 1 to 52) hold the candidate whose P0 was k cycles earlier. The taps are the following.
+Stage k of the window delay line (k = 1 to 52) holds the valid bit and slot of the candidate whose P0 was k cycles earlier. The taps are the following.
 
 =====  =======  ==================================================================
 Tap    Cycle    Use
@@ -219,15 +221,19 @@ Tap    Cycle    Use
 52     q+52     decision register loaded, holding the candidate in q+53
 =====  =======  ==================================================================
 
+Only the stages that are tapped are registers: stages 1 to 5 (``early_valid``, ``g_carry[k].slot``) and 47 to 52 (``late_valid``, ``g_late[k].slot``). Stages 6 to 46 are a ring of 41 entries (``g_ring[e]``). At every edge the entry that ``ring_pointer`` (0 to 40) names takes stage 5, so that entry holds stage 46 in the cycle before it is written again, and stage 47 loads it from there. Each entry is clocked once in 41 cycles through its own gate, where a shifting line would clock 246 flops in every cycle.
+
+The slot registers of stages 1 to 5 and 47 to 52 load through a clock gate on the valid bit of the stage before them. ``p0_slot`` changes only on an accepted candidate, so the slot of an empty stage always equals the slot of the stage after it, and a gated slot register holds exactly the value that it would otherwise load. An assertion in each stage checks this.
+
 Slot fields
 ~~~~~~~~~~~
 
-The parameters and threshold travel from P0 through five carry stages (``g_carry[1..5]``), each loaded through a clock gate when the stage before it holds a valid candidate. Tap 5 enables the clock gate of the slot, which takes the 40 bits at the edge that ends q+5. The slot's fields therefore change in q+6, after the previous occupant's record has been built in q+53 of its own window (next P0 at q+48 or later). The arrival phase is not stored. The counter ``record_phase`` holds (t-1) mod 3 in cycle t, with reset value 2, which in the record's build cycle q+53 = a+55 is a mod 3.
+The parameters and threshold travel from P0 through five carry stages (``g_carry[1..5].g_data``), behind the same clock gates as the slots of those stages. Tap 5 enables the clock gate of the slot, which takes the 40 bits at the edge that ends q+5. The slot's fields therefore change in q+6, after the previous occupant's record has been built in q+53 of its own window (next P0 at q+48 or later). The arrival phase is not stored. The counter ``record_phase`` holds (t-1) mod 3 in cycle t, with reset value 2, which in the record's build cycle q+53 = a+55 is a mod 3.
 
 Counts
 ~~~~~~
 
-``count[s]`` is loaded every cycle. Slot s is raised when tap 4 or tap 5 names it.
+``count[s]`` loads through a clock gate when slot s is raised or has a retraction, which are the only cycles in which it can change. Slot s is raised when tap 4 or tap 5 names it.
 
 ================================  ===============================================
 Slot s in the cycle                ``count[s]`` after the edge
@@ -242,7 +248,7 @@ A raised slot never has a retraction in the same cycle. Its requester cannot be 
 Decision and survivor record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the edge that ends q+52 the decision register takes the slot from tap 52, ``count[s]`` as it stands in q+52 and ``retract_count[s]`` of q+52. The count still belongs to candidate A, because a next occupant with P0 = q+48 first updates it at the same edge, and the retractions are A's last ones (from a competitor with P0 = q+47). In q+53 the final count is the decision count less the decision decrements, and the candidate survives when it is valid and the final count is at least the slot's threshold. The record register loads the record (or 0) at the edge that ends q+53, so ``surv_valid`` and ``surv_data`` show it in q+54 = a+56.
+At the edge that ends q+52 the decision register takes the slot from tap 52, ``count[s]`` as it stands in q+52 and ``retract_count[s]`` of q+52. The count still belongs to candidate A, because a next occupant with P0 = q+48 first updates it at the same edge, and the retractions are A's last ones (from a competitor with P0 = q+47). In q+53 the final count is the decision count less the decision decrements, and the candidate survives when it is valid and the final count is at least the slot's threshold. The record register loads the record (or 0) at the edge that ends q+53, so ``surv_valid`` and ``surv_data`` show it in q+54 = a+56. The slot, count and retractions of the decision register load through a clock gate on the valid bit of tap 52, since they are read only with ``decision_valid``.
 
 ==========  ==========================================
 Bits        ``surv_data``
@@ -263,8 +269,16 @@ Every gate is an ``hsa_clock_gate`` with ``scan_en`` as test enable.
 Instance                                               Gates  Flops      Enable
 =====================================================  =====  =========  ==========================================
 ``u_input.u_p0_gate``                                  1      133        candidate accepted
-``u_slots.g_carry[k].u_gate``, k = 1 to 5              5      40 each    stage k-1 valid (``p0_valid`` for k = 1)
+``u_slots.g_carry[k].u_gate``, k = 1 to 5              5      45 each    stage k-1 valid (``p0_valid`` for k = 1)
+``u_slots.g_ring[e].u_gate``                           41     6 each     ``ring_pointer`` equal to e
+``u_slots.g_late[k].u_gate``, k = 47 to 52             6      5 each     stage k-1 valid
 ``u_slots.g_slot[s].u_gate``                           24     40 each    tap 5 valid and naming s
+``u_slots.g_count[s].u_gate``                          24     4 each     slot s raised or with a retraction
+``u_slots.u_decision_gate``                            1      12         tap 52 valid
+``g_bank[b].u_bank.u_request_gate``                    4      17 each    ``access_valid``
+``g_bank[b].u_bank.u_lookup_gate``                     4      17 each    ``request_valid``
+``g_bank[b].u_bank.u_compare_gate``                    4      28 each    ``lookup_valid``
+``g_bank[b].u_bank.u_result_gate``                     4      51 each    ``compare_valid`` or ``result_valid``
 ``g_bank[b].u_bank.g_claim[s].g_parity[p].u_gate``     192    8 each     record p of slot s set or cleared
 =====================================================  =====  =========  ==========================================
 
@@ -278,11 +292,11 @@ input stage                                   158
 request crossbar                              41
 claim records, 4 x 384                        1,536
 bank pipelines, 4 x 117                       468
-window delay line                             312
+window delay line and ring                    318
 carry stages                                  200
 slot fields and counts, 24 x (40 + 4)         1,056
 decision, phase counter and survivor record   63
-total                                         3,834
+total                                         3,840
 ============================================  ======
 
 The slot and quality fields of the request, lookup and compare stages are equal in the four banks. They are kept once per bank so that each copy can be placed at its own SRAM.
@@ -297,4 +311,5 @@ Unit                   Checked in every cycle
 ``hsa_slots``          no retraction for a slot that is raised in the same cycle
 ``hsa_slots``          a retraction never exceeds the count
 ``hsa_slots``          no count exceeds 8
+``hsa_slots``          the slot register of an empty stage already holds the slot ahead
 =====================  ==============================================================

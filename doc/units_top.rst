@@ -104,15 +104,15 @@ partition pins ``surv_valid``, ``surv_data``   3X+56 to 3X+58
 survivor input registers                       3X+57 to 3X+59
 collection, position 2s                        3X+59 to 3X+61
 collection, position 2s+1                      3X+60 to 3X+61
-delay stage 1                                  3X+62 to 3X+64
-delay stage 2, sort keys read                  3X+65 to 3X+67
-delay stage 3 and rank register                3X+68 to 3X+70
+frame entry, newest                            3X+62 to 3X+64
+frame entry, second oldest, sort keys read     3X+65 to 3X+67
+frame entry, oldest, and rank register         3X+68 to 3X+70
 ``east_data`` (beats 0, 1, 2)                  3X+69 to 3X+71
 =============================================  ==========================
 
-The collection and the three delay stages form one delay line that moves one stage at the end of every phase-1 cycle, through a single clock gate. The ranks of crossing X are computed from stage 2 in cycle 3X+67 and loaded with stage 3 at the same edge. In cycles 3X+68, 3X+69 and 3X+70 the beat register is loaded with beats 0, 1 and 2 of the frame that stage 3 and the ranks give, so ``east_frame`` is high in 3X+69. ``east_frame`` is held low until the phase-2 cycle of crossing 22, so that cycles 0 to 68 carry no frame. The beats of those cycles are zero because every valid bit of the line starts at zero.
+The three frame entries (``g_entry[e].held``) form a ring, each behind its own clock gate. At the end of every phase-1 cycle the oldest entry takes the collection and the one-hot pointer moves on, so a crossing is written once and stays in the same entry for nine cycles. ``pointer`` has two bits, and entry 0 is the oldest when neither is set, so that no register of the ring resets to one. The second-oldest entry gives the sort keys and the oldest entry the leaving frame, both through AND-OR multiplexers on the pointer, and an assertion checks that the pointer stays one-hot. The ranks of crossing X are computed from the second-oldest entry in cycle 3X+67 and loaded at the edge at which that entry becomes the oldest. In cycles 3X+68, 3X+69 and 3X+70 the beat register is loaded with beats 0, 1 and 2 of the frame that the oldest entry and the ranks give, so ``east_frame`` is high in 3X+69. ``east_frame`` is held low until the phase-2 cycle of crossing 22, so that cycles 0 to 68 carry no frame. The beats of those cycles are zero because every valid bit of the ring starts at zero.
 
-With ``SURVIVOR_CYCLES`` at 57, for a pipeline register in the partition or in the channel, both positions are still written before the line moves, and only the phases at which they are written change. At 58 and above the line needs one stage less and a position written at the same edge as the move, which the RTL does not provide.
+With ``SURVIVOR_CYCLES`` at 57, for a pipeline register in the partition or in the channel, both positions are still written before the ring moves, and only the phases at which they are written change. At 58 and above the ring needs one entry less and a position written at the same edge as the move, which the RTL does not provide.
 
 Sort
 ~~~~
@@ -122,7 +122,7 @@ The key of a position is the inverted quality above the arrival phase, six bits 
 Order of sort and delay
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Crossing X is in the frame builder from 3X+57 to 3X+71, so about four crossings are held at a time whatever the order. What changes is the width of a held crossing. Unsorted, a crossing needs 332 bits because station and phase are given by the position. Sorted, every record has to carry its station and phase, 360 bits a crossing. The line is therefore delayed unsorted and ranked one crossing before it leaves, so that only the 24 rank bits of the leaving crossing are added. Delaying the survivor stream before the collection costs more than both, since every cycle needs a register for every station, whether it brings a survivor or not.
+Crossing X is in the frame builder from 3X+57 to 3X+71, so about four crossings are held at a time whatever the order. What changes is the width of a held crossing. Unsorted, a crossing needs 332 bits because station and phase are given by the position. Sorted, every record has to carry its station and phase, 360 bits a crossing. The crossings are therefore held unsorted and ranked one crossing before it leaves, so that only the 24 rank bits of the leaving crossing are added. Delaying the survivor stream before the collection costs more than both, since every cycle needs a register for every station, whether it brings a survivor or not.
 
 ===========================================  =========================
 Order                                        Flops, input registers to
@@ -133,7 +133,7 @@ collect, sort, delay sorted                  332 + 24 + 3 x 360 = 1,436
 delay the survivor stream, collect, sort     about 1,830
 ===========================================  =========================
 
-A shifting line needs no read multiplexer. Four buffers written in turn would need the same flops and a 4:1 multiplexer on 332 bits.
+A shifting line of three stages needs no read multiplexer, but clocks every frame flop once in three cycles and copies each crossing three times. The ring needs the same flops and 3:1 multiplexers on the 332 bits of the leaving frame and the 44 key bits of the sort, about 1,000 cells in synthesis, and clocks each flop once in nine cycles. On the workload the frame flops took 2.62 mW as a line and 1.13 mW as a ring (Power recovery record, runs top-6 and top-7).
 
 Clock gates
 -----------
@@ -147,7 +147,8 @@ Gate                                     Count  Enable                          
 ``u_frame.g_station[s].u_gate_arrival``  4      ``surv_valid`` of station s     40
 ``u_frame.g_station[s].u_gate_first``    4      position 2s written             41
 ``u_frame.g_station[s].u_gate_second``   4      position 2s+1 written           40
-``u_frame.u_gate_shift``                 1      phase 1                         1,020
+``u_frame.u_gate_shift``                 1      phase 1                         26
+``u_frame.g_entry[e].u_gate_entry``      3      phase 1 and entry e oldest      332
 =======================================  =====  ==============================  =====
 
 Flops
@@ -162,20 +163,21 @@ threshold and enable, 4 x 5                 20
 phase and lead counters                     7
 survivor input registers, 4 x (2 + 40)      168
 collection                                  332
-delay stages 1 to 3                         996
+frame entries, 3 x 332                      996
+ring pointer                                2
 rank register, 8 x 3                        24
 ``east_data`` and ``east_frame``            129
-total                                       2,209
+total                                       2,211
 ==========================================  =====
 
-The total is what a generic mapping of the top gives with the partitions as black boxes, of which 1,656 are in the frame builder.
+The total is what a generic mapping of the top gives with the partitions as black boxes, of which 1,658 are in the frame builder.
 
 Assertions
 ----------
 
-The frame builder checks, for every station, that survivors are never in consecutive cycles (two of phases 0 and 1 would share position 2s), that ``surv_data`` is zero without ``surv_valid``, and that a survivor has its valid bit set, a slot number below ``SLOTS`` and the arrival phase that its cycle gives. Every assertion is disabled during reset.
+The frame builder checks, for every station, that survivors are never in consecutive cycles (two of phases 0 and 1 would share position 2s), that ``surv_data`` is zero without ``surv_valid``, and that a survivor has its valid bit set, a slot number below ``SLOTS`` and the arrival phase that its cycle gives. It also checks that the pointer of the frame ring is one-hot. Every assertion is disabled during reset.
 
 Status
 ------
 
-The units lint clean in Verilator with every warning enabled and elaborate in Yosys, both with the partition RTL in place. A generic mapping of the frame builder to the slow-corner cells, without wires and without buffering of its high-fanout nets, meets the clock in static timing with 2.4 ns of slack. Synthesis with wire loads, placement and the project's testbench have not been run on these units yet.
+The units lint clean in Verilator with every warning enabled and elaborate in Yosys, both with the partition RTL in place. The top's synthesis, layout and sign-off runs are listed in the runs table.
