@@ -19,6 +19,13 @@ from pathlib import Path
 FREE_RUNNING = 0.9   # of the clock's own toggle rate
 
 
+def unit_of(name):
+    parts = re.sub(r"\[\d+\]", "[]", name).split(".")
+    if parts[0].startswith("g_") and len(parts) > 2:
+        return ".".join(parts[:2])
+    return parts[0] if len(parts) > 1 else "top level"
+
+
 def main():
     run = Path(sys.argv[1])
     groups = int(sys.argv[2]) if len(sys.argv) > 2 else 25
@@ -47,6 +54,7 @@ def main():
 
     classes = defaultdict(lambda: [0, 0.0])
     registers = defaultdict(lambda: [0, 0.0, 0])
+    units = defaultdict(lambda: [0, 0, 0.0])
     total = 0.0
     for row in rows:
         name = row["instance"].replace("\\", "")
@@ -61,8 +69,12 @@ def main():
             registers[group][0] += 1
             registers[group][1] += power
             registers[group][2] += key[2] == "free"
+            units[unit_of(name)][0] += 1
+            units[unit_of(name)][2] += power
         elif "lgcp" in cell:
             key = ("clock gate", cell, "")
+            units[unit_of(name)][1] += 1
+            units[unit_of(name)][2] += power
         elif name.startswith(("clkbuf", "clkload")):
             key = ("clock buffer", cell, rate(name + ".A"))
         elif "." not in name and cell.startswith("hsa_"):
@@ -83,6 +95,10 @@ def main():
     print("class            cell             clock  count       mW")
     for key, (count, power) in sorted(classes.items()):
         print(f"{key[0]:16s} {key[1]:16s} {key[2] or '':6s} {count:6d} {power:8.3f}")
+    print()
+    print("unit (flip-flops and clock gates)          flops  gates       mW")
+    for unit, (flops, gates, power) in sorted(units.items(), key=lambda item: -item[1][2]):
+        print(f"{unit:42s} {flops:6d} {gates:6d} {power:8.3f}")
     print()
     print("register group                                            flops  free       mW")
     for group, (count, power, free) in sorted(registers.items(), key=lambda item: -item[1][1])[:groups]:
