@@ -33,7 +33,28 @@ top-5       e5ca5ea  7 trials, GR   record   --     --        0 to 2     --    -
 top-6       99faa1c  placement      +2.195   0      +0.089    not run    --    80%
 top-6       99faa1c  global route   +2.792   0      +0.071    0 (185)    --    --
 top-6       99faa1c  GDS            +2.743   0      +0.061    0 (185)    0     80.5%
+station-4t  trial    GDS, sign-off  +2.269   0      +0.056    0          0     --
+station-5   cb3f104  placement      +2.230   0      -0.147    not run    --    --
+station-5   cb3f104  global route   +1.938   0      +0.100    0          --    --
+station-5   cb3f104  GDS            +1.896   0      +0.054    0          0     --
+top-7       f1d748d  placement      +1.366   0      +0.094    not run    --    --
+top-7       f1d748d  global route   +2.097   0      +0.077    0 (626)    --    --
+top-7       f1d748d  GDS            +2.123   0      +0.077    0 (626)    0     --
+station-6   4ab6b6a  placement      +2.230   0      -0.147    not run    --    --
+station-6   4ab6b6a  global route   +2.082   0      +0.100    0          --    --
+station-6   4ab6b6a  GDS            +1.874   0      +0.066    0          0     --
+top-8       4ab6b6a  placement      +1.248   0      +0.099    not run    --    --
+top-8       4ab6b6a  global route   +2.702   0      +0.071    0          --    --
+top-8       4ab6b6a  GDS            +2.787   0      +0.056    0          0     --
+station-7   393f497  placement      +2.230   0      -0.147    not run    --    --
+station-7   393f497  global route   +2.099   0      +0.100    0 (66)     --    --
+station-7   393f497  GDS            +2.125   0      +0.064    0 (66)     0     52.5%
+top-9       393f497  placement      +0.751   0      +0.097    not run    --    80.3%
+top-9       393f497  global route   +1.944   0      +0.092    0 (371)    --    --
+top-9       393f497  GDS            +2.253   0      +0.084    0 (371)    0     80.3%
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
+
+Runs station-5 to station-7 and top-7 to top-9 are the power recovery of release 1.1 (``power_recovery.rst``). Station-4t is a trial of the 1.0 RTL with the new clock-tree settings, timed by the sign-off command's slack check alone. Where the first routes' overflow is not given, it was not kept; every run ended global routing at 0, since the flow stops otherwise. Station-5 and top-7 were built with the clock-tree settings of 1.0.
 
 Records of the runs that decided something:
 
@@ -47,5 +68,6 @@ Records of the runs that decided something:
 * ``signoff_top.txt``: the report lines of the top's whole sign-off run on top-4. The first run passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
 * ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).
 * Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
+* ``power_recovery.rst``: the power of release 1.0 by class, unit and register group, the levers with their estimates, the RTL and clock-tree changes of release 1.1 with what each saved, the survivor budget that flat timing then called for, and the release runs station-7 and top-9.
 * ``flat_timing_corners.rst``: flat timing with each level extracted at the corner's RC, before and after, on station-4 and top-6. Every budget holds in all four copies.
 * ``flat_timing_top.txt``: flat timing of the top with the four placed partitions, after the scan ports were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.

@@ -2,31 +2,31 @@ name,figure,value
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
-hsa_station,cell_area_um2,379602
+hsa_station,cell_area_um2,379814
 hsa_station,core_area_um2,1.16258e+06
 hsa_station,die_area_um2,1.192e+06
 hsa_station,excepted_endpoints,0
 hsa_station,exceptions,4
-hsa_station,hold_slack_ns,0.069939
+hsa_station,hold_slack_ns,0.072511
 hsa_station,period_ns,8.316
-hsa_station,power_mw,18.531
-hsa_station,setup_slack_ns,2.17383
-hsa_station,synth_cells,10687
-hsa_station,timed_endpoints,19952
-hsa_station,wire_length_um,857053
+hsa_station,power_mw,13.2601
+hsa_station,setup_slack_ns,2.13265
+hsa_station,synth_cells,11606
+hsa_station,timed_endpoints,20158
+hsa_station,wire_length_um,916778
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
-hsa_top,cell_area_um2,221331
+hsa_top,cell_area_um2,224044
 hsa_top,core_area_um2,6.19827e+06
 hsa_top,die_area_um2,6.26282e+06
 hsa_top,excepted_endpoints,0
 hsa_top,exceptions,4
-hsa_top,hold_slack_ns,0.081224
+hsa_top,hold_slack_ns,0.087044
 hsa_top,period_ns,8.316
-hsa_top,power_mw,88.115
-hsa_top,setup_slack_ns,2.81173
-hsa_top,synth_cells,5431
+hsa_top,power_mw,65.0861
+hsa_top,setup_slack_ns,2.25302
+hsa_top,synth_cells,6424
 hsa_top,throughput_per_slot,10.0208
-hsa_top,timed_endpoints,12442
-hsa_top,wire_length_um,797917
+hsa_top,timed_endpoints,12458
+hsa_top,wire_length_um,844734
