@@ -349,6 +349,71 @@ Six mutants survive. None of them can be shown at the top's ports, for the reaso
 
 The six were also planted by hand in every bank of every station, built without assertions, and each passed all twelve runs from zeros, from all ones and from random starts 1 to 3. In those runs the never-reset registers of 16 and 92 differed from the design's at 995 and 553 edges inside resets and at none after them. The stale slot numbers of 22 were seen 237,161 times in a stage at a clock edge, never with the stage valid. A losing requester's odd-layer record was set 41,960 times with 102, and records of other slots matched a compared entry 98,340 times, which the owner compare masked. With 25 no record ever matched an entry owned by another slot. The proof of the sign-off command starts from zeros with the SRAM's read data left free, and it did not settle these six in its time.
 
+Release 1.1
+-----------
+
+Release 1.1 gates registers of both levels for power (Ettringite-HSA partition units, Window delay line, Bank engine and Clock gates, and Ettringite-HSA top-level units, Frame builder). The benches and the reference model are those of release 1.0. Two assertions were added to the RTL: every gated slot register of the window line already holds the slot of the stage ahead when that stage is empty, and the frame ring's pointer is one-hot. Both held in every run below, which all ran with the RTL's assertions.
+
+====================  ===========================================================================
+Target                Result on the RTL of release 1.1
+====================  ===========================================================================
+``bench``             12 passed, 0 failed, throughput 240.50 M/s at 8.316 ns, 24 slots, end-to-end
+                      69 cycles in every run
+``bench-4state``      12 passed, 0 failed
+``bench-starts``      0 of 21 starts failed
+``latency``           passed, 5 and 6 cycles in every bank of every station, end-to-end 69
+``bench-fault``       14 caught, 0 missed (test_mode only by ``reset``, reuse and clear_even only
+                      by ``rules``, close_early in 9 runs, close_late in 11, bypass_prior in 9,
+                      write_late in 7)
+``bank-test``         6 passed, 0 failed
+``bank-test-fault``   4 caught, 0 missed, each in all three seeds
+``xcheck-top``        passed, 16 survivors, no unknown control value after reset
+``xcheck-fails``      failed as it must, ``dut.surv_valid[0]`` unknown in cycle 80
+====================  ===========================================================================
+
+Every fault pattern of the bench still matches a line of the RTL, since the gated registers kept the lines that the faults change.
+
+The whole sign-off runs of the release layouts (station-7 and top-9) drew new mutants, because the draw follows each expression's text:
+
+================  =========================================  =========================================
+Mutant draw       Partition                                  Top
+================  =========================================  =========================================
+all modules       28 of 30 (bar 26), 2 proved equivalent     27 of 30 (bar 26), 1 proved equivalent,
+                                                             1 set aside by rule
+control logic     18 of 20 (bar 14), 2 proved equivalent     19 of 20 (bar 14), 1 set aside by rule
+================  =========================================  =========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Number
+     - Change
+     - Why no run reaches it
+   * - partition 23
+     - ``u_slots.g_count[21].value`` never reset, in the count's new gated register
+     - A slot's count is first read at its candidate's decision, and the candidate's tap-4 update loads it from zero before that. No retraction reaches a slot before that update, because a retraction needs a record of the slot, and its first record is set one edge before the update.
+   * - partition 27, top 16
+     - ``entry_owner == slot`` stuck at 1 in a bank's ``owner_live``
+     - Number 15 of the top's draw at release 1.0: a held record always names an entry whose owner is the record's slot.
+   * - partition 93
+     - ``request_valid`` of bank 3 never reset, in the bank's new block of stage valids
+     - Number 92 of the partition's draw at release 1.0: its input is reset, so it is 0 from the first edge of every reset.
+   * - partition 102
+     - ``requester_wins`` stuck at 1 in bank 0's odd-layer record set
+     - Number 102 of the partition's draw at release 1.0.
+   * - top 11
+     - ``u_link0.word`` never reset
+     - Its clock gate is open during reset, so the word takes the link's data, and it is read only with ``word_valid``, which is reset.
+   * - top 27
+     - ``u_station1.u_slots.g_slot[5].data`` never reset
+     - Number 29 of the top's draw at release 1.0.
+   * - top 91
+     - the enable of ``u_station3.g_bank[1].u_bank.u_compare_gate`` stuck at 1
+     - The gate then opens every cycle, so the compare fields load on every edge as at release 1.0, which changes no output. The command's proof did not end within the top's run.
+
+Partition 23 and 93 and top 91 are in new or moved code, and stand in ``signoff/pending`` under the project's own keys, because the bench is not changed in this release.
+
 Not checked
 -----------
 

@@ -42,3 +42,26 @@ shift  fast    28.947 -> 29.033  0.071 -> 0.059
 Every budget holds in all four placed contexts in both modes at both corners, so no budget was changed and the partition's sign-off stands on its own constraints. The thinnest margin is the hold side of ``surv_data[8]`` of ``u_station2`` at the slow corner, 0.008 ns: its hold-side time in place is -0.031 ns from the copy's mean clock arrival, against -0.023 ns in the partition alone. A partition rebuilt with faster survivor outputs, or a top whose tree reaches the frame builder earlier, must be timed flat again before the budget is relied on.
 
 Not done: the flat runs time the typical corner only through the sign-off command's own runs of each level, not flat.
+
+Release 1.1 (station-7 in top-9)
+--------------------------------
+
+The clock-tree plan of release 1.1 changed the partition's tree, and the first flat run on it (station-6 in top-8, the project's checks at commit 4ab6b6a) met every budget at the fast corner and missed two hold-side budgets at the slow corner in ``func``, where the run stopped:
+
+.. code-block:: text
+
+   budget u_station1 output early: miss margin -0.017 ns at surv_valid (in place -0.009, own -0.026)
+   budget u_station2 output early: miss margin -0.048 ns at surv_data[16] (in place 0.021, own -0.026)
+
+The top captured survivors up to 0.021 ns after the copy's mean clock arrival, where the partition alone held them to -0.026 ns. The flat design itself had +0.132 ns of hold there, so the miss was in the partition's contract and not on silicon. The survivor outputs' minimum output delay became -0.15 ns (``survivor_output_min`` in the partition's constraints, ``output_ns = [-0.15, 3.5]`` for ``surv_*`` in its sign-off configuration), so the partition itself holds them 0.15 ns past its mean clock arrival. Its hold repair put one delay cell on each of the 48 survivor outputs (station-7), and the top was built again on the new views (top-9). Every budget then holds in all four copies in both modes at both corners (``flat_timing_top.txt``). The worst margins, in ns:
+
+=====  ======  ======================  ======================  =========================  =========================
+Mode   Corner  Input late              Output late             Input early                Output early
+=====  ======  ======================  ======================  =========================  =========================
+func   slow    0.310 ``rst_n``, 1      0.463 ``scan_out``, 1   0.160 ``scan_in``, 3       0.107 ``surv_data``, 2
+func   fast    1.958 ``rst_n``, 1      1.242 ``scan_out``, 0   0.042 ``cfg_threshold``, 1 0.108 ``scan_out``, 3
+shift  slow    0.441 ``scan_in``, 0    0.763 ``scan_out``, 1   0.160 ``scan_in``, 3       0.107 ``surv_data``, 2
+shift  fast    1.489 ``scan_in``, 0    1.542 ``scan_out``, 0   0.042 ``cfg_threshold``, 1 0.108 ``scan_out``, 3
+=====  ======  ======================  ======================  =========================  =========================
+
+The thinnest margin is now the hold side of ``cfg_threshold[2]`` of ``u_station1`` at the fast corner, 0.042 ns. The flat design's worst slack is +2.253 ns for setup (func, slow) and +0.064 ns for hold (fast).
