@@ -17,3 +17,18 @@ Coverage, lines and branches           100% and 100%      sign-off coverage chec
 =====================================  =================  ==========================================
 
 Coverage runs in CI from this point, with mutants, beside the bench.
+
+Changes after the freeze
+------------------------
+
+Release 1.1 changed the RTL for power, with the bench and reference model held as they were: the partition's window delay line, slot counts, decision fields and bank stage fields in commit ca986db, and the top's frame delay line in commit 667d03c. The power analysis that gives these changes their reason, and what each saved, is in ``power_recovery.rst``. The ports, the latency and the outlines did not change.
+
+======================================  =================  ==========================================
+Figure at release 1.1                   Value              Source
+======================================  =================  ==========================================
+Partition, synthesized cells            11,606             sign-off size check, station-7
+Top, synthesized cells                  6,424              sign-off size check, top-9
+Partition flops and clock gates         3,840 and 310      synthesis, station-7
+Top flops and clock gates               2,211 and 20       synthesis, top-9
+Partition placed utilization            52.5%              sign-off placement check, station-7
+======================================  =================  ==========================================
