@@ -3,7 +3,7 @@ Integration notes
 
 Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of both modes written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
 
-The figures below belong to the current layouts, run station-4 (commit e5ca5ea) of the partition and run top-6 (commit 99faa1c) of the top, as listed in ``runs/README.rst``. A figure from another run names it.
+The figures below belong to the current layouts, run station-7 (commit 393f497) of the partition and run top-9 (commit 393f497) of the top, as listed in ``runs/README.rst``. A figure from another run names it.
 
 Pins and routing
 ----------------
@@ -13,12 +13,12 @@ Every signal pin lies on the west, east or south edge. Positions are pin centres
 =====  ===========================================================  =====================  ======
 Edge   Pins of ``hsa_top``                                          Position (um)          Layer
 =====  ===========================================================  =====================  ======
-west   ``west3_valid``, ``west3_data`` beside ``u_station3``        184.38 to 864.78       Metal3
-west   ``west2_valid``, ``west2_data`` beside ``u_station2``        1,114.68 to 1,799.28   Metal3
-west   ``clk``, ``rst_n``                                           1,847.58, 1,849.68     Metal3
-west   ``west1_valid``, ``west1_data`` beside ``u_station1``        2,049.18 to 2,731.68   Metal3
-west   ``west0_valid``, ``west0_data`` beside ``u_station0``        2,981.58 to 3,657.78   Metal3
-east   ``east_frame``, then ``east_data``                           1,557.78 to 1,994.58   Metal3
+west   ``west3_valid``, ``west3_data`` beside ``u_station3``        142.38 to 864.78       Metal3
+west   ``west2_valid``, ``west2_data`` beside ``u_station2``        1,072.68 to 1,799.28   Metal3
+west   ``rst_n``, ``clk``                                           1,849.68, 1,864.38     Metal3
+west   ``west1_valid``, ``west1_data`` beside ``u_station1``        2,005.08 to 2,731.68   Metal3
+west   ``west0_valid``, ``west0_data`` beside ``u_station0``        2,939.58 to 3,655.68   Metal3
+east   ``east_frame``, then ``east_data``                           1,557.78 to 2,002.98   Metal3
 south  ``scan_in``, with ``scan_en`` and ``test_mode`` among them   20.64 to 111.84        Metal2
 south  ``scan_out``                                                 1,448.64 to 1,491.84   Metal2
 =====  ===========================================================  =====================  ======
@@ -29,13 +29,14 @@ The pins of ``hsa_top`` are at least 2.1 um apart on the west and east edges and
 Edge   Pins of ``hsa_station``                                      Position (um)          Layer
 =====  ===========================================================  =====================  ======
 west   ``scan_in``                                                  20.58 to 33.18         Metal3
-west   ``cfg_threshold``                                            150.78 to 163.38       Metal3
-west   ``cand_data``                                                167.58 to 873.18       Metal3
-west   ``cand_valid``, ``rst_n``, ``test_mode``, ``scan_en``,       688.38 to 705.18       Metal3
-       ``clk``, in this order among the ``cand_data`` pins
-east   ``surv_data``                                                205.38 to 524.58       Metal3
-east   ``scan_out`` among the ``surv_data`` pins                    390.18 to 486.78       Metal3
-east   ``surv_valid``                                               528.78                 Metal3
+west   ``cand_data``                                                125.58 to 873.18       Metal3
+west   ``cand_valid``, ``cfg_threshold``, ``rst_n``,                646.38 to 679.98       Metal3
+       ``test_mode``, ``scan_en``, ``clk``, in this order among
+       the ``cand_data`` pins
+east   ``surv_data``                                                297.78 to 507.78       Metal3
+east   ``surv_valid`` among the ``surv_data`` pins                  394.38                 Metal3
+east   ``scan_out``, bit 3 among the ``surv_data`` pins and bits    352.38,                Metal3
+       2, 0 and 1 in this order after them                          511.98 to 520.38
 =====  ===========================================================  =====================  ======
 
 The partition's pins are at least 4.2 um apart.
@@ -64,17 +65,17 @@ Clock, reset and modes
 
 ``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in both modes, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the views of each level (``build/hsa_station/views/hsa_station_<corner>.lib`` and ``build/hsa_top/views/hsa_top_<corner>.lib``). The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.47 to 0.50 ns longer at the slow corner.
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the views of each level (``build/hsa_station/views/hsa_station_<corner>.lib`` and ``build/hsa_top/views/hsa_top_<corner>.lib``). The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.64 ns longer at the slow corner.
 
 ===========  =========  =======  =========  =========  =========  =========
 Level        Run        Corner   Min, rise  Min, fall  Max, rise  Max, fall
 ===========  =========  =======  =========  =========  =========  =========
-hsa_station  station-4  slow     1.163      1.125      1.384      1.322
-hsa_station  station-4  typical  0.745      0.728      0.898      0.862
-hsa_station  station-4  fast     0.492      0.482      0.599      0.579
-hsa_top      top-6      slow     1.722      1.649      2.067      1.997
-hsa_top      top-6      typical  1.094      1.059      1.299      1.263
-hsa_top      top-6      fast     0.698      0.688      0.845      0.819
+hsa_station  station-7  slow     1.226      1.166      1.479      1.373
+hsa_station  station-7  typical  0.761      0.732      0.929      0.875
+hsa_station  station-7  fast     0.479      0.467      0.596      0.571
+hsa_top      top-9      slow     1.669      1.600      2.026      1.944
+hsa_top      top-9      typical  1.045      1.013      1.265      1.222
+hsa_top      top-9      fast     0.663      0.650      0.802      0.785
 ===========  =========  =======  =========  =========  =========  =========
 
 The budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees ``hsa_top`` as one sink group with the latency of its view. The partition's figures are needed only where the partition is timed on its own.
@@ -113,11 +114,11 @@ The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``
 =================  ================  ===================  ==================
 Bits of the ports  Level             Chains in the level  Flops a chain
 =================  ================  ===================  ==================
-0 to 2             ``hsa_top``       0 to 2               737, 737, 735
-3+4s to 6+4s       ``u_station<s>``  0 to 3               959, 959, 959, 957
+0 to 2             ``hsa_top``       0 to 2               737, 737, 737
+3+4s to 6+4s       ``u_station<s>``  0 to 3               960, 960, 960, 960
 =================  ================  ===================  ==================
 
-The chains hold 2,209 flops at the top and 3,834 in each partition. The longest chain takes 959 shift cycles. The SRAMs are not on the chains and keep their BIST pins tied off.
+The chains hold 2,211 flops at the top and 3,840 in each partition. The longest chain takes 960 shift cycles. The SRAMs are not on the chains and keep their BIST pins tied off.
 
 Timing budgets at the ports
 ---------------------------
@@ -149,68 +150,70 @@ Ports of ``hsa_station``                               Direction  func, ns     s
 ``scan_out``                                           output     5.0          12.0
 =====================================================  =========  ===========  ============
 
-In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``runs/flat_timing_top.txt``, top-6 with station-4, each level extracted at the corner's RC) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+Minimum delays are 0 ns, except on ``surv_valid`` and ``surv_data``, whose minimum output delay is -0.15 ns in both modes, so the partition holds its survivors 0.15 ns past its mean clock arrival. This budget was added because flat timing with the smaller clock tree of release 1.1 found the top capturing survivors up to 0.02 ns after a copy's mean clock arrival, where the partition assumed -0.03 ns.
 
-=====  ======  ========================  ========================  ========================  ========================
-Mode   Corner  Input late                Output late               Input early               Output early
-=====  ======  ========================  ========================  ========================  ========================
-func   slow    0.804 ``rst_n``           0.848 ``scan_out[1]``     0.137 ``scan_in[0]``      0.008 ``surv_data[8]``
-               u_station0                u_station1                u_station3                u_station2
-func   fast    2.129 ``scan_in[1]``      1.369 ``scan_out[3]``     0.044 ``scan_in[0]``      0.030 ``surv_data[8]``
-               u_station0                u_station0                u_station3                u_station2
-shift  slow    0.902 ``scan_in[1]``      1.148 ``scan_out[1]``     0.137 ``scan_in[0]``      0.008 ``surv_data[8]``
-               u_station0                u_station1                u_station3                u_station2
-shift  fast    1.629 ``scan_in[1]``      1.669 ``scan_out[3]``     0.044 ``scan_in[0]``      0.030 ``surv_data[8]``
-               u_station0                u_station0                u_station3                u_station2
-=====  ======  ========================  ========================  ========================  ========================
+In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``runs/flat_timing_top.txt``, top-9 with station-7, each level extracted at the corner's RC) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
-The thinnest margin is the hold side of ``surv_data[8]`` of ``u_station2``, so a partition rebuilt with faster survivor outputs must be timed flat again. The flat design's worst slack in the same runs was 2.351 ns for setup (func, slow) and 0.059 ns for hold (fast), and the typical corner was not timed flat. The record of these runs is ``runs/flat_timing_corners.rst``.
+=====  ======  ============================  ============================  ============================  ============================
+Mode   Corner  Input late                    Output late                   Input early                   Output early
+=====  ======  ============================  ============================  ============================  ============================
+func   slow    0.310 ``rst_n``               0.463 ``scan_out[0]``         0.160 ``scan_in[0]``          0.107 ``surv_data[16]``
+               u_station1                    u_station1                    u_station3                    u_station2
+func   fast    1.958 ``rst_n``               1.242 ``scan_out[2]``         0.042 ``cfg_threshold[2]``    0.108 ``scan_out[3]``
+               u_station1                    u_station0                    u_station1                    u_station3
+shift  slow    0.441 ``scan_in[3]``          0.763 ``scan_out[0]``         0.160 ``scan_in[0]``          0.107 ``surv_data[16]``
+               u_station0                    u_station1                    u_station3                    u_station2
+shift  fast    1.489 ``scan_in[3]``          1.542 ``scan_out[2]``         0.042 ``cfg_threshold[2]``    0.108 ``scan_out[3]``
+               u_station0                    u_station0                    u_station1                    u_station3
+=====  ======  ============================  ============================  ============================  ============================
+
+The thinnest margin is the hold side of ``cfg_threshold[2]`` of ``u_station1`` at the fast corner, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack in the same runs was 2.253 ns for setup (func, slow) and 0.064 ns for hold (fast), and the typical corner was not timed flat. These runs are recorded in Power recovery for release 1.1 (Timing and checks on the release layouts).
 
 Hand-off constraints
 --------------------
 
 Each level is handed over with one constraints file a mode, ``constraints/hsa_station_func.sdc`` and ``constraints/hsa_station_shift.sdc`` for the partition and ``constraints/hsa_top_func.sdc`` and ``constraints/hsa_top_shift.sdc`` for the block. Each reads alone, with the level's netlist, the kit's Liberty and the SPEF of the same corner (``_slow.spef`` with the slow Liberty, ``_fast.spef`` with the fast). The top also reads the partition's Liberty view from ``../hsa_station``. The nominal ``.spef`` is handed over as well, for timing at the typical corner.
 
-The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``g_bank[2].u_bank.g_claim[0].g_parity[1].held$_DFF_PP0_/CLK`` in the partition and ``u_frame.delayed[0][165]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
+The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_slot[14].data[10]$_DFF_PP0_/CLK`` in the partition and ``u_frame.rank[12]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
 
-``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 2.120 ns against 2.170 ns).
+``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 2.075 ns against 2.125 ns).
 
-The check was run by ``make handoff`` on station-4 and top-6 (project at commit a178346, layouts of commits e5ca5ea and 99faa1c), and the reference pins above belong to those netlists.
+The check was run by ``make handoff`` on station-7 and top-9 (layouts of commit 393f497). The hand-off READMEs name the project's commit as 29dfd0e with uncommitted changes. The next commit, bf260cc, changed only run records, so the flow and constraints were those of bf260cc. The reference pins above belong to those netlists.
 
 ===========  =====  ======  =====  =====  ===============  =================
 Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
 ===========  =====  ======  =====  =====  ===============  =================
-hsa_station  func   slow    setup  40     2.170            2.1702
-hsa_station  func   fast    hold   40     0.059            0.0592
-hsa_station  shift  slow    setup  20     26.854           26.8542
-hsa_station  shift  fast    hold   20     0.059            0.0592
-hsa_top      func   slow    setup  40     2.743            2.7434
-hsa_top      func   fast    hold   40     0.061            0.0608
-hsa_top      shift  slow    setup  21     27.632           27.6317
-hsa_top      shift  fast    hold   21     0.061            0.0608
+hsa_station  func   slow    setup  40     2.125            2.1252
+hsa_station  func   fast    hold   40     0.064            0.0640
+hsa_station  shift  slow    setup  20     26.869           26.8691
+hsa_station  shift  fast    hold   20     0.064            0.0640
+hsa_top      func   slow    setup  40     2.253            2.2525
+hsa_top      func   fast    hold   40     0.084            0.0845
+hsa_top      shift  slow    setup  21     27.129           27.1285
+hsa_top      shift  fast    hold   21     0.084            0.0845
 ===========  =====  ======  =====  =====  ===============  =================
 
 Every path of every report agreed within 0.5 ps.
 
-Other timers may time a reference pin differently. Read in OpenSTA 3.1.0, the partition's functional constraints at the slow corner gave a setup WNS within 1 ps of the report, but paths to output ports up to 95 ps more slack. That version takes the capture clock of an output delay at the reference pin's late arrival and gives no reconvergence credit, where the router takes the early arrival and credits the common part of the tree. An integrator's timer should be compared on a path to ``scan_out`` or ``surv_data`` before its output slack is relied on.
+Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with the slow Liberty and SPEF, the partition's functional constraints gave a setup WNS of 2.123 ns on station-7, 2.4 ps under the report's 2.125 ns. On station-4 the same reading agreed with the report within 1 ps, and paths to output ports had up to 95 ps more slack. The output paths were not compared on station-7. That version takes the capture clock of an output delay at the reference pin's late arrival and gives no reconvergence credit, where the router takes the early arrival and credits the common part of the tree. An integrator's timer should be compared on a path to ``scan_out`` or ``surv_data`` before its output slack is relied on.
 
 Power and IR drop
 -----------------
 
-Power and static drop are those of the whole sign-off run of station-4 (``build/signoff/hsa_station/report.json``) and of the whole sign-off run of top-6 (``build/signoff/hsa_top/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop are those of the whole sign-off run of station-7 (``build/signoff/hsa_station/report.json``) and of the whole sign-off run of top-9 (``build/signoff/hsa_top/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
 ==================================  =====================  =====================
 Figure                              ``hsa_station``        ``hsa_top``
 ==================================  =====================  =====================
-Run                                 station-4              top-6
-Power (mW)                          18.53                  87.87
-Of which blocks inside (mW)         1.38, four SRAMs       74.14, four partitions
-Worst static drop on ``VDD``        0.065%, 0.776 mV       0.093%, 1.12 mV
-Worst static drop on ``VSS``        0.060%, 0.721 mV       0.129%, 1.55 mV
+Run                                 station-7              top-9
+Power (mW)                          13.26                  65.09
+Of which blocks inside (mW)         1.36, four SRAMs       53.04, four partitions
+Worst static drop on ``VDD``        0.049%, 0.591 mV       0.147%, 1.77 mV
+Worst static drop on ``VSS``        0.036%, 0.427 mV       0.105%, 1.26 mV
 Limit on each rail                  1.5%                   1.5%
 ==================================  =====================  =====================
 
-The top counts each partition with the 18.53 mW of the partition's run. Added, the worst drops of the two levels come to 0.158% on ``VDD`` and 0.189% on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
+The top counts each partition with the 13.26 mW of the partition's run. Added, the worst drops of the two levels come to 2.36 mV (0.197%) on ``VDD`` and 1.69 mV (0.141%) on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Left to chip integration
 ------------------------
