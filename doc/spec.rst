@@ -219,7 +219,7 @@ four SRAMs, 4 x 419.95 x 136.97                                     230,100
 core at 53% utilization, (385,000 + 230,100) / 0.53                 1,160,000
 =====================================================  ===========  ===========
 
-At 1.5:1 the core is about sqrt(1.5 x 1,160,000) = 1,320 um wide and 880 um tall. Utilization counts cells and macros over the core area. The RTL holds 3,834 flops (Ettringite-HSA station units, Size), 284 more than the estimate. With them, and with the scan flop that has both outputs (``sg13g2_sdfrbp_1``, 68.9 um²), the routed cells grow by about 47,000 um², or four points of utilization at the same outline if the other cells keep to the estimate.
+At 1.5:1 the core is about sqrt(1.5 x 1,160,000) = 1,320 um wide and 880 um tall. Utilization counts cells and macros over the core area. The RTL of release 1.0 held 3,834 flops (Ettringite-HSA station units, Size), 284 more than the estimate, and that of release 1.1 holds 3,840. With them, and with the scan flop that has both outputs (``sg13g2_sdfrbp_1``, 68.9 um²), the routed cells grow by about 47,000 um², or four points of utilization at the same outline if the other cells keep to the estimate.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -284,8 +284,8 @@ Every flop is a scan flop with asynchronous reset, and the chains are stitched b
 ==========  ======  ========================  =============================================
 Level       Chains  Flops                     Ports
 ==========  ======  ========================  =============================================
-partition   4       3,834, 959 a chain        ``scan_in`` west, ``scan_out`` east
-top         3       2,209, 737 a chain        ``scan_in`` and ``scan_out`` bits 0 to 2
+partition   4       3,840, 960 a chain        ``scan_in`` west, ``scan_out`` east
+top         3       2,211, 737 a chain        ``scan_in`` and ``scan_out`` bits 0 to 2
 all                                           19 = 3 + 4 x 4 at the top ports
 ==========  ======  ========================  =============================================
 
