@@ -51,7 +51,7 @@ survivor record                                          47     47     0.415
 bank request, lookup, compare and result addresses       128    128    1.120
 =======================================================  =====  =====  =====
 
-At the top the registers were mostly gated already. The four links' word registers (528 flops, 3.10 mW) load only on a valid word, 47% of the cycles on the workload, and their power is the toggling of random data. The frame delay line (996 flops, 2.62 mW) shifted every third cycle, so every crossing was written three times. ``east_data`` (128 flops, 1.24 mW) loads every cycle. The top's clock tree took 2.64 mW, 1.47 mW of it behind gates, and repair buffers 1.12 mW.
+At the top the registers were mostly gated already. The four links' word registers (528 flops, 3.10 mW) load only on a valid word, 47% of the cycles on the workload, and their power is the toggling of random data. The frame delay line (996 flops, 2.62 mW) shifted every third cycle, so every crossing was written three times. ``east_data`` (128 flops, 1.24 mW) loads every cycle. The top's clock tree took 2.64 mW, 1.47 mW of it behind gates, and its other buffers 1.12 mW.
 
 Levers
 ------
@@ -85,13 +85,13 @@ Window delay line (partition, ``hsa_slots``). Stages 1 to 5 and 47 to 52 are rea
 
 Counts and decision (partition, ``hsa_slots``). ``count[s]`` loads through a gate on raised or retraction, its only cycles of change, and the decision register's slot, count and retractions on the valid bit of tap 52. The count flops went from 0.429 to 0.042 mW and their 24 gates take 0.05 mW. The decision fields went from 0.096 to 0.068 mW.
 
-Bank stages (partition, ``hsa_bank``). The request fields load on ``access_valid``, the lookup fields on ``request_valid``, the compare fields, bypass flags and read data register on ``lookup_valid``, and the result and prior fields on ``compare_valid`` or ``result_valid``. The outputs ``result_won`` and ``result_displaced`` are gated exactly; every other held field is read only with its stage's valid or a bypass flag that requires it. The four banks' stage fields went from 3.233 to 1.877 mW, with 16 new gates. Because the compare address now holds on idle cycles, the claim records' wire inputs toggle less, and their 1,344 flops went from 1.697 to 1.130 mW with no change to them.
+Bank stages (partition, ``hsa_bank``). The request fields load on ``access_valid``, the lookup fields on ``request_valid``, the compare fields, bypass flags and read data register on ``lookup_valid``, and the result and prior fields on ``compare_valid`` or ``result_valid``. The outputs ``result_won`` and ``result_displaced`` are gated exactly; every other held field is read only with its stage's valid or a bypass flag that requires it. The four banks' stage fields went from 3.233 to 1.877 mW, with 16 new gates. Because the compare address now holds on idle cycles, the claim records' wire inputs toggle less, and their 1,344 flops went from 1.697 to 1.130 mW (station-5) with no change to them.
 
 Clock tree (both levels, ``flow/cts.tcl``). The tree aims at 150 ps of clock slew at the slow corner instead of the libraries' 84 ps, roots are sized by their load instead of ``buf_16`` everywhere, and a gated net that its gate drives within that slew gets no tree (none did, since ``sg13g2_slgcp_1`` alone gave 426 ps on the best eight-sink net). On the 1.0 RTL this alone took the partition from 18.535 to 17.580 mW (trial run station-4t), and on the new RTL from 14.087 (station-5) to 13.232 mW (station-6). A trunk of ``buf_4`` only was estimated at 0.35 mW less but gave 0.25 ns of skew, and clock gates moved to their sinks' centroid gained nothing.
 
 Frame ring (top, ``hsa_frame``). The three delay stages became a ring of three entries, each behind its own gate, with a one-hot pointer. The oldest entry takes the collection at the phase-1 edge, the oldest gives the leaving frame and the second oldest the sort keys. Each crossing is written once and each frame flop is clocked once in nine cycles instead of three. The frame flops went from 2.618 to 1.129 mW (top-6 to top-7), against an estimate of 1.0 mW net; the read multiplexers added about 1,000 cells and 0.32 mW of logic, so the top's own power fell by 1.19 mW. Synthesis slack on the rank register fell to 1.17 ns; after routing the top's worst setup slack is above 2 ns.
 
-Survivor budget (partition constraints). The smaller tree moved the partition's insertion delay (1.44 to 1.19 ns at the slow corner), and flat timing of station-6 in top-8 found the top capturing survivors up to 0.021 ns after a copy's mean clock arrival, where the partition alone assumed -0.026 ns: the hold-side budget missed by 0.017 ns in ``u_station1`` and 0.048 ns in ``u_station2``. The survivor outputs' minimum output delay became -0.15 ns, so the partition holds them 0.15 ns past its mean clock arrival. Its layout added one delay cell to each of the 48 survivor outputs (station-7), and every budget of every copy holds again (``flat_timing_corners.rst``).
+Survivor budget (partition constraints). The new tree moved the clock arrivals at the partition's registers (on the 1.0 RTL the mean at the slow corner went from 1.441 to 1.185 ns in trial station-4t, and on station-7 it is 1.498 ns), and flat timing of station-6 in top-8 found the top capturing survivors up to 0.021 ns after a copy's mean clock arrival, where the partition alone assumed -0.026 ns: the hold-side budget missed by 0.017 ns in ``u_station1`` and 0.048 ns in ``u_station2``. The survivor outputs' minimum output delay became -0.15 ns, so the partition holds them 0.15 ns past its mean clock arrival. Its layout added one delay cell to each of the 48 survivor outputs (station-7), and every budget of every copy holds again (``flat_timing_corners.rst``).
 
 Results
 -------
