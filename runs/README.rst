@@ -64,7 +64,7 @@ Records of the runs that decided something:
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
 * ``rtl_freeze.rst``: the RTL freeze, its commit, the cell counts of both levels and the partition's placed utilization.
 * ``signoff_station.txt``: the report lines of the partition's whole sign-off run on station-3. Its first whole run failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
-* ``release_run.txt``: release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
+* ``release_run.txt``: release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
 * ``signoff_top.txt``: the report lines of the top's whole sign-off run on top-4. The first run passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
 * ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).
 * Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
