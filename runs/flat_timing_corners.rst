@@ -55,13 +55,13 @@ The clock-tree plan of release 1.1 changed the partition's tree, and the first f
 
 The top captured survivors up to 0.021 ns after the copy's mean clock arrival, where the partition alone held them to -0.026 ns. The flat design itself had +0.132 ns of hold there, so the miss was in the partition's contract and not on silicon. The survivor outputs' minimum output delay became -0.15 ns (``survivor_output_min`` in the partition's constraints, ``output_ns = [-0.15, 3.5]`` for ``surv_*`` in its sign-off configuration), so the partition itself holds them 0.15 ns past its mean clock arrival. Its hold repair put one delay cell on each of the 48 survivor outputs (station-7), and the top was built again on the new views (top-9). Every budget then holds in all four copies in both modes at both corners (``flat_timing_top.txt``). The worst margins, in ns:
 
-=====  ======  ======================  ======================  =========================  =========================
-Mode   Corner  Input late              Output late             Input early                Output early
-=====  ======  ======================  ======================  =========================  =========================
-func   slow    0.310 ``rst_n``, 1      0.463 ``scan_out``, 1   0.160 ``scan_in``, 3       0.107 ``surv_data``, 2
-func   fast    1.958 ``rst_n``, 1      1.242 ``scan_out``, 0   0.042 ``cfg_threshold``, 1 0.108 ``scan_out``, 3
-shift  slow    0.441 ``scan_in``, 0    0.763 ``scan_out``, 1   0.160 ``scan_in``, 3       0.107 ``surv_data``, 2
-shift  fast    1.489 ``scan_in``, 0    1.542 ``scan_out``, 0   0.042 ``cfg_threshold``, 1 0.108 ``scan_out``, 3
-=====  ======  ======================  ======================  =========================  =========================
+=====  ======  ======================  ======================  ============================  ==========================
+Mode   Corner  Input late              Output late             Input early                   Output early
+=====  ======  ======================  ======================  ============================  ==========================
+func   slow    0.310 ``rst_n``, 1      0.463 ``scan_out``, 1   0.160 ``scan_in``, 3          0.107 ``surv_data``, 2
+func   fast    1.958 ``rst_n``, 1      1.242 ``scan_out``, 0   0.042 ``cfg_threshold``, 1    0.108 ``scan_out``, 3
+shift  slow    0.441 ``scan_in``, 0    0.763 ``scan_out``, 1   0.160 ``scan_in``, 3          0.107 ``surv_data``, 2
+shift  fast    1.489 ``scan_in``, 0    1.542 ``scan_out``, 0   0.042 ``cfg_threshold``, 1    0.108 ``scan_out``, 3
+=====  ======  ======================  ======================  ============================  ==========================
 
 The thinnest margin is now the hold side of ``cfg_threshold[2]`` of ``u_station1`` at the fast corner, 0.042 ns. The flat design's worst slack is +2.253 ns for setup (func, slow) and +0.064 ns for hold (fast).

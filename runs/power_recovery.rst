@@ -227,14 +227,14 @@ The top's drop rose although its power fell. The cause was not analysed, and the
 
 Flat timing (``flat_timing_top.txt``, station-7 in top-9, each level at the corner's RC) passes in both modes at both corners, with every budget met in all four copies. The worst margins over the copies, in ns:
 
-=====  ======  ======================  ======================  =========================  =========================
-Mode   Corner  Input late              Output late             Input early                Output early
-=====  ======  ======================  ======================  =========================  =========================
-func   slow    0.310 ``rst_n``, 1      0.463 ``scan_out``, 1   0.160 ``scan_in``, 3       0.107 ``surv_data``, 2
-func   fast    1.958 ``rst_n``, 1      1.242 ``scan_out``, 0   0.042 ``cfg_threshold``, 1 0.108 ``scan_out``, 3
-shift  slow    0.441 ``scan_in``, 0    0.763 ``scan_out``, 1   0.160 ``scan_in``, 3       0.107 ``surv_data``, 2
-shift  fast    1.489 ``scan_in``, 0    1.542 ``scan_out``, 0   0.042 ``cfg_threshold``, 1 0.108 ``scan_out``, 3
-=====  ======  ======================  ======================  =========================  =========================
+=====  ======  ======================  ======================  ============================  ==========================
+Mode   Corner  Input late              Output late             Input early                   Output early
+=====  ======  ======================  ======================  ============================  ==========================
+func   slow    0.310 ``rst_n``, 1      0.463 ``scan_out``, 1   0.160 ``scan_in``, 3          0.107 ``surv_data``, 2
+func   fast    1.958 ``rst_n``, 1      1.242 ``scan_out``, 0   0.042 ``cfg_threshold``, 1    0.108 ``scan_out``, 3
+shift  slow    0.441 ``scan_in``, 0    0.763 ``scan_out``, 1   0.160 ``scan_in``, 3          0.107 ``surv_data``, 2
+shift  fast    1.489 ``scan_in``, 0    1.542 ``scan_out``, 0   0.042 ``cfg_threshold``, 1    0.108 ``scan_out``, 3
+=====  ======  ======================  ======================  ============================  ==========================
 
 The flat design's worst slack is +2.253 ns for setup (func, slow) and +0.064 ns for hold (fast). The scan shift simulation passed through all 4 chains of the routed partition and all 19 of the routed top (``scan_sim_station.txt``, ``scan_sim_top.txt``), the four-state reset check found no unknown control value on the RTL or on the routed partition (``xcheck.txt``), and the latency measurement gave 5 and 6 cycles in every bank of every station and 69 end to end (``latency.txt``).
 
