@@ -52,18 +52,18 @@ Link word
 
 A link word is a candidate or a configuration packet. There is no back-pressure: a word is taken in the cycle it is valid.
 
-=============  =========================================================
-Bits           Field
-=============  =========================================================
-[12i+11]       hit i valid (i = 0 to 7)
-[12i+10:12i+8] hit i layer (0 to 7)
-[12i+7:12i+1]  hit i wire (0 to 127)
-[12i]          hit i spare
-[105:96]       position
-[115:106]      angle
-[119:116]      quality (larger is better)
-[131:120]      bunch crossing (carried, not interpreted)
-=============  =========================================================
+==============  =========================================================
+Bits            Field
+==============  =========================================================
+[12i+11]        hit i valid (i = 0 to 7)
+[12i+10:12i+8]  hit i layer (0 to 7)
+[12i+7:12i+1]   hit i wire (0 to 127)
+[12i]           hit i spare
+[105:96]        position
+[115:106]       angle
+[119:116]       quality (larger is better)
+[131:120]       bunch crossing (carried, not interpreted)
+==============  =========================================================
 
 A valid word whose bit 0 (the spare bit of hit 0) is set is a configuration packet. Every other valid word is a candidate.
 

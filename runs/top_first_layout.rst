@@ -8,15 +8,15 @@ Floorplan
 
 The die is 1,687.20 x 3,711.96 um (2.20:1) and the core keeps 5.28 um and 7.56 um to the die edge. The four partitions of 1,330.56 x 895.86 um, read from the abstract, stand in R0 at x = 115.20 um, ``u_station0`` at the north. They lie 933.66 um apart, the largest whole number of rows that leaves a channel of at most 40 um, so each channel is 37.80 um and every partition pin stays on the top's tracks. That leaves a west strip of 109.92 um and an east strip of 236.16 um.
 
-=================  ============================================================
-Item               Placement
-=================  ============================================================
-``west<s>_*``      west edge, within the height of ``u_station<s>``
-``clk``, ``rst_n`` west edge, middle of the die (the middle channel)
-``east_*``         east edge, 300 um either side of the middle
-scan ports         south edge, inputs and controls under the west strip,
-                   ``scan_out`` under the east strip
-=================  ============================================================
+===================  ============================================================
+Item                 Placement
+===================  ============================================================
+``west<s>_*``        west edge, within the height of ``u_station<s>``
+``clk``, ``rst_n``   west edge, middle of the die (the middle channel)
+``east_*``           east edge, 300 um either side of the middle
+scan ports           south edge, inputs and controls under the west strip,
+                     ``scan_out`` under the east strip
+===================  ============================================================
 
 The placer kept each link input register in the west strip beside its own partition and centred the frame builder in the east strip on the middle channel, as the data flow pulls them, so no region or fence was needed. The picture of the routed top is ``hsa_top.png``.
 
