@@ -13,6 +13,7 @@ include $(wildcard flow/handoff.mk)
 include $(wildcard checks/checks.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard protocol/protocol.mk)
+include $(wildcard eco/eco.mk)
 
 SIGNOFF ?= signoff
 

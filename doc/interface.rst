@@ -76,9 +76,11 @@ Bits       Field      Reset value
 [0]        1          
 [15:12]    threshold  4, owned hits a candidate needs to survive
 [16]       enable     1, candidates of the station are accepted
+[17]       mask       0, survivors of the station are left out of the
+                      frames (release 1.2)
 =========  =========  =================================================
 
-Every other bit of a packet is ignored. A packet on link s sets both fields of station s. A packet at the port in cycle c applies to the candidates of that station from cycle c+1 on, and to none before. A candidate keeps the threshold that was in effect in its own arrival cycle until its decision. A packet may arrive in any cycle, including the cycle right after or right before a candidate. It never counts as a candidate.
+Every other bit of a packet is ignored. A packet on link s sets all fields of station s. Threshold and enable of a packet at the port in cycle c apply to the candidates of that station from cycle c+1 on, and to none before. The mask has a timing rule of its own, given in `Station mask`_. A candidate keeps the threshold that was in effect in its own arrival cycle until its decision. A packet may arrive in any cycle, including the cycle right after or right before a candidate. It never counts as a candidate.
 
 Candidate acceptance
 --------------------
@@ -141,6 +143,24 @@ A frame holds eight records. Record n is in frame bits [48n+47:48n]. The survivo
 3. station, lower first.
 
 This key is unique within a crossing, because a station has at most two accepted candidates in a crossing and they differ in arrival phase. At most eight survivors can share a crossing for the same reason. Records after the last survivor are zero.
+
+Station mask
+------------
+
+Release 1.2 adds the mask bit. Release 1.1 ignores bit 17 of a packet, so the change is not compatible for a sender that sets unused packet bits (all ones, for example). Such a sender masks its station with release 1.2 and loses every survivor of it without an error.
+
+With mask 1 a station's candidates are still accepted when the station is enabled, and they still compete for hits in their station, so they still displace and hold hits. Only their survivor records are left out of the frames. The other stations' survivors fill the records in the usual order, and a frame with no survivor left is all zeros.
+
+The mask acts on each survivor at the frame builder's survivor input register, which loads the survivor of a candidate of cycle a at the end of cycle a+56. A packet at the port in cycle c is in the station's mask register from cycle c+2. A survivor of a candidate of cycle a is therefore left out exactly when the last packet of its station at or before cycle a+54 had mask 1, and kept when that packet had mask 0 or when there was none since reset. A mask packet thus also acts on survivors of candidates that arrived before it, up to 54 cycles earlier, unlike threshold and enable. Two survivors of one station in one crossing (arrival phases 0 and 2) can be treated differently by a packet that falls between their a+54 cycles.
+
+==================================  ===========================================
+Packet of station s in cycle c      Survivors of station s left out
+==================================  ===========================================
+mask 1                              candidates of cycles a >= c-54, until the
+                                    next packet of station s with mask 0
+mask 0                              none of candidates of cycles a >= c-54,
+                                    until the next packet with mask 1
+==================================  ===========================================
 
 Station partition ports
 -----------------------

@@ -1,0 +1,187 @@
+diff -ru a/rtl/hsa_config.sv b/rtl/hsa_config.sv
+--- a/rtl/hsa_config.sv	2026-12-21 21:34:33.354612450 +0000
++++ b/rtl/hsa_config.sv	2026-12-21 21:34:40.973242226 +0000
+@@ -8,13 +8,15 @@
+   input  logic [STATIONS-1:0]                         packet_valid,
+   input  logic [STATIONS-1:0][THRESHOLD_BITS-1:0] packet_threshold,
+   input  logic [STATIONS-1:0]                         packet_enable,
++  input  logic [STATIONS-1:0]                         packet_mask,
+ 
+   // candidates in the link input registers
+   input  logic [STATIONS-1:0]                         word_cand_valid,
+ 
+   // towards the partitions
+   output logic [STATIONS-1:0]                         cand_valid,
+-  output logic [STATIONS-1:0][THRESHOLD_BITS-1:0] threshold
++  output logic [STATIONS-1:0][THRESHOLD_BITS-1:0] threshold,
++  output logic [STATIONS-1:0]                         mask
+ );
+ 
+   logic [STATIONS-1:0] enable;
+@@ -24,11 +26,13 @@
+     if (!rst_n) begin
+       threshold <= {STATIONS{CFG_THRESHOLD_RESET}};
+       enable <= '1;
++      mask <= '0;
+     end else begin
+       for (int s = 0; s < STATIONS; s++) begin
+         if (packet_valid[s]) begin
+           threshold[s] <= packet_threshold[s];
+           enable[s] <= packet_enable[s];
++          mask[s] <= packet_mask[s];
+         end
+       end
+     end
+diff -ru a/rtl/hsa_frame.sv b/rtl/hsa_frame.sv
+--- a/rtl/hsa_frame.sv	2026-12-21 21:34:33.354643537 +0000
++++ b/rtl/hsa_frame.sv	2026-12-21 21:34:40.974477311 +0000
+@@ -9,6 +9,9 @@
+   input  logic [STATIONS-1:0]                  surv_valid,
+   input  logic [STATIONS-1:0][RECORD_BITS-1:0] surv_data,
+ 
++  // masked stations
++  input  logic [STATIONS-1:0]                  mask,
++
+   // east link
+   output logic [EAST_BITS-1:0]                 east_data,
+   output logic                                 east_frame
+@@ -68,6 +71,12 @@
+   assign pin_phase_sum = phase + (PHASE_BITS+1)'(PIN_PHASE_OFFSET);
+   assign arrival_phase = pin_phase_sum >= (PHASE_BITS+1)'(CROSSING_CYCLES) ? PHASE_BITS'(pin_phase_sum - (PHASE_BITS+1)'(CROSSING_CYCLES)) : PHASE_BITS'(pin_phase_sum);
+ 
++  // The mask acts after the assertions on the partition pins, which see every
++  // survivor, and ahead of the input register and its clock gate.
++  logic [STATIONS-1:0] kept;
++
++  assign kept = surv_valid & ~mask;
++
+   // survivor input registers
+   logic [STATIONS-1:0] arrived;
+   logic [STATIONS-1:0] arrived_before;
+@@ -77,7 +86,7 @@
+       arrived <= '0;
+       arrived_before <= '0;
+     end else begin
+-      arrived <= surv_valid;
++      arrived <= kept;
+       arrived_before <= arrived;
+     end
+   end
+@@ -102,7 +111,7 @@
+     // arrival phase 0 is still there when the first position is written.
+     hsa_clock_gate u_gate_arrival (
+       .clk         (clk),
+-      .enable      (surv_valid[s]),
++      .enable      (kept[s]),
+       .test_enable (scan_en),
+       .reset_n     (rst_n),
+       .gated_clk   (arrival_clk)
+diff -ru a/rtl/hsa_link_input.sv b/rtl/hsa_link_input.sv
+--- a/rtl/hsa_link_input.sv	2026-12-21 21:34:33.354681692 +0000
++++ b/rtl/hsa_link_input.sv	2026-12-21 21:34:40.972377091 +0000
+@@ -16,7 +16,8 @@
+   // configuration packet
+   output logic                          packet_valid,
+   output logic [THRESHOLD_BITS-1:0] packet_threshold,
+-  output logic                          packet_enable
++  output logic                          packet_enable,
++  output logic                          packet_mask
+ );
+ 
+   logic                 word_valid;
+@@ -55,5 +56,6 @@
+   assign packet_valid = word_valid && word[CFG_PACKET_BIT];
+   assign packet_threshold = word[CFG_THRESHOLD_LSB +: THRESHOLD_BITS];
+   assign packet_enable = word[CFG_ENABLE_BIT];
++  assign packet_mask = word[CFG_MASK_BIT];
+ 
+ endmodule
+diff -ru a/rtl/hsa_pkg.sv b/rtl/hsa_pkg.sv
+--- a/rtl/hsa_pkg.sv	2026-12-21 21:34:33.354714018 +0000
++++ b/rtl/hsa_pkg.sv	2026-12-21 21:34:40.971633156 +0000
+@@ -22,6 +22,7 @@
+   // configuration packet fields
+   localparam int CFG_THRESHOLD_LSB = 12;
+   localparam int CFG_ENABLE_BIT = 16;
++  localparam int CFG_MASK_BIT = 17;
+   localparam logic [3:0] CFG_THRESHOLD_RESET = 4'd4;
+ 
+   // banks
+diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
+--- a/rtl/hsa_top.sv	2026-12-21 21:34:33.355096537 +0000
++++ b/rtl/hsa_top.sv	2026-12-21 21:34:45.142859263 +0000
+@@ -50,6 +50,7 @@
+   logic [STATIONS-1:0]                         packet_valid;
+   logic [STATIONS-1:0][THRESHOLD_BITS-1:0] packet_threshold;
+   logic [STATIONS-1:0]                         packet_enable;
++  logic [STATIONS-1:0]                         packet_mask;
+ 
+   hsa_link_input u_link0 (
+     .clk              (clk),
+@@ -61,7 +62,8 @@
+     .cand_data        (cand_data[0]),
+     .packet_valid     (packet_valid[0]),
+     .packet_threshold (packet_threshold[0]),
+-    .packet_enable    (packet_enable[0])
++    .packet_enable    (packet_enable[0]),
++    .packet_mask      (packet_mask[0])
+   );
+ 
+   hsa_link_input u_link1 (
+@@ -74,7 +76,8 @@
+     .cand_data        (cand_data[1]),
+     .packet_valid     (packet_valid[1]),
+     .packet_threshold (packet_threshold[1]),
+-    .packet_enable    (packet_enable[1])
++    .packet_enable    (packet_enable[1]),
++    .packet_mask      (packet_mask[1])
+   );
+ 
+   hsa_link_input u_link2 (
+@@ -87,7 +90,8 @@
+     .cand_data        (cand_data[2]),
+     .packet_valid     (packet_valid[2]),
+     .packet_threshold (packet_threshold[2]),
+-    .packet_enable    (packet_enable[2])
++    .packet_enable    (packet_enable[2]),
++    .packet_mask      (packet_mask[2])
+   );
+ 
+   hsa_link_input u_link3 (
+@@ -100,12 +104,14 @@
+     .cand_data        (cand_data[3]),
+     .packet_valid     (packet_valid[3]),
+     .packet_threshold (packet_threshold[3]),
+-    .packet_enable    (packet_enable[3])
++    .packet_enable    (packet_enable[3]),
++    .packet_mask      (packet_mask[3])
+   );
+ 
+   // configuration
+   logic [STATIONS-1:0]                         cand_valid;
+   logic [STATIONS-1:0][THRESHOLD_BITS-1:0] threshold;
++  logic [STATIONS-1:0]                         mask;
+ 
+   hsa_config u_config (
+     .clk              (clk),
+@@ -113,9 +119,11 @@
+     .packet_valid     (packet_valid),
+     .packet_threshold (packet_threshold),
+     .packet_enable    (packet_enable),
++    .packet_mask      (packet_mask),
+     .word_cand_valid  (word_cand_valid),
+     .cand_valid       (cand_valid),
+-    .threshold        (threshold)
++    .threshold        (threshold),
++    .mask             (mask)
+   );
+ 
+   // station partitions, north to south
+@@ -185,6 +193,7 @@
+     .scan_en    (scan_en),
+     .surv_valid (surv_valid),
+     .surv_data  (surv_data),
++    .mask       (mask),
+     .east_data  (east_data),
+     .east_frame (east_frame)
+   );
