@@ -45,8 +45,28 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
 global_connect
 source flow/grid_$::env(LEVEL).tcl
 
-# ports
-place_pins -hor_layers $pin_layer -ver_layers $vertical_pin_layer -min_distance $pin_spacing -corner_avoidance 20
+# ports, at the positions of a pin table where the level has one
+if {[info exists pin_table]} {
+  set table [open $pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match pin\t* $line]} {
+      continue
+    }
+    lassign [split $line \t] pin layer x_min y_min x_max y_max
+    place_pin -pin_name $pin -layer $layer -pin_size [list [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]] \
+      -location [list [expr {($x_min + $x_max) / 2000.0}] [expr {($y_min + $y_max) / 2000.0}]]
+    incr placed
+  }
+  close $table
+  set ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]]
+  if {$placed != $ports} {
+    error "pin table $pin_table places $placed pins of $ports"
+  }
+  puts "pins: $placed placed from $pin_table"
+} else {
+  place_pins -hor_layers $pin_layer -ver_layers $vertical_pin_layer -min_distance $pin_spacing -corner_avoidance 20
+}
 
 # synthesis buffers go, placement buffers anew
 set buffers {}

@@ -63,13 +63,13 @@ station-counts: $(STATION)/synth.v
 
 # floorplan, scan flops and power grid
 $(STATION)/floorplan.sha256: $(STATION)/synth.v FORCE
-	@flow/stamp.sh $@ $< flow/floorplan.tcl flow/floorplan_station.tcl flow/grid_station.tcl flow/scan_swap.tcl $(SESSION)
+	@flow/stamp.sh $@ $< flow/floorplan.tcl flow/floorplan_station.tcl flow/grid_station.tcl flow/scan_swap.tcl flow/station_pins.tsv $(SESSION)
 $(STATION)/floorplan.odb: $(STATION)/floorplan.sha256
 	$(call run_stage,flow/floorplan.tcl,floorplan)
 station-floorplan: $(STATION)/floorplan.odb
 
 # placement and scan chains
-$(eval $(call layout_stage,station,$(STATION),place,floorplan,flow/place.tcl flow/scan_stitch.tcl,$(SESSION)))
+$(eval $(call layout_stage,station,$(STATION),place,floorplan,flow/place.tcl flow/spares.tcl flow/spares_station.tcl flow/scan_stitch.tcl,$(SESSION)))
 
 # equivalence of the placed netlist with the RTL
 $(STATION)/equiv.sha256: $(STATION)/place.odb FORCE

@@ -8,12 +8,13 @@ repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 
 # a first placement orders the scan chains
 global_placement -density $place_density -skip_io
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # port buffers once the chains reach their ports
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven {*}$place_routability
 estimate_parasitics -placement
 repair_design
 detailed_placement

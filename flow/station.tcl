@@ -15,6 +15,8 @@ set east_ports {surv_valid surv_data* scan_out*}
 set pin_layer Metal3
 set vertical_pin_layer Metal2
 set pin_spacing 4.0
+# Pins stay where release 1.1 placed them, whatever the netlist, so the top's routing to them stays.
+set pin_table flow/station_pins.tsv
 
 # layers
 set signal_layers Metal2-Metal5
@@ -28,6 +30,14 @@ set scan_chains 4
 
 # placement
 set place_density 0.62
+set place_routability {}
+
+# spares
+# A grid of 6 by 4 groups of one flop each keeps the chains at 966 flops.
+set spare_cells {sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_xor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_antennanp}
+set spare_columns 6
+set spare_rows 4
 
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -36,7 +36,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sha256
 top-floorplan: $(TOP)/floorplan.odb
 
 # placement and scan chains
-$(eval $(call layout_stage,top,$(TOP),place,floorplan,flow/place.tcl flow/scan_stitch.tcl,$(TOP_SESSION),$(TOP_ENV)))
+$(eval $(call layout_stage,top,$(TOP),place,floorplan,flow/place.tcl flow/spares.tcl flow/spares_top.tcl flow/scan_stitch.tcl,$(TOP_SESSION),$(TOP_ENV)))
 
 # early sign-off of constraints on the placed top, scan ports stitched
 top-early: $(TOP)/place.odb

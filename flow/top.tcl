@@ -27,6 +27,22 @@ set scan_chains 3
 
 # placement
 set place_density 0.60
+# The frame builder's all-to-all wiring makes its core the tightest routing of the die. The placer
+# looks at routes once the density overflow is down to 0.2 and swells cells until they need at most
+# 85% of what the router has there.
+set place_routability {-routability_driven -routability_target_rc_metric 0.85 -routability_check_overflow 0.4}
+
+# spares
+set spare_cells {sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_xor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_antennanp}
+# A link group holds a register and its load mux for a new configuration bit, and a pin group the
+# gates for a survivor's valid, so both get a second of each.
+set spare_link_cells [concat $spare_cells sg13g2_sdfrbp_1 sg13g2_mux2_1]
+set spare_pin_cells [concat $spare_cells sg13g2_and2_1 sg13g2_antennanp]
+set spare_pin_offset 25.0
+set spare_pitch 400.0
+# The frame builder's core, from the global-route record of release 1.1, takes no grid group.
+set frame_core {1450.0 2150.0}
 
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
