@@ -19,3 +19,49 @@ eco-src: $(ECO)/design.json
 # the patched bench at RTL, every run of the patched design description
 eco-bench: $(ECO)/design.json
 	$(MAKE) -C $(ECO_SRC) BUILD=build bench
+
+# the patched RTL synthesised, the reference of the ECO's equivalence
+ECO_SYNTH := $(ECO)/hsa_top
+eco_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/design.json)
+
+$(ECO_SYNTH)/synth.sha256: $(ECO)/design.json FORCE
+	@flow/stamp.sh $@ $(ECO)/design.json $(shell find $(ECO_SRC)/rtl -type f 2>/dev/null | sort) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.sha256
+	mkdir -p $(ECO_SYNTH)/logs
+	SYNTH_TOP=hsa_top SYNTH_OUT=$(ECO_SYNTH) SYNTH_RTL="$(eco_files)" SYNTH_SDC=constraints/hsa_top_func.sdc SYNTH_BLACKBOX=hsa_station \
+	  $(SYNTHESIZE) > $(ECO_SYNTH)/logs/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH)/logs/synth.log; exit 1; }
+eco-synth: $(ECO_SYNTH)/synth.v
+
+# the ECO on the base's routed top, then the same final steps as the base
+ECO_TOP := $(BUILD)/hsa_top_eco
+eco_stage = $(call run_level,$(ECO_TOP),top,$(1),$(2),$(TOP_ENV) $(3))
+
+$(ECO_TOP)/eco.sha256: $(TOP)/final.def FORCE
+	@flow/stamp.sh $@ $(TOP)/final.odb eco/mask.tcl $(TOP_SESSION)
+$(ECO_TOP)/route.odb: $(ECO_TOP)/eco.sha256
+	mkdir -p $(ECO_TOP)/reports
+	cp $(TOP)/final.odb $(ECO_TOP)/base.odb
+	$(call eco_stage,eco/mask.tcl,eco)
+	grep -h '^eco' $(ECO_TOP)/logs/eco.log
+eco-route: $(ECO_TOP)/route.odb
+
+$(ECO_TOP)/final.sha256: $(ECO_TOP)/route.odb FORCE
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
+$(ECO_TOP)/final.def: $(ECO_TOP)/final.sha256
+	$(call extract,$(ECO_TOP),$(TOP_ENV))
+	$(call eco_stage,flow/finish.tcl,final)
+	$(call eco_stage,flow/shift_timing.tcl,final_shift)
+eco-final: $(ECO_TOP)/final.def
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(STATION)/final.gds flow/gds.py
+	$(TOP_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd gds=$@ > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/logs/gds.log; exit 1; }
+	tail -n 1 $(ECO_TOP)/logs/gds.log
+eco-gds: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/views.sha256: $(ECO_TOP)/final.def FORCE
+	@flow/stamp.sh $@ $< $(STATION_VIEWS) flow/views.tcl flow/top.tcl $(TOP_SDC)
+$(ECO_TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(ECO_TOP)/views/hsa_top_%.lib) &: $(ECO_TOP)/views.sha256
+	$(foreach corner,$(VIEW_CORNERS),$(call eco_stage,flow/views.tcl,views_$(corner),VIEW_CORNER=$(corner));)
+eco-views: $(ECO_TOP)/views/hsa_top.lef
+
+.PHONY: eco-synth eco-route eco-final eco-gds eco-views

@@ -1,0 +1,90 @@
+include = "signoff/hsa_top.limits.toml"
+name = "hsa_top_eco"
+design = "build/eco/design.json"
+patience = 4
+
+# the patched RTL synthesised is the reference, the ECO'd layout the design
+[files]
+synth = "build/eco/hsa_top/synth.v"
+def = "build/hsa_top_eco/final.def"
+gds = "build/hsa_top_eco/final.gds"
+
+# The station mask is made in metal on the base's routed top: spare cells are connected, and every
+# cell, place, port, pin and the clock tree stay.
+[frozen]
+start = "build/hsa_top/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "a metal-only ECO: the router rewires the changed nets on the signal layers"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsa_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "hsa_station"
+lef = "build/hsa_station/views/hsa_station.lef"
+gds = "build/hsa_station/final.gds"
+lib = { slow = "build/hsa_station/views/hsa_station_slow.lib", typical = "build/hsa_station/views/hsa_station_typ.lib", fast = "build/hsa_station/views/hsa_station_fast.lib" }
+report = "build/signoff/hsa_station/report.json"
+
+# shift-mode and scan budgets; the link and east budgets of func are the specification's
+[[timing.port]]
+name = "west*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "east*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+# workload power of release 1.1, which the ECO keeps, and no cell added
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[power]
+workload = "test=workload"
