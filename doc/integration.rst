@@ -215,6 +215,37 @@ Limit on each rail                  1.5%                   1.5%
 
 The top counts each partition with the 13.26 mW of the partition's run. Added, the worst drops of the two levels come to 2.36 mV (0.197%) on ``VDD`` and 1.69 mV (0.141%) on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
 
+The top's worst drop follows the current on single Metal1 rails, not its total power. A rail of the west or east strip beside a partition ends at the partition's halo, and only the TopMetal1 straps of its net within the strip tie it down. The west strip has one ``VDD`` strap, at x = 56.68 um, so each ``VDD`` rail there runs 51.4 um west and 54.4 um east of its only via stack. In the east strip the last ``VSS`` strap is at x = 1,606.48 um, 75.4 um short of the rail ends. A stack from Metal1 to TopMetal1 (Via1 to Via4 with five cuts each, TopVia1 with two) is 18 ohm at the kit's resistances, and the whole current of a rail's stretch crosses it. The partitions' current takes none of these paths. All of a partition's current enters through its TopMetal1 pins under the TopMetal2 straps (272 TopVia2 arrays on ``VDD`` in each outline), where top-9 reports 0.21 to 0.22 mV.
+
+In top-9 the worst ``VDD`` point is on Metal1 at (109.2, 2,286.9) um, the east end of the west-strip rail beside ``u_station1``, 52.5 um from the rail's via stack at x = 56.68 um. The nearest ``VDD`` source, the TopMetal2 strap at y = 2,292.56 to 2,298.56 um, passes 5.7 um to the north, but the rail reaches it only through that stack and 8.7 um of TopMetal1. The clock root ``clkbuf_0_clk`` (``sg13g2_buf_16``, 67.7 uW) is placed at the end of this rail (x = 99.36 to 111.36 um), and the stack carries 67.0 uA, 56.4 uA of it the root's. Of the 1.77 mV, 1.21 mV falls in the stack, 0.48 mV along the rail from the stack to the root, and 0.09 mV in the straps and vias above the stack. The next five ``VDD`` rails, at 0.97 to 1.08 mV, also lie in the west strip, and on each of them the largest cell past the via stack is a clock buffer. The worst ``VSS`` point (1.26 mV) is at (1,680.9, 1,784.4) um, the east end of an east-strip rail beside ``u_station2``, 73 um past its last via stack, where three ``east_data`` flops, a clock leaf buffer and three output buffers draw 37.0 uA among them.
+
+The figure of release 1.0 (0.129%) was its ``VSS`` drop, and that of release 1.1 (0.147%) is its ``VDD`` drop, so the two figures come from different rails. Release 1.0 is compared here through the sign-off run of a clean checkout of its commit 2ee517a, whose power and drop figures are those of top-6. Both runs analysed the same grid, with the same sources, layer resistances and via stacks, because the grid and floorplan scripts did not change between the releases. ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents.
+
+======================================  ===============================  ===============================
+Figure                                  Release 1.0                      Release 1.1, top-9
+======================================  ===============================  ===============================
+Power of the top's own cells            13.73 mW                         12.05 mW
+Power of each partition                 18.53 mW                         13.26 mW
+Current down the Metal1 via stacks      11.46 mA                         10.05 mA
+Drop at a partition's ``VDD`` pin       0.29 to 0.31 mV                  0.21 to 0.22 mV
+Worst ``VDD`` drop                      1.12 mV (0.093%)                 1.77 mV (0.147%)
+Worst ``VDD`` point                     (110.6, 2,105.5) um,             (109.2, 2,286.9) um,
+                                        west strip                       west strip
+Clock root on that rail                 x = 54.24 to 66.24 um, over      x = 99.36 to 111.36 um, at
+                                        the via stack, 56.1 uW           the rail's end, 67.7 uW
+Current in that rail's via stack        55.5 uA                          67.0 uA
+Drop in the stack and straps above      1.07 mV                          1.29 mV
+Drop along the rail beyond the stack    0.05 mV                          0.48 mV
+Worst ``VSS`` drop                      1.55 mV (0.129%)                 1.26 mV (0.105%)
+Worst ``VSS`` point                     (1,674.2, 1,731.0) um,           (1,680.9, 1,784.4) um,
+                                        east strip                       east strip
+Current on that rail past its stack     46.7 uA                          37.0 uA
+======================================  ===============================  ===============================
+
+``VDD`` rose by 0.65 mV because of where the clock root was placed. The clock tree of release 1.1, which sizes roots by their load, again made the root a ``sg13g2_buf_16``, and placement put it at the dead end of a west-strip rail, where release 1.0 had it over the rail's via stack. The 45 um of Metal1 between the two places add 0.43 mV. The root also draws more (67.7 against 56.1 uW, from the switching power of a larger load), and the stack's current rose from 55.5 to 67.0 uA, which adds 0.21 mV. Every other ``VDD`` rail of release 1.1 stays at or under 1.08 mV, below release 1.0's 1.12 mV. ``VSS`` fell by 0.29 mV. Both worst ``VSS`` stretches hold three ``east_data`` flops of about 29 uW together, but the clock leaf buffer on release 1.0's drew 24.5 uW and the one on release 1.1's draws 6.4 uW. The partitions' 21 mW of savings and the lower total reach neither worst point.
+
+The analysis reports voltages only at the pins of cells and partitions. The split between the via stack and the straps above it is therefore worked out from the kit's resistances and the layout's via arrays, not read, and it agrees with the neighbouring rails of the same strap, which give 18.0 ohm. Each partition's voltage is reported at one pin, so its drop over the rest of its pins could not be compared. Why the clock tree put its root on that rail was not analysed.
+
 Left to chip integration
 ------------------------
 
