@@ -223,7 +223,7 @@ static IR drop, partition and top   0.065% and 0.129%      0.049% and 0.147%
 scan chains, partition and top      959 and 737 at most    960 and 737 at most
 ==================================  =====================  =====================
 
-The top's drop rose although its power fell. The cause was not analysed, and the drop remains a tenth of the top's 1.5% share. At global routing the frame builder's core reaches 107% of what detailed routing can fill (0.1% of the die over 100%), against 100% at 1.0, and the router's extra rounds clear it. Detailed routing is clean.
+The top's drop rose although its power fell. Release 1.0's figure was its ``VSS`` drop and release 1.1's is its ``VDD`` drop, which rose because the new clock tree's root sits at the dead end of a west-strip rail (Ettringite-HSA integration notes, Power and IR drop). The drop remains a tenth of the top's 1.5% share. At global routing the frame builder's core reaches 107% of what detailed routing can fill (0.1% of the die over 100%), against 100% at 1.0, and the router's extra rounds clear it. Detailed routing is clean.
 
 Flat timing (``flat_timing_top.txt``, station-7 in top-9, each level at the corner's RC) passes in both modes at both corners, with every budget met in all four copies. The worst margins over the copies, in ns:
 
