@@ -1,7 +1,7 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := Makefile design.json designs rtl tb model tools
+ECO_COPIED := Makefile design.json designs rtl tb model tools checks flow constraints
 
 .PHONY: eco-src eco-bench
 
@@ -65,3 +65,30 @@ $(ECO_TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(ECO_TOP)/views/hsa_top_%.lib) &:
 eco-views: $(ECO_TOP)/views/hsa_top.lef
 
 .PHONY: eco-synth eco-route eco-final eco-gds eco-views
+
+# the project's checks on the ECO'd top, with the base's partitions and chain order
+ECO_CHECKS := $(CHECKS)/eco
+
+.PHONY: eco-checks eco-scan-sim eco-flat-timing eco-xcheck eco-latency
+
+eco-checks: eco-scan-sim eco-flat-timing eco-xcheck eco-latency
+
+eco-scan-sim: $(ECO_TOP)/final.def $(TOP_ORDER) $(STATION)/final.v $(STATION_ORDER)
+	@$(call scan_shift,$(ECO_CHECKS)/scan_top.log,+define+TOP_LEVEL,$(ECO_TOP)/final.v $(STATION)/final.v,\
+	  $(STATION_ORDER) $(TOP_ORDER) $(words $(COPIES))); \
+	$(call passed,$(ECO_CHECKS)/scan_top.log,^scan:|ERROR,^scan: .* without error)
+
+eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_CHECKS)/flat/hsa_top_$(run).pass)
+
+$(ECO_CHECKS)/flat/hsa_top_%.pass: $(CHECKS)/flat/hsa_station_%.tsv $(ECO_TOP)/final.def FORCE
+	@$(call flat_run,$(ECO_CHECKS)/flat/hsa_top_$*.log,$*,hsa_top,TOP_NETLIST=$(ECO_TOP)/final.v \
+	  TOP_SPEF=$(ECO_TOP)/final_$(call flat_corner,$*).spef FLAT_COPIES="$(COPIES)"); \
+	$(call passed,$(ECO_CHECKS)/flat/hsa_top_$*.log,$(flat_lines),^flat timing: pass)
+	touch $@
+
+# the four-state reset check and the latency bench on the patched RTL, in the patched copy
+eco-xcheck: $(ECO)/design.json
+	$(MAKE) -C $(ECO_SRC) BUILD=build xcheck-top
+
+eco-latency: $(ECO)/design.json
+	$(MAKE) -C $(ECO_SRC) BUILD=build latency

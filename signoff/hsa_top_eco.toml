@@ -10,12 +10,13 @@ def = "build/hsa_top_eco/final.def"
 gds = "build/hsa_top_eco/final.gds"
 
 # The station mask is made in metal on the base's routed top: spare cells are connected, and every
-# cell, place, port, pin and the clock tree stay.
+# cell, place, port, pin and the clock tree stay. Metal1 to Metal5 and Via1 to Via4 may change,
+# and the layers named here may not.
 [frozen]
 start = "build/hsa_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "a metal-only ECO: the router rewires the changed nets on the signal layers"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO: the router rewires the changed nets on Metal1 to Metal5, and the top metals keep the grid and the partitions' supply"
 
 [[mode]]
 name = "func"
