@@ -9,11 +9,11 @@ export THREADS
 include $(wildcard tools/*.mk)
 include $(wildcard flow/flow.mk)
 include $(wildcard flow/top.mk)
-include $(wildcard flow/handoff.mk)
 include $(wildcard checks/checks.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard protocol/protocol.mk)
 include $(wildcard eco/eco.mk)
+include $(wildcard flow/handoff.mk)
 
 SIGNOFF ?= signoff
 
@@ -22,7 +22,7 @@ SIGNOFF ?= signoff
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make signoff-rtl   sign-off of design, bench and mutants on the RTL"
-	@echo "make signoff       both levels from a clean checkout to GDS, then sign-off"
+	@echo "make signoff       both levels and the ECO from a clean checkout to GDS, then sign-off and checks"
 	@echo "make bench         testbench runs in the simulator"
 	@echo "make latency       lookup and end-to-end latency per bank"
 	@echo "make model         protocol models (outside CI)"
@@ -44,4 +44,6 @@ ci: signoff-rtl xcheck-top xcheck-fails station-ci station-equiv signoff-early
 signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_station.toml
 	$(SIGNOFF) run signoff/hsa_top.toml
-	$(MAKE) checks latency
+	$(MAKE) eco-gds eco-synth
+	$(SIGNOFF) run signoff/hsa_top_eco.toml
+	$(MAKE) checks latency eco-checks

@@ -46,11 +46,13 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/eco.sha256
 eco-route: $(ECO_TOP)/route.odb
 
 $(ECO_TOP)/final.sha256: $(ECO_TOP)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl eco/mask_report.tcl $(TOP_SESSION)
 $(ECO_TOP)/final.def: $(ECO_TOP)/final.sha256
 	$(call extract,$(ECO_TOP),$(TOP_ENV))
 	$(call eco_stage,flow/finish.tcl,final)
 	$(call eco_stage,flow/shift_timing.tcl,final_shift)
+	$(call eco_stage,eco/mask_report.tcl,mask_report)
+	grep -h '^mask' $(ECO_TOP)/logs/mask_report.log
 eco-final: $(ECO_TOP)/final.def
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(STATION)/final.gds flow/gds.py

@@ -12,13 +12,14 @@ handoff-station: private HANDOFF_DESIGN := hsa_station
 handoff-station: private HANDOFF_FROM := $(STATION)
 handoff-station: private HANDOFF_SDC := $(STATION_SDC)
 handoff-station: private HANDOFF_LEVEL := station
-handoff-top: $(TOP)/final.gds $(TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(TOP)/views/hsa_top_%.lib)
+# the top after the station mask ECO
+handoff-top: $(ECO_TOP)/final.gds $(ECO_TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(ECO_TOP)/views/hsa_top_%.lib)
 handoff-top: private HANDOFF_DESIGN := hsa_top
-handoff-top: private HANDOFF_FROM := $(TOP)
+handoff-top: private HANDOFF_FROM := $(ECO_TOP)
 handoff-top: private HANDOFF_SDC := $(TOP_SDC)
 handoff-top: private HANDOFF_LEVEL := top
 handoff-top: private HANDOFF_ENV := $(TOP_ENV)
-handoff-top: private HANDOFF_NOTE := The partition hsa_station, placed four times, is handed over in ../hsa_station.
+handoff-top: private HANDOFF_NOTE := The top after the station mask ECO. The partition hsa_station, placed four times, is handed over in ../hsa_station.
 
 FINAL_REPORTS := final.setup final.hold final.limits final.skew final_shift.setup final_shift.hold final_shift.limits
 HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_DESIGN)
