@@ -284,12 +284,42 @@ Every flop is a scan flop with asynchronous reset, and the chains are stitched b
 ==========  ======  ========================  =============================================
 Level       Chains  Flops                     Ports
 ==========  ======  ========================  =============================================
-partition   4       3,840, 960 a chain        ``scan_in`` west, ``scan_out`` east
-top         3       2,211, 737 a chain        ``scan_in`` and ``scan_out`` bits 0 to 2
+partition   4       3,864, 966 a chain        ``scan_in`` west, ``scan_out`` east
+top         3       2,241, 747 a chain        ``scan_in`` and ``scan_out`` bits 0 to 2
 all                                           19 = 3 + 4 x 4 at the top ports
 ==========  ======  ========================  =============================================
 
 The partitions' chains are brought to the top ports unchanged (bits 3+4s to 6+4s for station s). In ``shift``, case analysis holds ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds the internal reset inactive so that the shift is not disturbed. The clock gates take ``scan_en`` as their test enable and are open during shift. The SRAMs are not on the chains.
+
+The counts include the spare flops of release 1.2 (24 in the partition, 30 at the top). Release 1.1 had 960 and 737 a chain.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for late changes in metal. A group is sized for the changes that a block of this kind meets after sign-off: a new configuration bit (a register and its load mux), a gate on a valid or enable (two-input gates and inverters), a repeater on a long net (buffers of two sizes), and an antenna diode for a new long net, so that no new cell is needed. The station mask of release 1.2 (Ettringite-HSA interface, Station mask) takes a flop and a mux beside each link's input register, an AND gate beside each partition's survivor pins, and two buffers on the 1,500 um mask net of each station.
+
+==============================  =====================================================================
+Group                           Cells
+==============================  =====================================================================
+every group                     ``sdfrbp_1`` scan flop, ``mux2_1``, ``nand2_1``, ``nor2_1``,
+                                ``and2_1``, ``or2_1``, ``xor2_1``, two ``inv_1``, ``buf_2``,
+                                ``buf_8``, ``antennanp``, and ``tielo`` cells for the inputs,
+                                eight inputs to each (205 um\ :sup:`2`)
+link group (top)                a second flop and a second ``mux2_1`` (292 um\ :sup:`2`)
+pin group (top)                 a second ``and2_1`` and a second diode (220 um\ :sup:`2`)
+==============================  =====================================================================
+
+==========  ========================================================  ======  =====  ==============
+Level       Places                                                    Groups  Flops  Area, um\ :sup:`2`
+==========  ========================================================  ======  =====  ==============
+partition   6 by 4 grid over the band between the memory rows         24      24     4,921
+top         beside each link's input register (4), beside each        26      30     5,736
+            partition's survivor pins (4), along each channel at a
+            quarter, half and three quarters of its length (9), and
+            a grid of 400 um pitch over both strips (9)
+==========  ========================================================  ======  =====  ==============
+
+The grid at the top leaves out the frame builder's core (y = 1,450 to 2,150 um in the east strip), the tightest routing of the die. The partition's spares take 0.42% of its core. Groups are placed by ``flow/spares.tcl`` after the first global placement, legal and firm, before the chains are stitched. Inputs are tied low and outputs are open. Gates, diodes and ties are dont_touch. The flops are not, because the clock-tree builder stops on a dont_touch sink. They are kept by their places on the chains and on the free-running clock tree, with their reset on the level's reset net, so that a used one is timed and tested like any other. A partition chain may take at most 40 spare flops (1,000 less 960), so six a chain are used. Each spare flop costs its clock pin and a share of the tree, and each partition spare counts four times at the top, so the flops are budgeted against both power goals (Power and IR drop).
 
 Partition port budgets
 ----------------------

@@ -2,18 +2,18 @@ name,figure,value
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
-hsa_station,cell_area_um2,379814
+hsa_station,cell_area_um2,388129
 hsa_station,core_area_um2,1.16258e+06
 hsa_station,die_area_um2,1.192e+06
 hsa_station,excepted_endpoints,0
 hsa_station,exceptions,4
-hsa_station,hold_slack_ns,0.072511
+hsa_station,hold_slack_ns,0.06777
 hsa_station,period_ns,8.316
-hsa_station,power_mw,13.2601
-hsa_station,setup_slack_ns,2.13265
+hsa_station,power_mw,13.4756
+hsa_station,setup_slack_ns,2.05323
 hsa_station,synth_cells,11606
-hsa_station,timed_endpoints,20158
-hsa_station,wire_length_um,916778
+hsa_station,timed_endpoints,20230
+hsa_station,wire_length_um,904844
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
