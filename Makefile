@@ -11,6 +11,7 @@ include $(wildcard flow/flow.mk)
 include $(wildcard flow/top.mk)
 include $(wildcard flow/handoff.mk)
 include $(wildcard checks/checks.mk)
+include $(wildcard checks/lockstep.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard protocol/protocol.mk)
 include $(wildcard eco/eco.mk)
@@ -25,6 +26,7 @@ help:
 	@echo "make signoff       both levels from a clean checkout to GDS, then sign-off"
 	@echo "make bench         testbench runs in the simulator"
 	@echo "make latency       lookup and end-to-end latency per bank"
+	@echo "make lockstep      release 1.0 and the current RTL side by side on random traffic"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make handoff       hand-off views of both levels"
 
