@@ -48,4 +48,4 @@ signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_top.toml
 	$(MAKE) eco-gds eco-synth
 	$(SIGNOFF) run signoff/hsa_top_eco.toml
-	$(MAKE) checks latency eco-checks
+	$(MAKE) checks latency eco-checks lockstep

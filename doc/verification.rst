@@ -414,6 +414,49 @@ control logic     18 of 20 (bar 14), 2 proved equivalent     19 of 20 (bar 14), 
 
 Partition 23 and 93 and top 91 are in new or moved code, and stand in ``signoff/pending`` under the project's own keys, because the bench is not changed in this release.
 
+Lockstep with release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker decided none of the comparisons of release 1.0 with release 1.1, so the two are also compared in simulation. ``make lockstep`` simulates the RTL of release 1.0 (commit 2ee517a) and the current RTL side by side and compares ``east_frame`` and ``east_data`` of both tops in every cycle, from the first reset on. The files of release 1.0 are read from git, and every module and package of that copy is renamed with the prefix ``r10_``, so that both tops are built into one testbench (``checks/lockstep_tb.sv``) with the kit's SRAM and cell models. Both tops receive the same inputs, driven at the falling edge, with ``scan_en``, ``test_mode`` and ``scan_in`` at 0. The first difference ends the run with its cycle and the beats of both tops.
+
+The traffic is drawn in stretches of 500 to 8,499 cycles. Each stretch gives every link a candidate rate of 0, 1/64, 1/16, 1/4, 1/2, 3/4 or 1 per cycle, or a candidate in exactly every other cycle, and in a quarter of the stretches all four links share one rate. Any rate drawn at random puts some candidates in consecutive cycles, which breaks the two-cycle rule. The hits of a stretch are drawn from 1 to 8 adjacent layers and from 1 to 128 adjacent wires, with 1/8 to 8/8 of the hit valid bits set, so that candidates claim the same hits and name one layer in several fields. Qualities are drawn from 1, 2, 3 or 16 adjacent values, which makes ties frequent. Configuration packets arrive on each link at odds of 0, 1/4000, 1/400, 1/40 or 1/8 per cycle. Every bit of a packet is random except bit 0. The threshold is redrawn from 0 to 3 in half to four fifths of the packets, so that candidates survive, and up to half of the packets of a stretch have enable 0. The data of an idle link are random or zero. Resets of 1 to 6 cycles start at odds of 1/20,000 per cycle, and words keep arriving during them. Runs with an odd seed start from random register and memory values, drawn separately for the two tops.
+
+A run passes when no cycle differs and its traffic reached what the comparison relies on: survivors from every station, packets with each threshold from 0 to 15, a packet with enable 0, a candidate in the cycle after another on the same link, and at least one reset after the first. A run that misses any of these fails. The current RTL is built with its assertions.
+
+The figures of seeds 1 to 8, 300,000 cycles each, four runs at a time:
+
+=================================  ==============================================
+Figure                             Value
+=================================  ==============================================
+cycles                             2,400,000
+resets after the first             110
+candidates                         4,303,731, of which 2,479,008 in the cycle
+                                   after another on the same link
+accepted candidates                2,416,411
+configuration packets              250,716, of which 51,856 with enable 0
+frames compared                    797,188, of which 423,607 with survivors
+survivors by station               205,664, 183,399, 196,155 and 178,975
+most records in one frame          8
+differences                        none
+time                               278 s for the runs, 349 s with the build
+=================================  ==============================================
+
+``make lockstep-fails`` plants each fault below in a copy of one file of the current RTL, builds it without assertions and runs seeds 1 and 2. Every run must stop at a difference on the east link. It also requires a run of 60 cycles to fail for want of survivors, and the summary to fail on a run that left no log.
+
+=============  ===============  ======================================================  ==================
+Fault          Planted in       Change                                                  First difference
+                                                                                        (cycle after reset)
+=============  ===============  ======================================================  ==================
+ring_wrap      ``hsa_slots``    the window ring's pointer wraps one entry early         240 and 6,312
+result_gate    ``hsa_bank``     the result stage's clock gate opens only behind a       69 and 75
+                                compare, so the last lookup's results are held
+quality        ``hsa_bank``     a requester of equal quality takes the hit              525 and 6,321
+=============  ===============  ======================================================  ==================
+
+Every fault was caught in both seeds, and the short run and the missing log failed as they must.
+
+The lockstep run does not cover scan shift, ``scan_in``, ``scan_out`` and ``test_mode``, which are held at 0, nor unknown values, since the simulation has two states and registers and memories start from 0 or from random values. It cannot reach the slot check, which never refuses a candidate with 24 slots, and it compares neither the partition ports nor the netlists. Its coverage is statistical, and the stimulus goals are counted over all links of a run, not for each station. It needs the commit of release 1.0 in the clone, and fails at reading it from a shallow clone. ``make signoff`` runs it, and CI does not.
+
 Not checked
 -----------
 
