@@ -94,3 +94,10 @@ eco-xcheck: $(ECO)/design.json
 
 eco-latency: $(ECO)/design.json
 	$(MAKE) -C $(ECO_SRC) BUILD=build latency
+
+# the ECO's nets alone over the top's cells
+runs/hsa_top_eco.png: $(ECO_TOP)/final.def eco/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) eco/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1 || { tail -n 20 $(ECO_TOP)/logs/picture.log; exit 1; }
+eco-picture: runs/hsa_top_eco.png
+.PHONY: eco-picture

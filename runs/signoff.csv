@@ -17,16 +17,16 @@ hsa_station,wire_length_um,904844
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
-hsa_top,cell_area_um2,224044
+hsa_top,cell_area_um2,235667
 hsa_top,core_area_um2,6.19827e+06
 hsa_top,die_area_um2,6.26282e+06
 hsa_top,excepted_endpoints,0
 hsa_top,exceptions,4
-hsa_top,hold_slack_ns,0.087044
+hsa_top,hold_slack_ns,0.053854
 hsa_top,period_ns,8.316
-hsa_top,power_mw,65.0861
-hsa_top,setup_slack_ns,2.25302
+hsa_top,power_mw,66.9028
+hsa_top,setup_slack_ns,2.63972
 hsa_top,synth_cells,6424
 hsa_top,throughput_per_slot,10.0208
-hsa_top,timed_endpoints,12458
-hsa_top,wire_length_um,844734
+hsa_top,timed_endpoints,12548
+hsa_top,wire_length_um,997846
