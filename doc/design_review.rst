@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
+The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. F1 and F2 come from the review of release 1.1, and E1 to E5 from the review of the plan of release 1.2 (spare cells and the station mask), which worked cases through the change. Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
 
 .. list-table::
    :header-rows: 1
@@ -72,5 +72,40 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - low
      - The sort key is quality descending, then arrival phase ascending, then station ascending (interface, East link and frames).
      - testbench run ``order`` (eight survivors of one quality in a crossing, random phases with ties)
+   * - F1
+     - The equivalence checker decided none of the comparisons of release 1.1's RTL with release 1.0's, so the claim that release 1.1 changed power and nothing else rested on the locked bench alone.
+     - medium
+     - Release 1.1 is compared with release 1.0 cycle by cycle in simulation on long random traffic with every configuration, and the comparison is seen to fail on planted differences (verification, Lockstep with release 1.0).
+     - ``make lockstep`` (2.4 million cycles, no difference) and ``make lockstep-fails`` (three planted differences caught)
+   * - F2
+     - The top's static drop rose from 0.129% to 0.147% while its power fell by a quarter, with no cause given.
+     - low
+     - The two figures are of different rails. The VDD worst point of release 1.1 is the end of a west-strip Metal1 rail beside ``u_station1``, where the clock root buffer sits 52.5 um from the rail's only via stack (integration notes, Power and IR drop).
+     - ``flow/ir_rails.py`` on the sign-off run of top-9
+   * - E1
+     - Spares placed after global placement and all marked dont_touch stop the clock-tree build on a dont_touch flop, so neither level reaches a database.
+     - high
+     - Only spare gates, diodes and ties are dont_touch. Spare flops are left free and kept by their places on the chains and the free-running tree (specification, Spare cells).
+     - the base runs station-8 and top-11 reaching GDS with the spare flops on the tree and the chains, and their whole sign-off runs
+   * - E2
+     - Two flops a group on a 100 um grid give 186 spare flops in the partition, (3,840 + 186) / 4 = 1,007 flops a chain against the limit of 1,000 with the scan pins fixed. At about 7 uW each, counted four times at the top, 160 partition spares take 4.5 of the top's 4.9 mW of power margin.
+     - medium
+     - At most 40 spare flops a partition chain: 24 in the partition (966 a chain) and 30 at the top, budgeted against both power goals (specification, Spare cells).
+     - the floorplan and scan check (chains of 966), the scan shift of both levels, and the power goals in the whole sign-off of the base (13.48 of 14.8 mW, 66.90 of 70.0 mW)
+   * - E3
+     - A sender that sets every unused bit, which release 1.1 allows, masks its station in release 1.2 and loses every survivor without an error. A mask packet at cycle 200 removes the survivor of a candidate of cycle 150, while the interface said that a packet applies to no candidate before it, so a model written from that sentence disagrees with the RTL.
+     - medium
+     - The change is declared incompatible for such senders in the interface, the integration notes and the README. The mask has its own timing rule, the last packet at or before a+54, and the rule of no candidate before the packet stays for threshold and enable (interface, Station mask).
+     - patched testbench runs ``mask_boundary`` (packets at a+50 to a+58 for every arrival phase), ``mask_pair`` and ``mask_sender``
+   * - E4
+     - The frame builder's core is at 107% of detailed-routing capacity at global route at release 1.1, and trials of density, strip width and pins gave 102% to 112%. Spares and the four mask nets placed there would make it worse.
+     - medium
+     - No spare group in the frame builder's core, the mask gates beside the partitions' survivor pins, routability-driven placement at the top, and a trial ECO route on the base before its sign-off (``runs/eco_mask.rst``).
+     - the base's global route (top-11, tightest area 97%), and the trial ECO route on top-11, which routed with no violation
+   * - E5
+     - With the gate in ``hsa_top``, a masked survivor of cycle 300 reaches ``u_frame`` in cycle 356 with ``surv_valid`` 0 and record bit 47 set, so the assertion that ``surv_data`` is zero without ``surv_valid`` fires on every masked survivor.
+     - low
+     - The mask is a port of ``hsa_frame``, and the gate is inside it, after the assertions on the partition pins.
+     - the patched testbench, whose runs all pass with the RTL's assertions on (``make eco-bench``), and the same runs on the ECO's netlist in the gate-level simulation of the ECO's sign-off run
 
 The reviews also recomputed the following and found them sound: the SRAM orientations against the Metal2 pins on the lower edge, the lookup latencies of 5 and 6 cycles in every bank, at most eight survivors a crossing in a 384-bit frame, the latest survivor at the frame builder nine cycles before its frame leaves, the aspect ratios of both outlines, the pin count on the partition's west edge, the grid's layer directions over the SRAMs' Metal4 supply pins, the 1.5% and 1.5% split of the IR-drop limit, chains of 1,000 flops at 40 ns, and the names of ports, clock and modes.
