@@ -101,3 +101,8 @@ runs/hsa_top_eco.png: $(ECO_TOP)/final.def eco/picture.tcl
 	  $(OPENROAD) eco/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1 || { tail -n 20 $(ECO_TOP)/logs/picture.log; exit 1; }
 eco-picture: runs/hsa_top_eco.png
 .PHONY: eco-picture
+
+# the sign-off command's design and bench checks on the patched RTL
+eco-signoff-rtl: $(ECO)/design.json
+	$(SIGNOFF) run signoff/hsa_top_eco.toml --out $(BUILD)/signoff/hsa_top_eco.rtl --only lock,design,bench
+.PHONY: eco-signoff-rtl

@@ -30,3 +30,19 @@ hsa_top,synth_cells,6424
 hsa_top,throughput_per_slot,10.0208
 hsa_top,timed_endpoints,12548
 hsa_top,wire_length_um,997846
+hsa_top_eco,bench_end_to_end_cycles,69
+hsa_top_eco,bench_slots,24
+hsa_top_eco,bench_throughput_mcps,240.5
+hsa_top_eco,cell_area_um2,235667
+hsa_top_eco,core_area_um2,6.19827e+06
+hsa_top_eco,die_area_um2,6.26282e+06
+hsa_top_eco,excepted_endpoints,0
+hsa_top_eco,exceptions,4
+hsa_top_eco,hold_slack_ns,0.053231
+hsa_top_eco,period_ns,8.316
+hsa_top_eco,power_mw,66.9296
+hsa_top_eco,setup_slack_ns,2.62649
+hsa_top_eco,synth_cells,6419
+hsa_top_eco,throughput_per_slot,10.0208
+hsa_top_eco,timed_endpoints,12556
+hsa_top_eco,wire_length_um,1.00885e+06
