@@ -1,6 +1,6 @@
 diff -ru a/tb/tb.mk b/tb/tb.mk
 --- a/tb/tb.mk	2026-12-21 22:30:56.940363250 +0000
-+++ b/tb/tb.mk	2026-12-21 22:30:57.174864935 +0000
++++ b/tb/tb.mk	2026-12-21 23:01:24.549197911 +0000
 @@ -67,7 +67,8 @@
  # Each fault is planted in a copy of the reference model, the latency testbench
  # or an RTL file under build/, and at least one run must fail on it.
@@ -16,7 +16,7 @@ diff -ru a/tb/tb.mk b/tb/tb.mk
  TB_FAULT_FILE.quiet_early := tb/hsa_top_tb.sv
  
 +# Mask faults in the RTL, each a mutant of a line that the ECO changed.
-+TB_FAULT.rtl_mask_reset := s/      mask <= '0;/      mask <= '1;/
++TB_FAULT.rtl_mask_reset := s/      mask <= .0;/      mask <= ~0;/
 +TB_FAULT_FILE.rtl_mask_reset := rtl/hsa_config.sv
 +TB_FAULT.rtl_mask_sticky := s/mask\[s\] <= packet_mask\[s\];/mask[s] <= packet_mask[s] | mask[s];/
 +TB_FAULT_FILE.rtl_mask_sticky := rtl/hsa_config.sv

@@ -52,20 +52,35 @@ station-7   393f497  GDS            +2.125   0      +0.064    0 (66)     0     5
 top-9       393f497  placement      +0.751   0      +0.097    not run    --    80.3%
 top-9       393f497  global route   +1.944   0      +0.092    0 (371)    --    --
 top-9       393f497  GDS            +2.253   0      +0.084    0 (371)    0     80.3%
+station-8   c493811  placement      +2.154   0      -0.143    not run    --    51.9% of 1.163 mm2
+station-8   c493811  global route   +1.939   0      +0.100    0 (88)     --    --
+station-8   c493811  GDS            +1.949   0      +0.055    0 (88)     0     53%
+top-10      c493811* placement      -0.937   -0.94  +0.095    not run    --    --
+top-10      c493811* global route   +1.687   0      +0.086    0 (1135)   --    --
+top-10      c493811* GDS            +1.691   0      +0.084    0 (1135)   0     --
+top-11      c493811  placement      +1.323   0      +0.094    not run    --    80%
+top-11      c493811  global route   +2.457   0      +0.074    0 (1284)   --    --
+top-11      c493811  GDS            +2.640   0      +0.054    0 (1284)   0     81%
+top-11-eco  0a04522  ECO, GDS       +2.626   0      +0.054    --         0     81%
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
 
 Runs station-5 to station-7 and top-7 to top-9 are the power recovery of release 1.1 (``power_recovery.rst``). Station-4t is a trial of the 1.0 RTL with the new clock-tree settings, timed by the sign-off command's slack check alone. Where the first routes' overflow is not given, it was not kept; every run ended global routing at 0, since the flow stops otherwise. Station-5 and top-7 were built with the clock-tree settings of 1.0.
 
+Runs station-8, top-10, top-11 and top-11-eco are release 1.2 (``eco_mask.rst``): the base with spare cells and the partition's pins from a table, then the station mask as an ECO on top-11. Top-10 ran the flow of c493811 without the top's routability setting, which was added after it (marked \*). The ECO's row gives the finish stage's figures of the ECO'd top. Its placement, tree and global route are top-11's.
+
 Records of the runs that decided something:
+
+* ``eco_mask.rst``: release 1.2, the base runs station-8 and top-11 with their spare cells, the frame builder's congestion at global route and the placer's routability setting that took it from 111% to 97%, the trial ECO on the base, and the station mask ECO top-11-eco: spares used, nets, layers, the mask path before and after repeaters, and its sign-off.
 
 * ``first_synthesis.rst``: cell counts of both levels against the estimates, and the choice of ``SLOTS``.
 * ``station_first_layout.rst``: the first full-size partition, placed to GDS on the designed floorplan.
 * ``top_first_layout.rst``: the top with four placed partitions, from the channel congestion of the first global route to GDS.
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
 * ``rtl_freeze.rst``: the RTL freeze, its commit, the cell counts of both levels and the partition's placed utilization.
-* ``signoff_station.txt``: the report lines of the partition's whole sign-off run on station-3. Its first whole run failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
+* ``signoff_station.txt``: the report lines of the partition's latest whole sign-off run, on station-8, the base of release 1.2. Its first whole run, on station-3, failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
 * ``release_run.txt``: release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
-* ``signoff_top.txt``: the report lines of the top's whole sign-off run on top-4. The first run passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
+* ``signoff_top.txt``: the report lines of the top's latest whole sign-off run, on top-11, the base of release 1.2. The first whole runs, on top-4, passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
+* ``signoff_top_eco.txt``: the report lines of the whole sign-off run of the ECO'd top, top-11-eco, with its frozen check against top-11. Its first run failed only the design check, because the patched bench had twenty runs where the command allows twelve; the bench was then arranged to run its scenarios in twelve runs.
 * ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).
 * Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
 * ``power_recovery.rst``: the power of release 1.0 by class, unit and register group, the levers with their estimates, the RTL and clock-tree changes of release 1.1 with what each saved, the survivor budget that flat timing then called for, and the release runs station-7 and top-9.
