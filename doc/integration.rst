@@ -1,14 +1,18 @@
 Integration notes
 =================
 
-Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of both modes written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
+Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the top from its layout after the station mask ECO: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of both modes written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
 
-The figures below belong to the current layouts, run station-7 (commit 393f497) of the partition and run top-9 (commit 393f497) of the top, as listed in ``runs/README.rst``. A figure from another run names it.
+The figures below belong to the layouts of release 1.2, run station-8 (commit c493811) of the partition and run top-11-eco (commit 0a04522) of the top. Release 1.2 is release 1.1's RTL rebuilt on all layers with spare cells in both levels (runs station-8 and top-11, commit c493811), with one functional change, the station mask, made in metal on the routed top-11 (run top-11-eco). A figure from another run names it.
+
+The whole sign-off runs of station-8 and top-11 passed. The sign-off run of top-11-eco passed every check but one item of its design check, which counts 20 testbench runs against a limit of 12, because the eight station mask runs were added to the bench.
 
 Pins and routing
 ----------------
 
 Every signal pin lies on the west, east or south edge. Positions are pin centres in um along the edge from the south-west corner, so they are y on the west and east edges and x on the south edge. ``flow/pin_order.tcl`` writes the order of every edge from the final DEF into ``hsa_top.pins.tsv`` and ``hsa_station.pins.tsv``, which are handed over with the pin layer and direction.
+
+The partition's pins are placed from a table, ``flow/station_pins.tsv``, which ``flow/pin_table.tcl`` wrote from the floorplan of release 1.1, so a change of the partition's netlist no longer moves them. Every pin of station-8, top-11 and top-11-eco lies at its position of release 1.1 on the same layer, and the positions below are those of release 1.2. The ECO changed no port, pin or pin order, which the frozen check of its sign-off run confirms.
 
 =====  ===========================================================  =====================  ======
 Edge   Pins of ``hsa_top``                                          Position (um)          Layer
@@ -65,18 +69,18 @@ Clock, reset and modes
 
 ``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in both modes, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the views of each level (``build/hsa_station/views/hsa_station_<corner>.lib`` and ``build/hsa_top/views/hsa_top_<corner>.lib``). The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.64 ns longer at the slow corner.
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-8 (``build/hsa_station/views/hsa_station_<corner>.lib``) and top-11-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). The ECO left every cell and wire of the clock tree in place. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.64 ns longer at the slow corner.
 
-===========  =========  =======  =========  =========  =========  =========
-Level        Run        Corner   Min, rise  Min, fall  Max, rise  Max, fall
-===========  =========  =======  =========  =========  =========  =========
-hsa_station  station-7  slow     1.226      1.166      1.479      1.373
-hsa_station  station-7  typical  0.761      0.732      0.929      0.875
-hsa_station  station-7  fast     0.479      0.467      0.596      0.571
-hsa_top      top-9      slow     1.669      1.600      2.026      1.944
-hsa_top      top-9      typical  1.045      1.013      1.265      1.222
-hsa_top      top-9      fast     0.663      0.650      0.802      0.785
-===========  =========  =======  =========  =========  =========  =========
+===========  ==========  =======  =========  =========  =========  =========
+Level        Run         Corner   Min, rise  Min, fall  Max, rise  Max, fall
+===========  ==========  =======  =========  =========  =========  =========
+hsa_station  station-8   slow     1.280      1.204      1.446      1.354
+hsa_station  station-8   typical  0.799      0.759      0.896      0.859
+hsa_station  station-8   fast     0.512      0.489      0.582      0.561
+hsa_top      top-11-eco  slow     1.712      1.626      2.033      1.958
+hsa_top      top-11-eco  typical  1.074      1.030      1.272      1.228
+hsa_top      top-11-eco  fast     0.688      0.663      0.799      0.785
+===========  ==========  =======  =========  =========  =========  =========
 
 The budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees ``hsa_top`` as one sink group with the latency of its view. The partition's figures are needed only where the partition is timed on its own.
 
@@ -95,7 +99,7 @@ r+1                           cycle 0 of crossing 0, the first cycle in which a 
 69                            first beat of the frame of crossing 0
 ============================  ===============================================================
 
-After reset every station has threshold 4 and is enabled. The SRAMs are not cleared, and their contents have no effect.
+After reset every station has threshold 4, is enabled and is not masked. The SRAMs are not cleared, and their contents have no effect.
 
 =============  ===========  =============  ==================================================
 Mode           ``scan_en``  ``test_mode``  Use
@@ -106,19 +110,26 @@ Mode           ``scan_en``  ``test_mode``  Use
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each mode and carry no port budget, so they must stay constant while the block runs in a mode.
 
+Station mask
+------------
+
+Release 1.2 adds a mask bit to the configuration packet. A packet on link s with bit 17 set masks station s. The station's candidates are still accepted and still compete for hits, but its survivors are left out of the frames. A packet with bit 17 clear unmasks the station. The mask acts at the frame builder, so a mask packet also applies to survivors of candidates that arrived up to 54 cycles before it. The cycle rule is given in the Ettringite-HSA interface (Station mask).
+
+The change is not compatible with a sender that sets unused packet bits, for example one that fills them with ones. Such a sender worked with release 1.1, which ignores bit 17, and with release 1.2 it masks its station, whose survivors are then lost without an error. A sender must keep bit 17 clear unless it means to mask the station.
+
 Scan chains
 -----------
 
-The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` and ``build/hsa_station/scan_chains.tsv``.
+The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` (top-11, whose chains the ECO kept) and ``build/hsa_station/scan_chains.tsv``.
 
 =================  ================  ===================  ==================
 Bits of the ports  Level             Chains in the level  Flops a chain
 =================  ================  ===================  ==================
-0 to 2             ``hsa_top``       0 to 2               737, 737, 737
-3+4s to 6+4s       ``u_station<s>``  0 to 3               960, 960, 960, 960
+0 to 2             ``hsa_top``       0 to 2               747, 747, 747
+3+4s to 6+4s       ``u_station<s>``  0 to 3               966, 966, 966, 966
 =================  ================  ===================  ==================
 
-The chains hold 2,211 flops at the top and 3,840 in each partition. The longest chain takes 960 shift cycles. The SRAMs are not on the chains and keep their BIST pins tied off.
+The chains hold 2,241 flops at the top and 3,864 in each partition, spare flops included, 30 at the top and 24 in each partition. The four spare flops that the ECO took as mask registers stay on their chains. The longest chain takes 966 shift cycles. The SRAMs are not on the chains and keep their BIST pins tied off.
 
 Timing budgets at the ports
 ---------------------------
@@ -152,45 +163,47 @@ Ports of ``hsa_station``                               Direction  func, ns     s
 
 Minimum delays are 0 ns, except on ``surv_valid`` and ``surv_data``, whose minimum output delay is -0.15 ns in both modes, so the partition holds its survivors 0.15 ns past its mean clock arrival. This budget was added because flat timing with the smaller clock tree of release 1.1 found the top capturing survivors up to 0.02 ns after a copy's mean clock arrival, where the partition assumed -0.03 ns.
 
-In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``runs/flat_timing_top.txt``, top-9 with station-7, each level extracted at the corner's RC) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``make eco-checks``, top-11-eco with station-8, each level extracted at the corner's RC) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
 =====  ======  ============================  ============================  ============================  ============================
 Mode   Corner  Input late                    Output late                   Input early                   Output early
 =====  ======  ============================  ============================  ============================  ============================
-func   slow    0.310 ``rst_n``               0.463 ``scan_out[0]``         0.160 ``scan_in[0]``          0.107 ``surv_data[16]``
-               u_station1                    u_station1                    u_station3                    u_station2
-func   fast    1.958 ``rst_n``               1.242 ``scan_out[2]``         0.042 ``cfg_threshold[2]``    0.108 ``scan_out[3]``
-               u_station1                    u_station0                    u_station1                    u_station3
-shift  slow    0.441 ``scan_in[3]``          0.763 ``scan_out[0]``         0.160 ``scan_in[0]``          0.107 ``surv_data[16]``
-               u_station0                    u_station1                    u_station3                    u_station2
-shift  fast    1.489 ``scan_in[3]``          1.542 ``scan_out[2]``         0.042 ``cfg_threshold[2]``    0.108 ``scan_out[3]``
-               u_station0                    u_station0                    u_station1                    u_station3
+func   slow    0.530 ``rst_n``               0.923 ``surv_valid``          0.156 ``scan_in[0]``          0.041 ``surv_data[38]``
+               u_station3                    u_station0                    u_station3                    u_station2
+func   fast    2.007 ``rst_n``               1.398 ``scan_out[1]``         0.056 ``scan_in[0]``          0.094 ``scan_out[2]``
+               u_station3                    u_station0                    u_station3                    u_station3
+shift  slow    0.701 ``scan_in[3]``          0.923 ``surv_valid``          0.156 ``scan_in[0]``          0.041 ``surv_data[38]``
+               u_station0                    u_station0                    u_station3                    u_station2
+shift  fast    1.575 ``scan_in[3]``          1.698 ``scan_out[1]``         0.056 ``scan_in[0]``          0.094 ``scan_out[2]``
+               u_station0                    u_station0                    u_station3                    u_station3
 =====  ======  ============================  ============================  ============================  ============================
 
-The thinnest margin is the hold side of ``cfg_threshold[2]`` of ``u_station1`` at the fast corner, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack in the same runs was 2.253 ns for setup (func, slow) and 0.064 ns for hold (fast), and the typical corner was not timed flat. These runs are recorded in Power recovery for release 1.1 (Timing and checks on the release layouts).
+The base top-11, timed flat with station-8 by ``make checks``, gives every margin within 0.011 ns of these except the late output at the slow corner. The ECO's AND gate on each partition's ``surv_valid`` makes that pin of ``u_station0`` the worst late output at the slow corner, at 0.923 ns in both modes, where top-11's worst was ``scan_out[3]`` of ``u_station0`` at 0.973 ns in ``func`` and 1.273 ns in ``shift``.
+
+The thinnest margin is the hold side of ``surv_data[38]`` of ``u_station2`` at the slow corner, 0.041 ns in both modes (0.042 ns on top-11), so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 2.342 ns for setup (func, slow) and 0.021 ns for hold (fast) on top-11-eco, against 2.342 and 0.022 ns on top-11. The typical corner was not timed flat.
 
 Hand-off constraints
 --------------------
 
 Each level is handed over with one constraints file a mode, ``constraints/hsa_station_func.sdc`` and ``constraints/hsa_station_shift.sdc`` for the partition and ``constraints/hsa_top_func.sdc`` and ``constraints/hsa_top_shift.sdc`` for the block. Each reads alone, with the level's netlist, the kit's Liberty and the SPEF of the same corner (``_slow.spef`` with the slow Liberty, ``_fast.spef`` with the fast). The top also reads the partition's Liberty view from ``../hsa_station``. The nominal ``.spef`` is handed over as well, for timing at the typical corner.
 
-The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_slot[14].data[10]$_DFF_PP0_/CLK`` in the partition and ``u_frame.rank[12]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
+The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_slot[16].data[0]$_DFF_PP0_/CLK`` in the partition and ``u_frame.g_entry[1].held[161]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
 
-``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 2.075 ns against 2.125 ns).
+``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.899 ns against 1.949 ns).
 
-The check was run by ``make handoff`` on station-7 and top-9 (layouts of commit 393f497). The hand-off READMEs name the project's commit as 29dfd0e with uncommitted changes. The next commit, bf260cc, changed only run records, so the flow and constraints were those of bf260cc. The reference pins above belong to those netlists.
+The check was run by ``make handoff`` on station-8 and top-11-eco. The hand-off READMEs name the project's commit as 7da73b8 with uncommitted changes, which touched two documents only, so the flow and constraints were those of 7da73b8. The reference pins above belong to those netlists.
 
 ===========  =====  ======  =====  =====  ===============  =================
 Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
 ===========  =====  ======  =====  =====  ===============  =================
-hsa_station  func   slow    setup  40     2.125            2.1252
-hsa_station  func   fast    hold   40     0.064            0.0640
-hsa_station  shift  slow    setup  20     26.869           26.8691
-hsa_station  shift  fast    hold   20     0.064            0.0640
-hsa_top      func   slow    setup  40     2.253            2.2525
-hsa_top      func   fast    hold   40     0.084            0.0845
-hsa_top      shift  slow    setup  21     27.129           27.1285
-hsa_top      shift  fast    hold   21     0.084            0.0845
+hsa_station  func   slow    setup  40     1.949            1.9494
+hsa_station  func   fast    hold   40     0.055            0.0548
+hsa_station  shift  slow    setup  20     26.633           26.6334
+hsa_station  shift  fast    hold   20     0.055            0.0548
+hsa_top      func   slow    setup  40     2.626            2.6264
+hsa_top      func   fast    hold   40     0.054            0.0538
+hsa_top      shift  slow    setup  21     27.419           27.4189
+hsa_top      shift  fast    hold   21     0.054            0.0538
 ===========  =====  ======  =====  =====  ===============  =================
 
 Every path of every report agreed within 0.5 ps.
@@ -200,26 +213,35 @@ Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with th
 Power and IR drop
 -----------------
 
-Power and static drop are those of the whole sign-off run of station-7 (``build/signoff/hsa_station/report.json``) and of the whole sign-off run of top-9 (``build/signoff/hsa_top/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop are those of the whole sign-off runs of station-8 (``build/signoff/hsa_station/report.json``), top-11 (``build/signoff/hsa_top/report.json``) and top-11-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
-==================================  =====================  =====================
-Figure                              ``hsa_station``        ``hsa_top``
-==================================  =====================  =====================
-Run                                 station-7              top-9
-Power (mW)                          13.26                  65.09
-Of which blocks inside (mW)         1.36, four SRAMs       53.04, four partitions
-Worst static drop on ``VDD``        0.049%, 0.591 mV       0.147%, 1.77 mV
-Worst static drop on ``VSS``        0.036%, 0.427 mV       0.105%, 1.26 mV
-Limit on each rail                  1.5%                   1.5%
-==================================  =====================  =====================
+==================================  ==================  ==================  ==================
+Figure                              ``hsa_station``     ``hsa_top``, base   ``hsa_top``
+==================================  ==================  ==================  ==================
+Run                                 station-8           top-11              top-11-eco
+Power (mW)                          13.48               66.90               66.93
+Goal (mW)                           14.8                70.0                70.0
+Of which blocks inside (mW)         1.36, four SRAMs    53.90, four         53.90, four
+                                                        partitions          partitions
+Worst static drop on ``VDD``        0.057%, 0.684 mV    0.134%, 1.61 mV     0.134%, 1.61 mV
+Worst static drop on ``VSS``        0.043%, 0.513 mV    0.099%, 1.18 mV     0.099%, 1.18 mV
+Limit on each rail                  1.5%                1.5%                1.5%
+==================================  ==================  ==================  ==================
 
-The top counts each partition with the 13.26 mW of the partition's run. Added, the worst drops of the two levels come to 2.36 mV (0.197%) on ``VDD`` and 1.69 mV (0.141%) on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
+The top counts each partition with the 13.48 mW of the partition's run. The spare cells draw 0.126 mW in each partition and 0.160 mW at the top, so they account for about 0.66 mW of the top's rise of 1.81 mW over release 1.1 (65.09 mW). The rest is the clock tree's share of the spare flops and the new placement of the top. The ECO adds 0.03 mW. Added, the worst drops of the two levels come to 2.29 mV (0.191%) on ``VDD`` and 1.70 mV (0.141%) on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The top's worst drop follows the current on single Metal1 rails, not its total power. A rail of the west or east strip beside a partition ends at the partition's halo, and only the TopMetal1 straps of its net within the strip tie it down. The west strip has one ``VDD`` strap, at x = 56.68 um, so each ``VDD`` rail there runs 51.4 um west and 54.4 um east of its only via stack. In the east strip the last ``VSS`` strap is at x = 1,606.48 um, 75.4 um short of the rail ends. A stack from Metal1 to TopMetal1 (Via1 to Via4 with five cuts each, TopVia1 with two) is 18 ohm at the kit's resistances, and the whole current of a rail's stretch crosses it. The partitions' current takes none of these paths. All of a partition's current enters through its TopMetal1 pins under the TopMetal2 straps (272 TopVia2 arrays on ``VDD`` in each outline), where top-9 reports 0.21 to 0.22 mV.
+The top's worst drop follows the current on single Metal1 rails, not its total power. A rail of the west or east strip beside a partition ends at the partition's halo, and only the TopMetal1 straps of its net within the strip tie it down. The west strip has one ``VDD`` strap, at x = 56.68 um, so each ``VDD`` rail there runs 51.4 um west and 54.4 um east of its only via stack. In the east strip the last ``VSS`` strap is at x = 1,606.48 um, 75.4 um short of the rail ends. A stack from Metal1 to TopMetal1 (Via1 to Via4 with five cuts each, TopVia1 with two) is 18 ohm at the kit's resistances, and the whole current of a rail's stretch crosses it. The partitions' current takes none of these paths. All of a partition's current enters through its TopMetal1 pins under the TopMetal2 straps (272 TopVia2 arrays on ``VDD`` in each outline), where top-11-eco reports 0.21 to 0.23 mV.
+
+In top-11-eco the worst ``VDD`` point is again at the east end of the west-strip rail that carries the clock root, now beside ``u_station2``. The analysis reports it at the diode ``antenna_block_491`` at (109.2, 1,523.34) um, 52.5 um east of the rail's via stack at x = 56.68 um. The root ``clkbuf_0_clk`` (``sg13g2_buf_16``, 66.0 uW) is placed at x = 99.36 to 111.36 um on this rail, the same x as in release 1.1. The stack carries 70.0 uA, 55.0 uA of it the root's. Of the 1.61 mV, 1.36 mV falls in the stack and the straps above it, and 0.25 mV along the rail. The next three ``VDD`` rails, at 0.95 to 1.05 mV, also lie in the west strip, each with a clock buffer past its via stack. The worst ``VSS`` point (1.18 mV) is at the flop ``u_frame.east_data[48]`` at (1,669.26, 2,055.99) um, on an east-strip rail beside ``u_station1``, 73.5 um east of the rail's last via stack at x = 1,606.48 um. The cells past that stack draw 58.1 uA, and the largest of them is the clock buffer ``clkbuf_8_5__f_clk`` (43.4 uW). The ECO moved neither point and changed the worst drops by at most 0.001 mV.
+
+In station-8 the worst ``VDD`` point (0.684 mV) is at ``clkbuf_0__00187_``, the buffer of the gated clock of ``u_slots.g_late[50]``, at (455.1, 450.1) um in the band between the memory rows, 20.4 um from its rail's via stack at x = 434.68 um. The worst ``VSS`` point (0.513 mV) is nearby, at ``u_slots.early_valid[2]`` at (489.4, 446.4) um. Station-7 gave 0.591 and 0.427 mV. ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents, and gives the currents and distances above.
+
+Drop of release 1.1
+~~~~~~~~~~~~~~~~~~~
 
 In top-9 the worst ``VDD`` point is on Metal1 at (109.2, 2,286.9) um, the east end of the west-strip rail beside ``u_station1``, 52.5 um from the rail's via stack at x = 56.68 um. The nearest ``VDD`` source, the TopMetal2 strap at y = 2,292.56 to 2,298.56 um, passes 5.7 um to the north, but the rail reaches it only through that stack and 8.7 um of TopMetal1. The clock root ``clkbuf_0_clk`` (``sg13g2_buf_16``, 67.7 uW) is placed at the end of this rail (x = 99.36 to 111.36 um), and the stack carries 67.0 uA, 56.4 uA of it the root's. Of the 1.77 mV, 1.21 mV falls in the stack, 0.48 mV along the rail from the stack to the root, and 0.09 mV in the straps and vias above the stack. The next five ``VDD`` rails, at 0.97 to 1.08 mV, also lie in the west strip, and on each of them the largest cell past the via stack is a clock buffer. The worst ``VSS`` point (1.26 mV) is at (1,680.9, 1,784.4) um, the east end of an east-strip rail beside ``u_station2``, 73 um past its last via stack, where three ``east_data`` flops, a clock leaf buffer and three output buffers draw 37.0 uA among them.
 
-The figure of release 1.0 (0.129%) was its ``VSS`` drop, and that of release 1.1 (0.147%) is its ``VDD`` drop, so the two figures come from different rails. Release 1.0 is compared here through the sign-off run of a clean checkout of its commit 2ee517a, whose power and drop figures are those of top-6. Both runs analysed the same grid, with the same sources, layer resistances and via stacks, because the grid and floorplan scripts did not change between the releases. ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents.
+The figure of release 1.0 (0.129%) was its ``VSS`` drop, and that of release 1.1 (0.147%) is its ``VDD`` drop, so the two figures come from different rails. Release 1.0 is compared here through the sign-off run of a clean checkout of its commit 2ee517a, whose power and drop figures are those of top-6. Both runs analysed the same grid, with the same sources, layer resistances and via stacks, because the grid and floorplan scripts did not change between the releases.
 
 ======================================  ===============================  ===============================
 Figure                                  Release 1.0                      Release 1.1, top-9
@@ -251,9 +273,10 @@ Left to chip integration
 
 The following are left to the chip's own flow.
 
-* Metal fill and density. The block has filler cells in its rows but no metal fill, and the DRC of both whole sign-off runs left the density rules out ("density was not checked" in both reports). Fill inside the outline and the density check over it must be done on the merged GDS, since the abstract blocks every layer.
+* Metal fill and density. The block has filler cells in its rows but no metal fill, and the DRC of every whole sign-off run left the density rules out ("density was not checked" in each report). Fill inside the outline and the density check over it must be done on the merged GDS, since the abstract blocks every layer.
 * The SRAM's layout. DRC and LVS of the partition take ``RM_IHPSG13_2P_256x16_c2_bm_bist`` as the kit's black box, and those of the top take ``hsa_station`` as a black box signed off at its own level. The chip's checks of the merged GDS are the first to run over the SRAM together with the wiring above it.
 * The chip's share of the drop. The drop of the chip's grid up to the block's TopMetal2 pins comes on top of the block's figures and must be held within the chip's own budget. Dynamic drop was not analysed at either level, and neither was the drop inside the SRAMs, whose current is taken from their Liberty power.
 * Clock tree balancing. The port budgets count from the registers' mean clock arrival, so the chip's other sinks of ``clk`` must be balanced to the insertion delay of the block's view (Clock, reset and modes). The jitter of the clock at the pin must fit within the 250 ps of setup and 50 ps of hold uncertainty that the block was signed off with.
 * Antenna diodes at the pins. No input of ``hsa_top`` has a diode at its pin. Its abstract gives each of the 555 inputs a gate area and partial metal areas and no diffusion area, and each of the 148 outputs a diffusion area. Where the chip's wire to an input would break the kit's antenna rule with that gate area, the chip must place a diode beside the pin. The block's own nets pass the antenna check at both levels.
 * ``scan_en`` and ``test_mode`` held at 0 by the chip in normal operation.
+* Later changes in metal. Both levels carry groups of spare cells for them (Ettringite-HSA specification, Spare cells): 24 groups in each partition on a 6 by 4 grid between the memory rows, and 26 at the top, beside each link's input register, beside each partition's survivor pins, along the channels and on a grid over both strips outside the frame builder's core. The station mask used 24 spare cells of the top, in each station's link group a flop, a mux and a ``buf_8``, a ``buf_8`` in a channel group, and in the pin group an AND gate and a diode. Every other spare cell is free, all of the partition's included. A change inside the partition needs a new sign-off of the partition and then of the top with its views.

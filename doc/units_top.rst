@@ -3,6 +3,8 @@ Ettringite-HSA top-level units
 
 The top level ``hsa_top`` registers the four station links in a west strip, takes the configuration packets out of them, passes the candidates to the four station partitions and collects their survivors in a frame builder in the east strip. Its own logic is the reset register, four ``hsa_link_input`` instances (``u_link0`` to ``u_link3``, written out by name like the partitions), one ``hsa_config`` (``u_config``) and one ``hsa_frame`` (``u_frame``). The partitions are ``u_station0`` (north) to ``u_station3`` (south), and station s is fed by link s.
 
+Release 1.2 adds the station mask (Ettringite-HSA interface, Station mask) to the link input, the configuration and the frame builder. The RTL in ``rtl/`` is release 1.1's, which is also the base of release 1.2 on all layers. The mask is kept as the patch ``eco/rtl.patch`` on that RTL, and it was made in the layout as an ECO in metal from spare cells of the base top. The units below are described with the patch applied, and what it adds is marked as release 1.2.
+
 Cycle numbers below follow the Ettringite-HSA interface. A word is at the west port in cycle a and belongs to crossing X = a div 3.
 
 Reset register
@@ -28,6 +30,7 @@ Port                  Dir    Width  Function
 ``packet_valid``      out    1      the input register holds a configuration packet
 ``packet_threshold``  out    4      bits [15:12] of the word
 ``packet_enable``     out    1      bit 16 of the word
+``packet_mask``       out    1      bit 17 of the word (release 1.2)
 ====================  =====  =====  ==========================================================
 
 The input register holds the word in cycle a+1. Its valid bit is loaded every cycle, and its 132 data bits are loaded through a clock gate that opens only for a valid word. ``cand_data`` therefore keeps the last valid word while no word arrives, which spares the partition's input logic the toggling of an idle link. A valid word with bit 0 set is a packet, every other valid word is a candidate.
@@ -43,8 +46,11 @@ Port                   Dir    Width  Function
 ``packet_threshold``   in     4x4    threshold field of each packet
 ``packet_enable``      in     4      enable field of each packet
 ``word_cand_valid``    in     4      candidate in the input register of each link
+``packet_mask``        in     4      mask field of each packet (release 1.2)
 ``cand_valid``         out    4      candidate of an enabled station, to the partitions
 ``threshold``          out    4x4    ``cfg_threshold`` of each partition
+``mask``               out    4      mask of each station, to the frame builder
+                                     (release 1.2)
 =====================  =====  =====  ============================================
 
 ==============  =====  ===========  ====================================
@@ -53,9 +59,12 @@ Register        Width  Reset value  Loaded
 ``threshold``   4x4    4            at the end of cycle c+1 for a packet
                                     at the west port in cycle c
 ``enable``      4      1            with ``threshold``
+``mask``        4      0            with ``threshold`` (release 1.2)
 ==============  =====  ===========  ====================================
 
 A packet at the port in cycle c is in the input register in c+1 and in the configuration registers from c+2. The candidate of cycle c+1 is at the partition pins in c+2, where the partition samples ``cfg_threshold`` with it, so the packet applies from the cycle after it and to no earlier candidate. ``cand_valid`` is the input register's candidate bit ANDed with the station's enable, so a disabled station's candidate never reaches its partition.
+
+``mask`` is not read with the candidate. The frame builder reads it at its survivor input register, which takes the survivor of a candidate of cycle a at the end of cycle a+56. A mask packet at the port in cycle c therefore acts on the survivors of candidates from cycle c-54 on, including some that arrived before the packet. In the layout each mask register is a spare flop beside its link's input register, held between packets by a spare mux, and its inverted output reaches the frame builder through two spare buffers.
 
 Partitions and scan
 -------------------
@@ -81,6 +90,7 @@ Port              Dir    Width    Function
 ``scan_en``       in     1        test enable of the clock gates
 ``surv_valid``    in     4        ``surv_valid`` of each partition
 ``surv_data``     in     4x48     ``surv_data`` of each partition
+``mask``          in     4        mask of each station (release 1.2)
 ``east_data``     out    128      beat register, to the port
 ``east_frame``    out    1        first-beat flag register, to the port
 ================  =====  =======  ============================================
@@ -90,7 +100,9 @@ The frame builder counts the crossing phase (cycle mod 3, 0 in cycle 0) and the 
 Collection
 ~~~~~~~~~~
 
-Each partition's survivor is registered at the frame builder before anything else is done with it, because the northmost and southmost partitions are about 1,400 um away. The register keeps the owned-hit count and the 36 parameter bits, loaded through a clock gate on ``surv_valid``, and a valid bit for this cycle and for the cycle before. The slot number, the reserved bits and the arrival phase of the partition's record are not kept.
+Each partition's survivor is registered at the frame builder before anything else is done with it, apart from the mask gate of release 1.2, because the northmost and southmost partitions are about 1,400 um away. The register keeps the owned-hit count and the 36 parameter bits, loaded through a clock gate on the survivor's valid, and a valid bit for this cycle and for the cycle before. The slot number, the reserved bits and the arrival phase of the partition's record are not kept.
+
+Release 1.2 gates each station's valid with its mask ahead of the input register. ``kept`` is ``surv_valid`` and not ``mask``, and it takes the place of ``surv_valid`` as the input register's valid bit and as the enable of its clock gate (``u_gate_arrival``). A masked survivor is therefore neither flagged nor loaded, and every later stage sees no survivor of that station in that cycle. The assertions on the partition pins read ``surv_valid`` itself, so they still check every survivor, masked or not. In the layout the gate is a spare AND gate beside the partition's survivor pins.
 
 A station has at most two survivors in a crossing, because its accepted candidates are at least two cycles apart. The first one has arrival phase 0 or 1 and the second one phase 2. The collection therefore has two fixed positions a station. Position 2s takes station s's survivor of phase 0 or 1, written at the end of the cycle in which the phase-1 survivor is in the input register. A phase-0 survivor is still there in that cycle, because the input register loads only on a survivor. Position 2s+1 takes the phase-2 survivor one cycle later. The station of a position and the phase of position 2s+1 follow from the position, so a position stores a valid bit, 40 data bits and, for position 2s only, one bit that tells phase 1 from phase 0. The arrival phase that the frame carries is taken from the phase counter and the cycle in which the survivor arrived, and an assertion checks it against the partition's field.
 
@@ -144,12 +156,14 @@ Every gate is an ``hsa_clock_gate`` with ``scan_en`` as its test enable.
 Gate                                     Count  Enable                          Flops
 =======================================  =====  ==============================  =====
 ``u_linkN.u_gate_word``                  4      ``westN_valid``                 132
-``u_frame.g_station[s].u_gate_arrival``  4      ``surv_valid`` of station s     40
+``u_frame.g_station[s].u_gate_arrival``  4      ``kept[s]``, unmasked survivor  40
 ``u_frame.g_station[s].u_gate_first``    4      position 2s written             41
 ``u_frame.g_station[s].u_gate_second``   4      position 2s+1 written           40
 ``u_frame.u_gate_shift``                 1      phase 1                         26
 ``u_frame.g_entry[e].u_gate_entry``      3      phase 1 and entry e oldest      332
 =======================================  =====  ==============================  =====
+
+In release 1.1's RTL ``u_gate_arrival`` is enabled by ``surv_valid`` of station s.
 
 Flops
 -----
@@ -160,6 +174,7 @@ Register group                              Flops
 reset register                              1
 link input registers, 4 x (1 + 132)         532
 threshold and enable, 4 x 5                 20
+mask, 4 x 1 (release 1.2)                   4
 phase and lead counters                     7
 survivor input registers, 4 x (2 + 40)      168
 collection                                  332
@@ -167,17 +182,18 @@ frame entries, 3 x 332                      996
 ring pointer                                2
 rank register, 8 x 3                        24
 ``east_data`` and ``east_frame``            129
-total                                       2,211
+total of release 1.1's RTL                  2,211
+total with the mask                         2,215
 ==========================================  =====
 
-The total is what a generic mapping of the top gives with the partitions as black boxes, of which 1,658 are in the frame builder.
+The totals are what a generic mapping of the top gives with the partitions as black boxes, of which 1,658 are in the frame builder. The layout adds 30 spare flops to the top's chains. The ECO took four of them as the mask registers, so the layout of release 1.2 has the flops of its base.
 
 Assertions
 ----------
 
-The frame builder checks, for every station, that survivors are never in consecutive cycles (two of phases 0 and 1 would share position 2s), that ``surv_data`` is zero without ``surv_valid``, and that a survivor has its valid bit set, a slot number below ``SLOTS`` and the arrival phase that its cycle gives. It also checks that the pointer of the frame ring is one-hot. Every assertion is disabled during reset.
+The frame builder checks, for every station, that survivors are never in consecutive cycles (two of phases 0 and 1 would share position 2s), that ``surv_data`` is zero without ``surv_valid``, and that a survivor has its valid bit set, a slot number below ``SLOTS`` and the arrival phase that its cycle gives. It also checks that the pointer of the frame ring is one-hot. The checks of a survivor's fields read ``surv_valid`` at the pins, ahead of the mask, so they cover masked survivors too. The check on consecutive survivors reads the valid bits of the input register, so it sees only the survivors that were kept. Every assertion is disabled during reset.
 
 Status
 ------
 
-The units lint clean in Verilator with every warning enabled and elaborate in Yosys, both with the partition RTL in place. The top's synthesis, layout and sign-off runs are listed in the runs table.
+The units lint clean in Verilator with every warning enabled and elaborate in Yosys, both with the partition RTL in place. ``make eco-src`` applies ``eco/rtl.patch`` to a copy under ``build/eco``, and the sign-off run of the ECO'd top proved its netlist equal to the patched RTL. The top's synthesis, layout and sign-off runs are listed in the runs table.
