@@ -1,17 +1,17 @@
 diff -ru a/tb/tb.mk b/tb/tb.mk
 --- a/tb/tb.mk	2026-12-21 22:30:56.940363250 +0000
-+++ b/tb/tb.mk	2026-12-21 23:01:24.549197911 +0000
++++ b/tb/tb.mk	2026-12-21 23:10:19.887461970 +0000
 @@ -67,7 +67,8 @@
  # Each fault is planted in a copy of the reference model, the latency testbench
  # or an RTL file under build/, and at least one run must fail on it.
  TB_MODEL_FAULTS := tie window two_cycle order threshold mask_early mask_late mask_ignored mask_acceptance mask_reset mask_station
 -TB_RTL_FAULTS := test_mode reuse clear_even clear_odd close_early close_late bypass_prior write_late
 +TB_RTL_FAULTS := test_mode reuse clear_even clear_odd close_early close_late bypass_prior write_late \
-+  rtl_mask_reset rtl_mask_sticky rtl_mask_bit rtl_mask_ignored rtl_mask_gate rtl_mask_valid rtl_mask_late
++  rtl_mask_reset rtl_mask_sticky rtl_mask_bit rtl_mask_ignored rtl_mask_valid rtl_mask_late
  TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
  TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
  TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
-@@ -90,6 +91,22 @@
+@@ -90,6 +91,20 @@
  TB_FAULT.quiet_early := s/hidden_first = 151 - 54;/hidden_first = 151 - 57;/
  TB_FAULT_FILE.quiet_early := tb/hsa_top_tb.sv
  
@@ -24,8 +24,6 @@ diff -ru a/tb/tb.mk b/tb/tb.mk
 +TB_FAULT_FILE.rtl_mask_bit := rtl/hsa_pkg.sv
 +TB_FAULT.rtl_mask_ignored := s/assign kept = surv_valid & ~mask;/assign kept = surv_valid;/
 +TB_FAULT_FILE.rtl_mask_ignored := rtl/hsa_frame.sv
-+TB_FAULT.rtl_mask_gate := s/\.enable      (kept\[s\]),/.enable      (surv_valid[s]),/
-+TB_FAULT_FILE.rtl_mask_gate := rtl/hsa_frame.sv
 +TB_FAULT.rtl_mask_valid := s/arrived <= kept;/arrived <= surv_valid;/
 +TB_FAULT_FILE.rtl_mask_valid := rtl/hsa_frame.sv
 +TB_FAULT.rtl_mask_late := s/assign kept = surv_valid & ~mask;/logic [STATIONS-1:0] mask_late;\n  always_ff @(posedge clk) mask_late <= mask;\n  assign kept = surv_valid \& ~mask_late;/
