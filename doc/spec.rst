@@ -319,7 +319,17 @@ top         beside each link's input register (4), beside each        26      30
             a grid of 400 um pitch over both strips (9)
 ==========  ========================================================  ======  =====  ==============
 
-The grid at the top leaves out the frame builder's core (y = 1,450 to 2,150 um in the east strip), the tightest routing of the die. The partition's spares take 0.42% of its core. Groups are placed by ``flow/spares.tcl`` after the first global placement, legal and firm, before the chains are stitched. Inputs are tied low and outputs are open. Gates, diodes and ties are dont_touch. The flops are not, because the clock-tree builder stops on a dont_touch sink. They are kept by their places on the chains and on the free-running clock tree, with their reset on the level's reset net, so that a used one is timed and tested like any other. A partition chain may take at most 40 spare flops (1,000 less 960), so six a chain are used. Each spare flop costs its clock pin and a share of the tree, and each partition spare counts four times at the top, so the flops are budgeted against both power goals (Power and IR drop).
+The grid at the top leaves out the frame builder's core (y = 1,450 to 2,150 um in the east strip), the tightest routing of the die. The partition's spares take 0.42% of its core. Groups are placed by ``flow/spares.tcl`` after the first global placement, legal and firm, before the chains are stitched. Inputs are tied low and outputs are open. Gates, diodes and ties are dont_touch. The flops are not, because the clock-tree builder stops on a dont_touch sink. They are kept by their places on the chains and on the free-running clock tree, with their reset on the level's reset net, so that a used one is timed and tested like any other. A partition chain may take at most 40 spare flops (1,000 less 960), so six a chain are used. Each spare flop costs its clock pin and a share of the tree, and each partition spare counts four times at the top, so the flops are budgeted against both power goals of release 1.1. With the 7 uW of the plan, the 24 partition flops cost 0.17 mW of the partition's 1.54 mW of margin (13.26 of 14.8 mW), and 0.67 mW at the top for the four copies, with 0.21 mW for the top's own 30, of its 4.91 mW of margin (65.09 of 70.0 mW).
+
+==============================  =========================  ==========================  ======================
+Spare power, typical corner     Partition (station-8)      Top (top-11)                Goal
+==============================  =========================  ==========================  ======================
+spare cells' own power          0.126 mW, 5.3 uW a flop    0.160 mW                    --
+level                           13.48 mW                   66.90 mW, 66.93 mW after    14.8 mW and 70.0 mW
+                                                           the ECO
+==============================  =========================  ==========================  ======================
+
+The cells' own figure leaves out the clock tree's share, which is part of each level's rise from release 1.1 (0.22 mW in the partition, 1.81 mW at the top with the new placement).
 
 Partition port budgets
 ----------------------

@@ -32,3 +32,5 @@ Partition flops and clock gates         3,840 and 310      synthesis, station-7
 Top flops and clock gates               2,211 and 20       synthesis, top-9
 Partition placed utilization            52.5%              sign-off placement check, station-7
 ======================================  =================  ==========================================
+
+Release 1.2 leaves the RTL of release 1.1 as it is, since the base is rebuilt from it with spare cells. The station mask is a change of the RTL made as an ECO. It stands as the patch ``eco/rtl.patch``, which make applies to a copy under ``build/eco``, together with the patches of the reference model and the testbench (``eco_mask.rst``).
