@@ -1,19 +1,19 @@
 --- a/design.json
 +++ b/design.json
-@@ -53,7 +53,15 @@
-    "+test=reset",
-    "+test=config",
-    "+test=rules",
+@@ -49,11 +49,11 @@
+    "+test=random +seed=3",
+    "+test=hotspot",
+    "+test=window",
+-   "+test=abc",
+-   "+test=reset",
+-   "+test=config",
+-   "+test=rules",
 -   "+test=order"
-+   "+test=order",
-+   "+test=mask_reset",
-+   "+test=mask_stations",
-+   "+test=mask_boundary",
-+   "+test=mask_pair",
-+   "+test=mask_config",
-+   "+test=mask_all",
-+   "+test=mask_hold",
-+   "+test=mask_sender"
++   "+test=abc:order",
++   "+test=reset:mask_reset",
++   "+test=config:rules",
++   "+test=mask_stations:mask_boundary:mask_pair:mask_config",
++   "+test=mask_all:mask_hold:mask_sender:mask_toggle"
    ]
   },
   "spec": "doc/interface.rst",

@@ -10,31 +10,95 @@
    class hsa_stimulus extends bench_random;
  
      // words keyed by bench cycle and link, the cycles with rst_n low and
-@@ -25,6 +28,14 @@
+@@ -23,9 +26,25 @@
+     int    end_cycle;
+     int    base;
  
++    // scenarios of the run, each with the cycle in which its first reset
++    // starts and the number of outcomes it states
++    string scenario_name [$];
++    int    scenario_first [$];
++    int    scenario_stated [$];
++    bit [31:0] start_state;
++
      int expected [key_t];
  
+-    // throughput window, in crossings of the workload
 +    // candidates that must survive with their expected outcome but stay out
 +    // of the frames, the mask bit of every packet put, and the cycles in
 +    // which the east link must carry no record
 +    bit left_out [key_t];
 +    bit mask_sent [STATIONS][int];
-+    int quiet_first;
-+    int quiet_last;
++    bit quiet [int];
 +
-     // throughput window, in crossings of the workload
++    // throughput window, in crossings of the workload from its cycle 0
++    bit throughput;
++    int window_base;
      int window_first;
      int window_last;
-@@ -41,6 +52,8 @@
+     int window_sent;
+@@ -35,16 +54,57 @@
+ 
+     function new(int seed);
+       super.new(32'h9e3779b9 ^ 32'(seed * 32'h85ebca6b));
++      start_state = random_state;
+       serial = 0;
+-      base = RESET_CYCLES + 1;
++      base = 0;
+       end_cycle = 0;
++      throughput = 0;
++      window_base = 0;
        window_first = 0;
        window_last = 0;
        window_sent = 0;
-+      quiet_first = 0;
-+      quiet_last = -1;
-       hold_reset(-base, RESET_CYCLES);
+-      hold_reset(-base, RESET_CYCLES);
      endfunction
  
-@@ -56,6 +69,14 @@
+-    function bit build(string test_name);
++    // scenarios separated by ':', one after the other
++    function bit build(string test_list);
++      int first;
++      first = 0;
++      for (int i = 0; i <= test_list.len(); i++)
++        if (i == test_list.len() || test_list[i] == ":") begin
++          if (i == first || !build_scenario(test_list.substr(first, i - 1)))
++            return 0;
++          first = i + 1;
++        end
++      return 1;
++    endfunction
++
++    // Every scenario starts with a reset of its own and from the generator's
++    // start value, so it draws the same traffic as in a run of its own.
++    // Serial numbers go on, so that no two candidates of a run share a key.
++    function void start_scenario(string name);
++      scenario_name.push_back(name);
++      scenario_first.push_back(end_cycle);
++      base = end_cycle + RESET_CYCLES + 1;
++      end_cycle = base;
++      random_state = start_state;
++      foreach (recent[link])
++        recent[link].delete();
++      hold_reset(-RESET_CYCLES - 1, RESET_CYCLES);
++    endfunction
++
++    function int scenario_of(int cycle);
++      int index;
++      index = 0;
++      foreach (scenario_first[i])
++        if (scenario_first[i] <= cycle)
++          index = i;
++      return index;
++    endfunction
++
++    function bit build_scenario(string test_name);
++      int stated;
++      stated = expected.num();
++      start_scenario(test_name);
+       case (test_name)
+         "smoke":    test_smoke();
+         "random":   test_random();
+@@ -56,8 +116,18 @@
          "config":   test_config();
          "rules":    test_rules();
          "order":    test_order();
@@ -46,10 +110,23 @@
 +        "mask_all":      test_mask_all();
 +        "mask_hold":     test_mask_hold();
 +        "mask_sender":   test_mask_sender();
++        "mask_toggle":   test_mask_toggle();
          default:    return 0;
        endcase
++      scenario_stated.push_back(expected.num() - stated);
        return 1;
-@@ -107,12 +128,40 @@
+     endfunction
+ 
+@@ -76,6 +146,8 @@
+     function word_t candidate(int quality);
+       word_t word;
+       serial++;
++      if (serial >= 2**22)
++        $fatal(1, "serial numbers of candidates wrap, so their keys would repeat");
+       for (int i = 0; i < HITS; i++)
+         word[HIT_BITS*i +: HIT_BITS] = {1'b0, 11'(random_word())};
+       word[0] = 1'b0;
+@@ -107,27 +179,61 @@
        return word;
      endfunction
  
@@ -78,28 +155,41 @@
 +      word = '1;
 +      word[CFG_THRESHOLD_LSB +: 4] = 4'(threshold);
 +      word[CFG_ENABLE_BIT] = enable;
-+      return word;
-+    endfunction
-+
+       return word;
+     endfunction
+ 
+-    // schedule, with n counted from cycle 0 of the first reset
 +    // a candidate with hits on layers 0 upwards, all on one wire
 +    function word_t hits_candidate(int quality, int hits, int tube);
 +      word_t word;
 +      word = empty_candidate(quality);
 +      for (int layer = 0; layer < hits; layer++)
 +        word = with_hit(word, layer, layer, tube);
-       return word;
-     endfunction
- 
-@@ -123,6 +172,8 @@
++      return word;
++    endfunction
++
++    // schedule, with n counted from cycle 0 of the scenario's first reset
+     function void put(int link, int n, word_t word);
+       longint slot_key;
+       slot_key = (longint'(base) + longint'(n)) * STATIONS + longint'(link);
++      if (base + n < scenario_first[$])
++        $fatal(1, "a word on link %0d in cycle %0d, before the scenario's reset", link, n);
        if (schedule.exists(slot_key))
          $fatal(1, "two words scheduled on link %0d in cycle %0d", link, n);
        schedule[slot_key] = word;
 +      if (word[0])
-+        mask_sent[link][n] = word[PACKET_MASK];
++        mask_sent[link][base + n] = word[PACKET_MASK];
        if (base + n + DRAIN_CYCLES > end_cycle)
          end_cycle = base + n + DRAIN_CYCLES;
      endfunction
-@@ -136,6 +187,35 @@
+ 
+     function void expect_outcome(int link, word_t word, int outcome);
++      if (expected.exists(key_of(link, word)))
++        $fatal(1, "outcome of candidate %h of link %0d stated twice", word[PARAM_LSB +: PARAM_BITS], link);
+       expected[key_of(link, word)] = outcome;
+     endfunction
+ 
+@@ -136,6 +242,38 @@
        expect_outcome(link, word, outcome);
      endfunction
  
@@ -116,13 +206,16 @@
 +      return schedule.exists((longint'(base) + longint'(n)) * STATIONS + longint'(link));
 +    endfunction
 +
-+    // mask of a link after the packets put up to cycle n, for runs without a
-+    // reset after the first
++    // mask of a link after the scenario's packets up to cycle n, for
++    // scenarios without a reset after their first
 +    function bit mask_in_effect(int link, int n);
 +      bit mask;
++      foreach (reset_low[c])
++        if (c >= base && c <= base + n)
++          $fatal(1, "mask of link %0d asked for across a reset", link);
 +      mask = 1'b0;
 +      foreach (mask_sent[link][c])
-+        if (c <= n)
++        if (c >= base && c <= base + n)
 +          mask = mask_sent[link][c];
 +      return mask;
 +    endfunction
@@ -135,7 +228,18 @@
      function void hold_reset(int n, int cycles);
        for (int i = 0; i < cycles; i++)
          reset_low[base + n + i] = 1;
-@@ -996,6 +1076,263 @@
+@@ -280,6 +418,10 @@
+           if (2 * SLOTS >= WINDOW)
+             expect_outcome(link, word, MUST_SURVIVE);
+         end
++      if (throughput)
++        $fatal(1, "a second workload in one run, which has a single throughput window");
++      throughput = 1;
++      window_base = base;
+       window_first = first / CROSSING_CYCLES + 12;
+       window_last = last / CROSSING_CYCLES - 12;
+       for (int link = 0; link < STATIONS; link++)
+@@ -996,6 +1138,282 @@
        end
      endfunction
  
@@ -332,6 +436,8 @@
 +    function void test_mask_all();
 +      int hidden_first;
 +      int hidden_last;
++      int quiet_first;
++      int quiet_last;
 +      for (int link = 0; link < STATIONS; link++) begin
 +        put(link, 0, mask_packet(0, 1, 0));
 +        put(link, 151 - (link & 1), mask_packet(0, 1, 1));
@@ -347,6 +453,8 @@
 +      hidden_last = 450 - 54 - 1;
 +      quiet_first = base + CROSSING_CYCLES * ((hidden_first + CROSSING_CYCLES - 1) / CROSSING_CYCLES) + END_TO_END_CYCLES;
 +      quiet_last = base + CROSSING_CYCLES * ((hidden_last + 1) / CROSSING_CYCLES - 1) + END_TO_END_CYCLES + FRAME_BEATS - 1;
++      for (int c = quiet_first; c <= quiet_last; c++)
++        quiet[c] = 1;
 +    endfunction
 +
 +    // A station masked and unmasked within the window of X, which is left
@@ -396,19 +504,86 @@
 +            send_checked(link, n, hits_candidate(random_below(16), 3, n % 128), 3);
 +    endfunction
 +
++    // every link at full rate, with the mask set or cleared at random in the
++    // cycles between candidates, so that kept and left-out survivors of a
++    // station follow each other two cycles apart in every arrival phase
++    function void test_mask_toggle();
++      for (int link = 0; link < STATIONS; link++) begin
++        put(link, 0, mask_packet(0, 1, 0));
++        for (int n = 3 + (link & 1); n < 900; n += 2)
++          if (random_below(3) == 0)
++            put(link, n, mask_packet(0, 1, random_below(2)));
++      end
++      for (int link = 0; link < STATIONS; link++)
++        for (int n = 2 + (link & 1); n < 900; n += 2)
++          send_checked(link, n, random_candidate(link, 48), MUST_SURVIVE);
++    endfunction
++
    endclass
  
  endpackage
-@@ -1120,6 +1457,8 @@
+@@ -1033,10 +1451,12 @@
+   bit in_reset;
+   bit rst_n_before;
+ 
+-  // candidates entered and survivors seen
++  // candidates entered and survivors seen, in the run and in each scenario
+   int entry_cycle [key_t];
++  bit entered_before [key_t];
+   int observed [key_t];
+   int survivors_seen;
++  int scenario_seen [int];
+   int end_to_end_min;
+   int end_to_end_max;
+ 
+@@ -1089,10 +1509,11 @@
+       if (survivors_seen == 0 || end_to_end > end_to_end_max)
+         end_to_end_max = end_to_end;
+       survivors_seen++;
++      scenario_seen[stimulus.scenario_of(entered)]++;
+       observed[key] = int'(record[39:36]);
+ 
+-      if ((entered - epoch_start) / CROSSING_CYCLES >= stimulus.window_first
+-          && (entered - epoch_start) / CROSSING_CYCLES < stimulus.window_last)
++      if ((entered - stimulus.window_base) / CROSSING_CYCLES >= stimulus.window_first
++          && (entered - stimulus.window_base) / CROSSING_CYCLES < stimulus.window_last)
+         window_seen++;
+     end
+   endtask
+@@ -1111,6 +1532,7 @@
+     bit reset_now;
+     bit test_now;
+     bit held;
++    key_t key;
+ 
+     if (failed)
+       return;
+@@ -1120,6 +1542,8 @@
                       beat_text(wanted[EAST_BITS], wanted[EAST_BITS-1:0]), beat_text(east_frame, east_data)));
      if (model.fault != "")
        fail($sformatf("cycle %0d: reference model: %s", cycle, model.fault));
-+    if (cycle >= stimulus.quiet_first && cycle <= stimulus.quiet_last && east_data !== '0)
++    if (stimulus.quiet.exists(cycle) && east_data !== '0)
 +      fail($sformatf("cycle %0d: a record on the east link while every station is masked", cycle));
  
      // frame beats
      if (east_frame === 1'b1 && !in_reset) begin
-@@ -1174,10 +1513,43 @@
+@@ -1149,8 +1573,13 @@
+         data[link] = stimulus.schedule[slot_key];
+       west_valid[link] = valid[link];
+       west_data[link] = data[link];
+-      if (valid[link] && !held && !data[link][0])
+-        entry_cycle[stimulus.key_of(link, data[link])] = cycle;
++      if (valid[link] && !held && !data[link][0]) begin
++        key = stimulus.key_of(link, data[link]);
++        if (entered_before.exists(key))
++          fail($sformatf("cycle %0d: candidate %h of station %0d sent a second time in the run", cycle, key[35:0], link));
++        entered_before[key] = 1;
++        entry_cycle[key] = cycle;
++      end
+     end
+     rst_n = !reset_now;
+     test_mode = test_now;
+@@ -1174,10 +1603,43 @@
  
    task automatic finish_run();
      int misses;
@@ -452,19 +627,39 @@
        if (outcome == MUST_DROP && observed.exists(key)) begin
          $display("candidate %h of station %0d survived with %0d hits, expected to be dropped",
                   key[35:0], key[37:36], observed[key]);
-@@ -1196,6 +1568,9 @@
+@@ -1196,9 +1658,16 @@
  
      $display("run %s seed %0d: %0d cycles, %0d candidates accepted by the model, %0d survivors seen, %0d outcomes checked",
               test_name, seed, cycle, model.accepted, survivors_seen, stimulus.expected.num());
++    foreach (stimulus.scenario_name[i])
++      $display("scenario %s: cycles %0d to %0d, %0d outcomes stated, %0d survivors seen", stimulus.scenario_name[i],
++               stimulus.scenario_first[i], i + 1 < stimulus.scenario_first.size() ? stimulus.scenario_first[i + 1] - 1 : cycle - 1,
++               stimulus.scenario_stated[i], scenario_seen.exists(i) ? scenario_seen[i] : 0);
 +    if (stimulus.left_out.num() > 0)
 +      $display("run %s: %0d survivors stated as left out by the mask, %0d left out by the model, %0d stated as kept",
 +               test_name, stimulus.left_out.num(), model_left_out.num(), kept);
      if (survivors_seen > 0)
        $display("FIGURE end_to_end_cycles %0d", end_to_end_min);
-     if (test_name == "workload") begin
+-    if (test_name == "workload") begin
++    if (stimulus.throughput) begin
+       real seconds;
+       seconds = (stimulus.window_last - stimulus.window_first) * CROSSING_CYCLES * period_ns * 1.0e-9;
+       $display("FIGURE throughput_mcps %.2f", window_seen / seconds / 1.0e6);
+@@ -1210,8 +1679,9 @@
+ 
+     if (misses > 0)
+       fail($sformatf("%0d directed outcomes missed", misses));
+-    if (survivors_seen == 0)
+-      fail("no survivor seen, so the run checked nothing");
++    foreach (stimulus.scenario_name[i])
++      if (!scenario_seen.exists(i))
++        fail($sformatf("no survivor seen in %s, so it checked nothing", stimulus.scenario_name[i]));
+     if (end_to_end_min != END_TO_END_CYCLES || end_to_end_max != END_TO_END_CYCLES)
+       fail($sformatf("end-to-end latency %0d to %0d cycles, expected %0d", end_to_end_min, end_to_end_max, END_TO_END_CYCLES));
+     if (!failed)
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
-@@ -66,13 +66,30 @@
+@@ -66,13 +66,54 @@
  
  # Each fault is planted in a copy of the reference model, the latency testbench
  # or an RTL file under build/, and at least one run must fail on it.
@@ -485,7 +680,8 @@
 +
 +# Faults in the bench's own statements, where the model and the design still
 +# agree, show that the stated outcomes and the empty frames are checked.
-+TB_BENCH_FAULTS := stated_boundary stated_left_out quiet_early
++TB_BENCH_FAULTS := stated_boundary stated_left_out quiet_early scenario_seen scenario_reset mask_relative key_repeat \
++  serial_wrap word_early mask_across_reset
 +TB_FAULT.stated_boundary := s/offset <= 54 ? mask : !mask/offset <= 53 ? mask : !mask/
 +TB_FAULT_FILE.stated_boundary := tb/hsa_top_tb.sv
 +TB_FAULT.stated_left_out := s/if (hidden)$$/if (hidden \&\& link == 3)/
@@ -493,10 +689,33 @@
 +TB_FAULT.quiet_early := s/hidden_first = 151 - 54;/hidden_first = 151 - 57;/
 +TB_FAULT_FILE.quiet_early := tb/hsa_top_tb.sv
 +
++# Faults in the bookkeeping of several scenarios in one run: survivors counted
++# for the first scenario only, no reset between scenarios, masks keyed by the
++# scenario's own cycle as in a run of one scenario, keys of candidates that
++# repeat, and the guards on serial numbers, words ahead of a scenario's reset
++# and a mask asked for across a reset.
++TB_FAULT.scenario_seen := s/          index = i;/          index = 0;/
++TB_FAULT_FILE.scenario_seen := tb/hsa_top_tb.sv
++TB_FAULT.scenario_reset := s/      hold_reset(-RESET_CYCLES - 1, RESET_CYCLES);/      if (scenario_first.size() == 1) hold_reset(-RESET_CYCLES - 1, RESET_CYCLES);/
++TB_FAULT_FILE.scenario_reset := tb/hsa_top_tb.sv
++TB_FAULT.mask_relative := s/mask_sent\[link\]\[base + n\] = /mask_sent[link][n] = /;/foreach (mask_sent/,+1s/c >= base \&\& c <= base + n/c <= n/
++TB_FAULT_FILE.mask_relative := tb/hsa_top_tb.sv
++TB_FAULT.key_repeat := s/      serial++;/      serial = 1;/
++TB_FAULT_FILE.key_repeat := tb/hsa_top_tb.sv
++TB_FAULT.serial_wrap := s/serial >= 2\*\*22/serial >= 2**10/
++TB_FAULT_FILE.serial_wrap := tb/hsa_top_tb.sv
++TB_FAULT.word_early := s/put(0, -2, mask_packet(4, 1, 1));/put(0, -6, mask_packet(4, 1, 1));/
++TB_FAULT_FILE.word_early := tb/hsa_top_tb.sv
++TB_FAULT.mask_across_reset := s/      put(1, 450, mask_packet(0, 1, 0));/      put(1, 450, mask_packet(0, 1, 0));\n      hold_reset(600, 2);/
++TB_FAULT_FILE.mask_across_reset := tb/hsa_top_tb.sv
++
++# lists of scenarios that the bench must refuse
++TB_BAD_LISTS := +test=workload:workload +test=abc::order +test=abc:none
++
  TB_FAULT.latency := s/EVEN_LATENCY = 5/EVEN_LATENCY = 4/
  TB_FAULT.test_mode := s/assign reset_n = reset_sampled_n | test_mode;/assign reset_n = reset_sampled_n;/
  TB_FAULT_FILE.test_mode := rtl/hsa_top.sv
-@@ -100,7 +117,7 @@
+@@ -100,7 +141,7 @@
  	@! cmp -s $(call tb_planted,$(1),$(2)) $(2) || { echo "fault $(1): nothing planted"; exit 1; }
  endef
  
@@ -505,15 +724,28 @@
  $(TB)/fault/%/V$(TB_TOP): $(TB_RTL) $(TB_BENCH) $(TB_SHARED)
  	$(call tb_plant,$*,$(call tb_fault_file,$*))
  	$(call tb_build,$(@D),$(TB_TOP),$(if $(TB_FAULT_FILE.$*),--no-assert) $(patsubst $(call tb_fault_file,$*),$(call tb_planted,$*,$(call tb_fault_file,$*)),$(TB_RTL) $(TB_BENCH)))
-@@ -120,9 +137,9 @@
+@@ -120,9 +161,22 @@
  	  fi; \
  	done;
  
 -bench-fault: $(foreach fault,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
-+bench-fault: $(foreach fault,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS) $(TB_BENCH_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) $(TB)/fault/latency/Vhsa_latency_tb
++# the same for each bad list of scenarios on the bench as it is
++tb_refuse = mkdir -p $(TB)/fault/lists; \
++	for list in $(1); do \
++	  if tb/runs.sh $(TB)/fault/lists $(TB_PERIOD) "$$list" $(TB)/verilator/V$(TB_TOP) > $(TB)/fault/lists/runs.txt; then \
++	    missed=$$((missed + 1)); echo "missed  $$list: the run passed"; \
++	  else \
++	    caught=$$((caught + 1)); \
++	    echo "caught  $$list: $$(grep -m 1 '^FAIL' $(TB)/fault/lists/runs.txt | cut -c 7-)"; \
++	  fi; \
++	done;
++
++bench-fault: $(foreach fault,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS) $(TB_BENCH_FAULTS),$(TB)/fault/$(fault)/V$(TB_TOP)) \
++  $(TB)/fault/latency/Vhsa_latency_tb $(TB)/verilator/V$(TB_TOP)
  	@caught=0; missed=0; \
 -	$(call tb_catch,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS),V$(TB_TOP),$(TB_RUNS)) \
 +	$(call tb_catch,$(TB_MODEL_FAULTS) $(TB_RTL_FAULTS) $(TB_BENCH_FAULTS),V$(TB_TOP),$(TB_RUNS)) \
++	$(call tb_refuse,$(TB_BAD_LISTS)) \
  	$(call tb_catch,latency,Vhsa_latency_tb,+test=latency) \
  	echo "$$caught caught, $$missed missed"; \
  	[ $$missed -eq 0 ]

@@ -1,6 +1,5 @@
-diff -ru a/tb/tb.mk b/tb/tb.mk
---- a/tb/tb.mk	2026-12-21 22:30:56.940363250 +0000
-+++ b/tb/tb.mk	2026-12-21 22:30:57.174864935 +0000
+--- a/tb/tb.mk
++++ b/tb/tb.mk
 @@ -67,7 +67,8 @@
  # Each fault is planted in a copy of the reference model, the latency testbench
  # or an RTL file under build/, and at least one run must fail on it.
@@ -11,12 +10,13 @@ diff -ru a/tb/tb.mk b/tb/tb.mk
  TB_FAULT.tie := s/holder.quality >= challenger.quality/holder.quality > challenger.quality/
  TB_FAULT.window := s/now - holder.arrival < WINDOW/now - holder.arrival < WINDOW - 1/
  TB_FAULT.two_cycle := s/last_accepted\[s\] == now - 1/last_accepted[s] == now - 2/
-@@ -90,6 +91,22 @@
- TB_FAULT.quiet_early := s/hidden_first = 151 - 54;/hidden_first = 151 - 57;/
- TB_FAULT_FILE.quiet_early := tb/hsa_top_tb.sv
+@@ -114,6 +115,29 @@
+ # lists of scenarios that the bench must refuse
+ TB_BAD_LISTS := +test=workload:workload +test=abc::order +test=abc:none
  
 +# Mask faults in the RTL, each a mutant of a line that the ECO changed.
-+TB_FAULT.rtl_mask_reset := s/      mask <= '0;/      mask <= '1;/
++# \x27 is a single quote, which the quoted sed expression cannot hold
++TB_FAULT.rtl_mask_reset := s/      mask <= \x270;/      mask <= \x271;/
 +TB_FAULT_FILE.rtl_mask_reset := rtl/hsa_config.sv
 +TB_FAULT.rtl_mask_sticky := s/mask\[s\] <= packet_mask\[s\];/mask[s] <= packet_mask[s] | mask[s];/
 +TB_FAULT_FILE.rtl_mask_sticky := rtl/hsa_config.sv
@@ -24,6 +24,12 @@ diff -ru a/tb/tb.mk b/tb/tb.mk
 +TB_FAULT_FILE.rtl_mask_bit := rtl/hsa_pkg.sv
 +TB_FAULT.rtl_mask_ignored := s/assign kept = surv_valid & ~mask;/assign kept = surv_valid;/
 +TB_FAULT_FILE.rtl_mask_ignored := rtl/hsa_frame.sv
++# rtl_mask_gate passes every run, the random toggling of mask_toggle included,
++# and stays listed as a miss. It changes only whether the survivor register
++# loads a record that the mask leaves out, while arrived still follows kept.
++# A port shows it only if that register is read before the station's next
++# survivor loads over it, at least two cycles later, and no run has found such
++# a read in any arrival phase.
 +TB_FAULT.rtl_mask_gate := s/\.enable      (kept\[s\]),/.enable      (surv_valid[s]),/
 +TB_FAULT_FILE.rtl_mask_gate := rtl/hsa_frame.sv
 +TB_FAULT.rtl_mask_valid := s/arrived <= kept;/arrived <= surv_valid;/
