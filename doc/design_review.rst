@@ -96,7 +96,7 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - A sender that sets every unused bit, which release 1.1 allows, masks its station in release 1.2 and loses every survivor without an error. A mask packet at cycle 200 removes the survivor of a candidate of cycle 150, while the interface said that a packet applies to no candidate before it, so a model written from that sentence disagrees with the RTL.
      - medium
      - The change is declared incompatible for such senders in the interface, the integration notes and the README. The mask has its own timing rule, the last packet at or before a+54, and the rule of no candidate before the packet stays for threshold and enable (interface, Station mask).
-     - patched testbench runs ``mask_boundary`` (packets at a+50 to a+58 for every arrival phase), ``mask_pair`` and ``mask_sender``
+     - the patched testbench's scenarios ``mask_boundary`` (packets at a+50 to a+58 for every arrival phase), ``mask_pair`` and ``mask_sender``, in its last two runs
    * - E4
      - The frame builder's core is at 107% of detailed-routing capacity at global route at release 1.1, and trials of density, strip width and pins gave 102% to 112%. Spares and the four mask nets placed there would make it worse.
      - medium

@@ -457,6 +457,143 @@ Every fault was caught in both seeds, and the short run and the missing log fail
 
 The lockstep run does not cover scan shift, ``scan_in``, ``scan_out`` and ``test_mode``, which are held at 0, nor unknown values, since the simulation has two states and registers and memories start from 0 or from random values. It cannot reach the slot check, which never refuses a candidate with 24 slots, and it compares neither the partition ports nor the netlists. Its coverage is statistical, and the stimulus goals are counted over all links of a run, not for each station. It needs the commit of release 1.0 in the clone, and fails at reading it from a shallow clone. ``make signoff`` runs it, and CI does not.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, the testbench and the reference model of release 1.1 for its base, so every result of release 1.1 above stands for the base. The station mask (Ettringite-HSA interface, Station mask) is made as an ECO, and its RTL, reference model, testbench and check changes are patches in ``eco/`` that make applies to a copy under ``build/eco``. The patched testbench was written from the interface document, apart from the RTL patch. ``make eco-bench`` runs it on the patched RTL, the CI runs the sign-off command's design and bench checks on it (``make eco-signoff-rtl``), and the sign-off run of the ECO'd top runs it on the RTL, on the ECO's netlist and for coverage and mutants.
+
+The patched reference model reads the mask from bit 17 of a packet, clears it in reset, and leaves a survivor of a candidate of cycle a out of its frame when the station's mask after the packets of cycle a+54 is 1. It keeps a list of the survivors it left out, so that the bench can check them.
+
+Mask scenarios
+~~~~~~~~~~~~~~
+
+The scenarios of release 1.2 drive configuration packets with the mask bit. Every other packet of the bench has bit 17 at 0 and its remaining bits random, so the earlier scenarios keep their intent. Each directed candidate of a mask scenario is stated as dropped, as kept with its owned-hit count, or as left out with its count. A left-out candidate must not appear on the east link, and the model must list it among the survivors that the mask kept out of their frames, with the stated count. A run also fails when the model leaves out a survivor that no scenario stated as left out, which holds the earlier scenarios to mask 0. Unless a row says otherwise, every link sends threshold 0, enable 1 and mask 0 in the scenario's cycle 0, and the hits of every candidate are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Scenario
+     - Checks
+     - Covers
+   * - ``mask_reset``
+     - Mask packets in the first reset (link 0) and in the cycle in which ``rst_n`` is first high (link 1) are ignored, so candidates every five cycles on all links at the reset threshold 4 are kept. Links 0, 1 and 3 are masked at cycles 121 to 124, and link 2 in the cycle before a three-cycle reset at cycle 300 in mid-traffic. After that reset every mask is 0, a mask packet in the release cycle (link 3) is ignored, and a mask packet 101 cycles after cycle 0 hides link 0 alone. Candidates whose frame would end after the reset starts must be dropped (137 left out, 248 kept).
+     - Reset, Station mask
+   * - ``mask_stations``
+     - Each station masked alone for 100 cycles in turn, then stations 0 and 2 from cycle 760 to 840 and stations 1 and 3 from 800 to 880, with a candidate every seven cycles on every link. Only the masked stations lose survivors (100 left out, 409 kept).
+     - Station mask
+   * - ``mask_boundary``
+     - 54 cases on every link, each a candidate and a packet 50 to 58 cycles after it that sets the mask, the next case clearing it, so that every offset meets candidates of every arrival phase in both directions. A survivor follows its own case's packet at offsets up to 54 and the previous case's packet from 55 on (108 left out, 108 kept).
+     - Station mask, E3
+   * - ``mask_pair``
+     - Two candidates of one station in one crossing (phases 0 and 2) and a packet 53 to 57 cycles after the first, setting or clearing the mask, 20 cases on every link. At 55 and 56 the two survivors are treated differently. All links use the same crossings and quality 7, so the records that remain must close up in phase and station order (77 left out, 83 kept).
+     - Station mask, East link and frames
+   * - ``mask_config``
+     - Mask 1 with threshold 3 in one packet and later mask 0 with threshold 1 (link 0). Mask 1 with enable 0, then with enable 1 (link 1): the refused candidate takes no hit, a masked candidate keeps its hit against a later kept one, and a packet with enable 0 and mask 0 in exactly the a+54 cycle of a candidate keeps it. A threshold change that keeps the mask (link 2) and packets in four consecutive cycles, of which the last decides (link 3). Threshold and enable still apply from the cycle after the packet (15 left out, 12 kept, 7 dropped).
+     - Configuration packet, Station mask
+   * - ``mask_all``
+     - Every link at full rate with ghosts, every station masked from cycle 150 to 450. Every beat of the frames of crossings 33 to 131 must be zero while the candidates are still accepted and survive (600 left out, 796 kept).
+     - Station mask
+   * - ``mask_hold``
+     - The station is masked and unmasked within the window of X (quality 9), which is left out. X displaces W from one hit and keeps another against Y (quality 3), and Z (quality 12) takes that hit from X. The mask is set at x+40 and cleared at x+56, or set at x-20, before X arrives, and cleared at x+55. At threshold 1, W survives with 2 hits, Y with 1, Z with 2 and X with 1. Six cases on every link cover X in every phase (36 left out, 60 kept).
+     - Station mask, Hit ownership
+   * - ``mask_sender``
+     - Links 1 and 3 send packets with every bit set outside threshold and enable, as a sender of release 1.1 may, and lose every survivor until a packet with mask 0 (89 left out, 468 kept).
+     - Station mask, E3
+   * - ``mask_toggle``
+     - Every link at full rate, with the mask set or cleared at random between candidates, so that kept and left-out survivors of one station follow each other two cycles apart in every phase.
+     - Station mask
+
+The scenarios ``mask_stations``, ``mask_all``, ``mask_sender`` and ``mask_toggle`` state each candidate from the bench's own list of the packets it sent, as kept or left out by the last packet at or before a+54. The others state each outcome by hand. ``mask_all`` also checks that ``east_data`` is zero in every cycle of the empty frames. Every mask scenario fails when the mask is ignored.
+
+Runs of the patched bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command allows twelve runs, so a run of the patched bench lists its scenarios separated by ``:``. Every scenario after the first starts with a reset of four cycles that the bench drives, and from the generator's start value, so it draws the same traffic and states the same outcomes as in a run of its own. Serial numbers of candidates go on across the scenarios of a run, so no two candidates share a key, and masks, the empty-frame cycles and the throughput window are kept by absolute cycle. A scenario that sees no survivor fails its run.
+
+=============================================================  =========================================
+Plusargs                                                       Scenarios
+=============================================================  =========================================
+``+test=smoke``, ``+test=workload``, ``+test=random +seed=N``  as in the base bench, one scenario each
+(N = 1 to 3), ``+test=hotspot``, ``+test=window``
+``+test=abc:order``                                            ``abc``, ``order``
+``+test=reset:mask_reset``                                     ``reset``, ``mask_reset``
+``+test=config:rules``                                         ``config``, ``rules``
+``+test=mask_stations:mask_boundary:mask_pair:mask_config``    four mask scenarios
+``+test=mask_all:mask_hold:mask_sender:mask_toggle``           four mask scenarios
+=============================================================  =========================================
+
+All twelve runs take about 5 s together in the simulator on the patched RTL.
+
+Faults of the patched bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C build/eco/src BUILD=build bench-fault`` plants the faults of the base bench and the faults below in the patched copy. The faults in the bench's own statements and bookkeeping change the bench while the model and the design still agree, which shows that the stated outcomes, the empty frames and the run structure are checked. Three bad scenario lists (``workload:workload``, ``abc::order`` and ``abc:none``) must be refused.
+
+=====================  ===================================  ===================================================
+Fault                  Planted in                           Change
+=====================  ===================================  ===================================================
+mask_early             reference model                      the last packet at or before a+53 decides
+mask_late              reference model                      the last packet at or before a+55 decides
+mask_ignored           reference model                      the mask bit of a packet is ignored
+mask_acceptance        reference model                      the mask in effect at acceptance decides
+mask_reset             reference model                      the mask keeps its value through a reset
+mask_station           reference model                      station s follows the mask of station s xor 1
+stated_boundary        ``hsa_top_tb``                       ``mask_boundary`` states a+53 as the last cycle
+stated_left_out        ``hsa_top_tb``                       only the left-out candidates of link 3 are stated
+quiet_early            ``hsa_top_tb``                       the empty frames of ``mask_all`` start a crossing
+                                                            early
+scenario_seen,         ``hsa_top_tb``                       the per-scenario survivor check, the reset between
+scenario_reset,                                             scenarios, masks kept by absolute cycle, unique
+mask_relative,                                              keys, the serial's range, words before a scenario's
+key_repeat,                                                 reset and masks read across a reset, each weakened
+serial_wrap,
+word_early,
+mask_across_reset
+=====================  ===================================  ===================================================
+
+RTL faults of the mask
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below is a mutant of a line that the RTL patch changed, planted in the patched copy by ``make -C build/eco/src BUILD=build bench-fault`` together with the faults above.
+
+================  ==============  =========================================================  ===========================================
+Fault             Planted in      Change                                                     Caught by
+================  ==============  =========================================================  ===========================================
+rtl_mask_reset    ``hsa_config``  the mask registers reset to 1                              ``smoke``, ``random``, ``reset:mask_reset``
+rtl_mask_sticky   ``hsa_config``  a packet with mask 0 cannot clear the mask                 both runs of four mask scenarios
+rtl_mask_bit      ``hsa_pkg``     the mask read from bit 18                                  every run but ``smoke``
+rtl_mask_ignored  ``hsa_frame``   ``kept`` is ``surv_valid``, the mask ignored               ``reset:mask_reset``, both mask runs
+rtl_mask_valid    ``hsa_frame``   the input register's valid bit takes ``surv_valid``        ``reset:mask_reset``, both mask runs
+rtl_mask_late     ``hsa_frame``   the mask registered once more, so a+55 decides             the run of ``mask_boundary``
+rtl_mask_gate     ``hsa_frame``   the input register's clock gate enabled by ``surv_valid``  none (listed miss, below)
+================  ==============  =========================================================  ===========================================
+
+The last of them, rtl_mask_gate, passes every run and stays in the list as a miss, so ``bench-fault`` of the patched copy ends with 39 caught and 1 missed (``signoff/pending``). No stimulus at the ports can show it. With the fault the input register also loads survivors that the mask leaves out, but their valid bit stays 0. A kept survivor of arrival phase 0 is written to its frame position from the register in the next cycle, and one of phase 2 in the cycle it is loaded. A survivor that the mask leaves out can only reach the register two cycles after a kept one of the same station, because of the two-cycle rule, so it never overwrites data that is still to be written. The scenario ``mask_toggle`` was added to try it, with kept and left-out survivors two cycles apart in every phase at full rate, and the fault survived it too. It changes only the register's power.
+
+Mutants of the ECO's sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of the ECO'd top draws its mutants from the patched RTL and runs them against the patched bench. Of 30 mutants drawn over all modules, 27 were caught (bar 26) and 3 survived, and two more, one proved equivalent and one set aside by rule, were redrawn. Of 20 in control logic, 19 were caught (bar 14) and 1 survived, and one more was set aside and redrawn. The survivors are top 11, 16, 27 and 91, the same changes as in the base top's run and argued in Release 1.1 above. Two drawn mutants fall in the code of the patch: ``packet_valid`` inverted as the condition of the configuration registers' load (number 7, caught by ``smoke``) and ``packet_valid[1]`` stuck at 0 in the load of ``u_config.mask`` (number 92, caught by the run of ``mask_config``).
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ===========================================================
+Target                                 Result on the patched RTL
+=====================================  ===========================================================
+``make eco-bench``                     12 passed, 0 failed, throughput 240.50 M/s, end-to-end 69
+                                       cycles in every run
+``bench-4state`` (patched copy)        12 passed, 0 failed
+``bench-fault`` (patched copy)         39 caught, 1 missed (rtl_mask_gate)
+``make eco-xcheck``                    passed, 16 survivors, no unknown control value after reset,
+                                       the mask registers probed
+``make eco-latency``                   passed, 5 and 6 cycles in every bank, end-to-end 69
+sign-off of the ECO'd top              bench, gate-level simulation on the ECO's netlist, coverage
+                                       and mutants passed (``runs/signoff_top_eco.txt``)
+=====================================  ===========================================================
+
+
 Not checked
 -----------
 
