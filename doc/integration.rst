@@ -5,7 +5,7 @@ Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 u
 
 The figures below belong to the layouts of release 1.2, run station-8 (commit c493811) of the partition and run top-11-eco (commit 0a04522) of the top. Release 1.2 is release 1.1's RTL rebuilt on all layers with spare cells in both levels (runs station-8 and top-11, commit c493811), with one functional change, the station mask, made in metal on the routed top-11 (run top-11-eco). A figure from another run names it.
 
-The whole sign-off runs of station-8 and top-11 passed. The sign-off run of top-11-eco passed every check but one item of its design check, which counts 20 testbench runs against a limit of 12, because the eight station mask runs were added to the bench.
+The whole sign-off runs of station-8, top-11 and top-11-eco passed, the last with its frozen check of a change in metal only.
 
 Pins and routing
 ----------------
@@ -163,7 +163,7 @@ Ports of ``hsa_station``                               Direction  func, ns     s
 
 Minimum delays are 0 ns, except on ``surv_valid`` and ``surv_data``, whose minimum output delay is -0.15 ns in both modes, so the partition holds its survivors 0.15 ns past its mean clock arrival. This budget was added because flat timing with the smaller clock tree of release 1.1 found the top capturing survivors up to 0.02 ns after a copy's mean clock arrival, where the partition assumed -0.03 ns.
 
-In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``make eco-checks``, top-11-eco with station-8, each level extracted at the corner's RC) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``make eco-checks``, top-11-eco with station-8, each level extracted at the corner's RC, ``runs/flat_timing_top.txt``) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
 =====  ======  ============================  ============================  ============================  ============================
 Mode   Corner  Input late                    Output late                   Input early                   Output early

@@ -47,16 +47,16 @@ The ECO was run on top-10 and again on top-11 before the base was signed off. Bo
 Spares used
 -----------
 
-======================  ========================  ==============  ========================================
-Use, each station s     Spare (station 0)         Place (um)      Group
-======================  ========================  ==============  ========================================
-mask register           ``spare_w0_sdfrbp_1_0``   39.8, 3,224.3   beside ``u_link0``'s input register
-load mux                ``spare_w0_mux2_1_3``     65.8, 3,224.3   same
-first repeater          ``spare_w0_buf_8_2``      59.5, 3,224.3   same
-channel repeater        ``spare_c0b_buf_8_2``     787.2, 2,789.6  channel south of ``u_station0``, middle
-AND gate                ``spare_e0_and2_1_6``     1,469.8, 3,205  beside ``u_station0``'s survivor pins
-diode on the pin net    ``spare_e0_antennanp_11`` 1,482.2, 3,205  same
-======================  ========================  ==============  ========================================
+====================  =========================  ================  =======================================
+Use, each station s   Spare (station 0)          Place (um)        Group
+====================  =========================  ================  =======================================
+mask register         ``spare_w0_sdfrbp_1_0``    39.8, 3,224.3     beside ``u_link0``'s input register
+load mux              ``spare_w0_mux2_1_3``      65.8, 3,224.3     same
+first repeater        ``spare_w0_buf_8_2``       59.5, 3,224.3     same
+channel repeater      ``spare_c0b_buf_8_2``      787.2, 2,789.6    channel south of ``u_station0``, middle
+AND gate              ``spare_e0_and2_1_6``      1,469.8, 3,205.4  beside ``u_station0``'s survivor pins
+diode on the pin net  ``spare_e0_antennanp_11``  1,482.2, 3,205.4  same
+====================  =========================  ================  =======================================
 
 Stations 1 to 3 use the same cells of their own groups ``w1`` to ``w3`` and ``e1`` to ``e3``. The channel repeaters are ``c1b`` (station 1), ``c2b`` (station 2) and ``c2c`` (station 3, in the channel north of ``u_station3``, at three quarters of its length), since four stations share three channels. In all 24 spares are used: 4 flops, 4 muxes, 4 AND gates, 8 ``buf_8`` and 4 diodes. The mask register takes ``Q_N``, which is free, as the inverted mask, so no inverter is needed, and its ``Q`` stays on its scan chain.
 
@@ -120,7 +120,20 @@ Unbuffered, the slew of 2.9 ns would break the kit's limits, so the repeaters ar
 Sign-off and checks
 -------------------
 
-SIGNOFF_RESULT
+The whole sign-off run of the ECO'd top (``signoff/hsa_top_eco.toml``, ``runs/signoff_top_eco.txt``) gave ``SIGNOFF PASS`` with 31 checks passed. Its frozen check passed all ten items against top-11's final DEF, with 0 cells added, removed, resized or moved and 53 nets rerouted. Equivalence compared the ECO's netlist with the patched RTL synthesised (2,215 registers, the four mask registers among them), and the rtl check with the patched RTL itself. The patched bench ran on the RTL and on the ECO's netlist, and coverage and mutants were drawn from the patched RTL. Its first run failed the design check alone, because the patched bench had twenty runs where the command allows twelve. The bench now runs its scenarios in twelve runs (Ettringite-HSA verification, Release 1.2), and the second run passed whole.
+
+========================  ================  ================  ======================
+Figure (sign-off)         Base (top-11)     ECO (top-11-eco)  Goal or limit
+========================  ================  ================  ======================
+setup slack, slow         +2.640 ns         +2.627 ns         0 or better
+hold slack, fast          +0.054 ns         +0.053 ns         0 or better
+power, workload           66.90 mW          66.93 mW          at most 70.0 mW
+static drop, VDD          0.134%            0.134%            1.5%
+wire length               997,850 um        1,008,800 um      --
+cells added               --                0                 0
+========================  ================  ================  ======================
+
+On the ECO'd top with the base partitions, flat timing in both modes at both corners' RC met every budget in all four copies (setup +2.342 ns, hold +0.021 ns, thinnest budget margin 0.041 ns, ``flat_timing_top.txt``), the scan shift passed through all 19 chains with the mask registers on theirs (``scan_sim_top.txt``), the four-state reset check on the patched RTL found no unknown control value, the mask registers included (``xcheck.txt``), and the latency was 5 and 6 cycles in every bank and 69 end to end (``latency.txt``).
 
 What a larger change would need
 -------------------------------
