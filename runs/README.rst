@@ -78,7 +78,7 @@ Records of the runs that decided something:
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
 * ``rtl_freeze.rst``: the RTL freeze, its commit, the cell counts of both levels and the partition's placed utilization.
 * ``signoff_station.txt``: the report lines of the partition's latest whole sign-off run, on station-8, the base of release 1.2. Its first whole run, on station-3, failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
-* ``release_run.txt``: release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
+* ``release_run.txt``: release 1.2, ``make signoff`` as one job from a clean checkout of commit caaebe4 and then ``make handoff``: the base of both levels rebuilt to GDS with the timing of station-8 and top-11, the ECO applied with the figures of top-11-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the project's checks, the lockstep comparison and the hand-off check passed. Below it, release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
 * ``signoff_top.txt``: the report lines of the top's latest whole sign-off run, on top-11, the base of release 1.2. The first whole runs, on top-4, passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
 * ``signoff_top_eco.txt``: the report lines of the whole sign-off run of the ECO'd top, top-11-eco, with its frozen check against top-11. Its first run failed only the design check, because the patched bench had twenty runs where the command allows twelve; the bench was then arranged to run its scenarios in twelve runs.
 * ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).

@@ -71,3 +71,8 @@ top-6      99faa1c   185 / 0                100%        0              +2.743/+0
 Slack after routing is extracted at the corners' RC from station-4 on (capacitance 1.12 times nominal at the slow corner and 0.88 times at the fast one), and at nominal RC before, which accounts for most of the change in hold.
 
 Not done: the congestion map was read from the router's report and guides, and no picture of it was made, because the router draws none and OpenROAD's own global router, run on the same layout for a picture, found no overflow anywhere and so shows nothing of it.
+
+Release 1.2
+-----------
+
+With spare cells the top's first placement (top-10) left the frame builder's core at 111%, and the placer's routability aim of 85% of the router's capacity took it to 97% (top-11). The trials and the reason are in ``eco_mask.rst`` (The frame builder's core).
