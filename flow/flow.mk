@@ -68,6 +68,12 @@ $(STATION)/floorplan.odb: $(STATION)/floorplan.sha256
 	$(call run_stage,flow/floorplan.tcl,floorplan)
 station-floorplan: $(STATION)/floorplan.odb
 
+# The pin table was written from the floorplan of release 1.1 and is kept as committed.
+station-pin-table:
+	@test -n "$(PIN_DB)" || { echo "give PIN_DB, the database whose pins the table takes"; exit 1; }
+	PIN_DB=$(PIN_DB) PIN_TABLE=flow/station_pins.tsv $(PNR) flow/pin_table.tcl
+.PHONY: station-pin-table
+
 # placement and scan chains
 $(eval $(call layout_stage,station,$(STATION),place,floorplan,flow/place.tcl flow/spares.tcl flow/spares_station.tcl flow/scan_stitch.tcl,$(SESSION)))
 

@@ -1,4 +1,4 @@
-# usage: BUILD=... laypnr flow/pin_table.tcl with PIN_DB and PIN_TABLE set
+# usage: make station-pin-table PIN_DB=FLOORPLAN.odb
 # Writes every signal pin of a database with its layer and box in database units, in name order.
 read_db $::env(PIN_DB)
 set block [ord::get_db_block]
