@@ -6,7 +6,7 @@ Release 1.2 adds the station mask (Ettringite-HSA interface, Station mask) as a 
 Base
 ----
 
-The spare plan is in the Ettringite-HSA specification (Spare cells). The partition has 24 groups and the top 26, with 24 and 30 spare flops. The partition's chains grew from 960 to 966 flops and the top's from 737 to 747. Both bases were signed off whole before the ECO was made.
+The spare plan is in the Ettringite-HSA specification (Spare cells). The partition has 24 groups and the top 26, with 24 and 30 spare flops. The partition's chains grew from 960 to 966 flops and the top's from 737 to 747. Both bases were signed off whole before the ECO was made. Their equivalence and rtl checks proved every register and output of the RTL in the routed netlists with the spares aside, since in functional mode a spare flop feeds only the next flop's scan input and a spare gate drives nothing, and the CI's equivalence of the placed partition, spares included, passed as well.
 
 =========  ============================  ====================  ====================  =========
 Run        Setup, hold at GDS (ns)       Global route          Power (mW)            Sign-off
