@@ -1,4 +1,4 @@
-include = "signoff/hsa_station.limits.toml"
+include = ["signoff/hsa_station.limits.toml", "signoff/hsa_station_bist.limits.toml"]
 design = "designs/hsa_station.json"
 
 [files]

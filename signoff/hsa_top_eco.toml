@@ -1,4 +1,4 @@
-include = "signoff/hsa_top.limits.toml"
+include = ["signoff/hsa_top.limits.toml", "signoff/hsa_top_bist.limits.toml"]
 name = "hsa_top_eco"
 design = "build/eco/design.json"
 patience = 4
