@@ -45,6 +45,10 @@ Port                        Dir    Width  Function
 ``test_mode``               in     1      test mode (0 in functional mode)
 ``scan_in``                 in     19     scan chain inputs
 ``scan_out``                out    19     scan chain outputs
+``bist_start``              in     1      memory self-test start (release 1.3)
+``bist_done``               out    1      memory self-test done (release 1.3)
+``bist_fail``               out    4      memory self-test fail, bit s for station s
+                                          (release 1.3)
 ==========================  =====  =====  ===========================================
 
 Link word
@@ -180,6 +184,9 @@ Port               Dir    Width  Function
 ``test_mode``      in     1      test mode
 ``scan_in``        in     4      scan chain inputs
 ``scan_out``       out    4      scan chain outputs
+``bist_start``     in     1      memory self-test start, from the top's register, west edge
+``bist_done``      out    1      memory self-test done, east edge
+``bist_fail``      out    1      memory self-test fail of this station, east edge
 =================  =====  =====  ===========================================================
 
 A candidate at the west port of the top in cycle a is at the partition's ``cand_*`` pins in cycle a+1. ``cfg_threshold`` is sampled in the same cycle as the candidate. The partition applies the two-cycle rule and the slot check. Its survivor record is at ``surv_valid`` and ``surv_data`` in cycle a+56, one cycle at most for each candidate, and the frame builder places it in the frame of crossing a div 3.
@@ -223,7 +230,100 @@ A hit whose owner's window has closed       The next candidate takes it without 
 Scan and test
 -------------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` high the internal reset is held inactive. With ``scan_en`` high every scan flop shifts from its chain input, and clock gates are open. Chains 0 to 2 of ``scan_in`` and ``scan_out`` belong to the top, and chains 3+4s to 6+4s to station s, brought to the top ports unchanged. The SRAMs are not on the chains.
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` high the internal reset is held inactive. With ``scan_en`` high every scan flop shifts from its chain input, and clock gates are open. Chains 0 to 2 of ``scan_in`` and ``scan_out`` belong to the top, and chains 3+4s to 6+4s to station s, brought to the top ports unchanged. The SRAMs are not on the chains; the memory self-test below tests them.
+
+Memory self-test
+----------------
+
+From release 1.3 each partition holds a memory self-test (MBIST) controller, ``hsa_mbist``, that tests the four SRAMs of its station in parallel through the macros' own BIST inputs. It is run from three ports of the top: ``bist_start``, ``bist_done`` and ``bist_fail[3:0]``. The functional ports behave as before.
+
+Modes
+~~~~~
+
+=========================================  =====================================================================
+Condition                                  Self-test
+=========================================  =====================================================================
+``test_mode`` 0 (functional mode)          Idle. The top takes ``bist_start`` AND ``test_mode``, so ``bist_start``
+                                           has no effect, driven or not; the controller's clock is gated off and
+                                           ``bist_done`` and ``bist_fail`` are 0.
+``test_mode`` 1, ``scan_en`` 0             A run is started by a rise of ``bist_start`` (timing mode ``bist``).
+``test_mode`` 1, ``scan_en`` 1             Scan shift: the controller's and the compare registers shift with
+                                           their chains, so a run that is on is lost (below).
+=========================================  =====================================================================
+
+With ``test_mode`` high the internal reset is held inactive (Scan and test), so ``rst_n`` does not stop or clear a run. Between runs the controller is cleared by ``bist_start`` being low. Each macro's ``A_BIST_EN`` and ``B_BIST_EN`` is the AND of ``test_mode`` and the controller's enable, so that a fall of ``test_mode`` returns every macro to its functional inputs and clock in the same cycle, whatever the controller holds. Functional use after test mode needs a reset, as after power-up: ``test_mode`` low, then ``rst_n`` low for at least one cycle. The west ports are to be idle in test mode, and the east link's contents are not defined then.
+
+Test sequence
+~~~~~~~~~~~~~
+
+A run is 11,264 accesses, one a cycle, numbered k = 0 to 11,263. D(a) is the background at address a: 0x0000 for the solid background and, for the checkerboard, 0x5555 at even and 0xAAAA at odd addresses. ~D is its complement. Writes set all 16 bits (bit mask all ones). Each background b (0 solid, 1 checkerboard) takes accesses 5,632 x b + offset:
+
+============  ======  ==========================================================================
+Offset        Port    Element (March C-, then the two-port elements)
+============  ======  ==========================================================================
+0 - 255       A       up: write D(a)
+256 - 767     A       up: read D(a), write ~D(a) (two accesses for each address)
+768 - 1279    A       up: read ~D(a), write D(a)
+1280 - 1791   A       down: read D(a), write ~D(a)
+1792 - 2303   A       down: read ~D(a), write D(a)
+2304 - 2559   A       up: read D(a)
+2560 - 5119   B       the same six elements on port B
+5120 - 5375   A, B    access j = 0 to 255: port A reads address j while port B writes ~D to
+                      address (j-1) mod 256; A expects D(j), and ~D(255) for j = 255
+5376 - 5631   A       up: read ~D(a)
+============  ======  ==========================================================================
+
+"up" takes addresses 0 to 255 and "down" 255 to 0; in an element of two accesses for each address, the read of address a comes in the cycle before its write. Every read compares all 16 bits of the macro's read data with the expected word, in a register beside each macro, one for each port; a mismatch sets that bank's and port's sticky fail flag.
+
+Cycles
+~~~~~~
+
+Cycle t is the first cycle in which ``bist_start`` is 1 at the top port, with ``test_mode`` 1 and ``scan_en`` 0, after at least one cycle in which it was 0.
+
+==============================================  ==================================================================
+Event                                           Effect
+==============================================  ==================================================================
+cycle t                                         ``bist_start`` rises. ``bist_done`` and ``bist_fail`` are 0 in cycles
+                                                t and t+1, unless ``bist_start`` was 0 for fewer than three cycles
+                                                before t: then they may still show the previous run's result.
+cycle t+1                                       ``bist_start`` at the partitions' pins.
+cycle t+2+k                                     Access k at the SRAMs' BIST pins, for k = 0 to 11,263.
+read k fails                                    ``bist_fail[s]`` is 1 from cycle t+7+k, for the station s whose
+                                                compare register found the mismatch, and stays 1 until
+                                                ``bist_start`` falls.
+cycles t+2 to t+11,269                          ``bist_done`` is 0. ``bist_fail`` is 0 from t+2 to t+262, since the
+                                                first read is access 256.
+cycle t+11,270                                  ``bist_done`` is 1, and ``bist_fail`` holds the result of the whole
+                                                run. Both hold while ``bist_start`` stays 1.
+``bist_start`` first 0 in cycle u               The run stops if it is still on. ``bist_done`` and ``bist_fail``
+                                                are 0 from cycle u+3, and the fail flags are cleared.
+``bist_start`` falls and rises again            The first run stops, and a new run starts from access 0; there is
+during a run                                    no other way to start a run while one is on.
+``test_mode`` falls during a run                The SRAMs take their functional inputs and clock in the same cycle.
+                                                The controller's clock stops, and ``bist_done`` and ``bist_fail``
+                                                are 0 from the next cycle. A reset follows before functional use.
+``test_mode`` rises again                       The controller goes on from where it stopped if ``bist_start`` is
+                                                still 1; a tester holds ``bist_start`` at 0 for at least one cycle
+                                                first, which clears it, and starts a new run.
+``rst_n`` low during a run                      No effect while ``test_mode`` is 1.
+``scan_en`` 1 during a run                      The controller's state is shifted out and replaced, so the run's
+                                                result is not defined; ``bist_start`` low for one cycle with
+                                                ``scan_en`` 0 clears the controller for a new run.
+==============================================  ==================================================================
+
+A run thus takes 11,264 cycles of access and 11,270 cycles from the rise of ``bist_start`` to ``bist_done``, 93.7 us at 120.24 MHz. At the partition's pins every event is one cycle earlier than at the top ports (the top registers ``bist_start`` and both outputs).
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+A tester powers up the block with ``rst_n`` low, then sets ``test_mode`` 1, ``scan_en`` 0 and ``bist_start`` 0 for at least one cycle, raises ``bist_start``, and waits for ``bist_done`` (11,270 cycles), with the clock at the functional period or slower. ``bist_fail[s]`` then tells whether any SRAM of station s failed. For diagnosis it leaves ``bist_start`` at 1 and unloads the scan chains: each bank's two sticky flags (``g_bank[b].u_bank.u_sram.fail_a`` and ``fail_b`` in each partition, for port A and port B of bank b) are scan flops, so the unloaded chains name the bank and port; the cycle in which ``bist_fail[s]`` rose names the access, and so the element and address, of the first failing read. It then sets ``bist_start`` and ``test_mode`` to 0 and resets the block before functional use.
+
+Faults
+~~~~~~
+
+March C- on each port finds every stuck-at, transition and address-decoder fault of the cells it reaches (no access, several cells at one address, two addresses at one cell) and every coupling fault between two words (inversion, idempotent and state coupling). The checkerboard adds coupling between neighbouring bits of a word and between the data lines. The element with both ports busy finds a write on one port that is lost or disturbed by a read on the other port in the same cycle, in the same row (addresses j and j-1 share a row of the macro's two-word column mux for odd j) or not, which March C- cannot, since it runs one port at a time.
+
+Not found: faults that show only after a pause (data retention), faults that need two reads in a row of one cell (read-disturb and some stuck-open faults), coupling within a word that neither background excites, faults of the macros' functional input pins and of their selection between functional and BIST inputs (which the self-test does not use), and bit-mask faults (every self-test write sets all 16 bits, as the functional writes do).
 
 Bench figures
 -------------
