@@ -4,6 +4,7 @@
   "rtl/hsa_pkg.sv",
   "rtl/hsa_clock_gate.sv",
   "rtl/hsa_sram.sv",
+  "rtl/hsa_mbist.sv",
   "rtl/hsa_station_input.sv",
   "rtl/hsa_request_xbar.sv",
   "rtl/hsa_bank.sv",

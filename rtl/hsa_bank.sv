@@ -20,7 +20,29 @@ module hsa_bank
 
   // result to the response crossbar
   output logic                    result_won,
-  output logic [SLOTS-1:0]        result_displaced
+  output logic [SLOTS-1:0]        result_displaced,
+
+  // memory self-test
+  input  logic                    test_mode,
+  input  logic                    test_clk,
+  input  logic                    bist_enable,
+  input  logic                    bist_clear,
+  input  logic                    bist_a_memory,
+  input  logic                    bist_a_write,
+  input  logic                    bist_a_read,
+  input  logic [ENTRY_ADDR_BITS-1:0] bist_a_address,
+  input  logic [1:0]              bist_a_data,
+  input  logic                    bist_a_compare,
+  input  logic [1:0]              bist_a_expected,
+  input  logic                    bist_b_memory,
+  input  logic                    bist_b_write,
+  input  logic                    bist_b_read,
+  input  logic [ENTRY_ADDR_BITS-1:0] bist_b_address,
+  input  logic [1:0]              bist_b_data,
+  input  logic                    bist_b_compare,
+  input  logic [1:0]              bist_b_expected,
+  output logic                    fail_a,
+  output logic                    fail_b
 );
 
   logic                       request_valid;
@@ -146,7 +168,28 @@ module hsa_bank
     .read_data    (read_data),
     .write_enable (write_enable),
     .write_addr   (compare_address),
-    .write_data   (write_data)
+    .write_data   (write_data),
+    .reset_n         (reset_n),
+    .test_mode       (test_mode),
+    .test_clk        (test_clk),
+    .bist_enable     (bist_enable),
+    .bist_clear      (bist_clear),
+    .bist_a_memory   (bist_a_memory),
+    .bist_a_write    (bist_a_write),
+    .bist_a_read     (bist_a_read),
+    .bist_a_address  (bist_a_address),
+    .bist_a_data     (bist_a_data),
+    .bist_a_compare  (bist_a_compare),
+    .bist_a_expected (bist_a_expected),
+    .bist_b_memory   (bist_b_memory),
+    .bist_b_write    (bist_b_write),
+    .bist_b_read     (bist_b_read),
+    .bist_b_address  (bist_b_address),
+    .bist_b_data     (bist_b_data),
+    .bist_b_compare  (bist_b_compare),
+    .bist_b_expected (bist_b_expected),
+    .fail_a          (fail_a),
+    .fail_b          (fail_b)
   );
 
   // sram read cycle

@@ -19,7 +19,12 @@ module hsa_station
   // verilator lint_off UNUSEDSIGNAL
   input  logic [STATION_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [STATION_CHAINS-1:0] scan_out
+  output logic [STATION_CHAINS-1:0] scan_out,
+
+  // memory self-test
+  input  logic                      bist_start,
+  output logic                      bist_done,
+  output logic                      bist_fail
 );
 
   logic                       reset_n;
@@ -49,6 +54,26 @@ module hsa_station
   logic [SLOT_BITS-1:0]       even_close_slot;
   logic                       odd_close_valid;
   logic [SLOT_BITS-1:0]       odd_close_slot;
+
+  logic                       test_clk;
+  logic                       bist_enable;
+  logic                       bist_clear;
+  logic                       bist_a_memory;
+  logic                       bist_a_write;
+  logic                       bist_a_read;
+  logic [ENTRY_ADDR_BITS-1:0] bist_a_address;
+  logic [1:0]                 bist_a_data;
+  logic                       bist_a_compare;
+  logic [1:0]                 bist_a_expected;
+  logic                       bist_b_memory;
+  logic                       bist_b_write;
+  logic                       bist_b_read;
+  logic [ENTRY_ADDR_BITS-1:0] bist_b_address;
+  logic [1:0]                 bist_b_data;
+  logic                       bist_b_compare;
+  logic [1:0]                 bist_b_expected;
+  logic [BANKS-1:0]           bank_fail_a;
+  logic [BANKS-1:0]           bank_fail_b;
 
   // test mode holds the internal reset inactive during shift
   assign reset_n = rst_n | test_mode;
@@ -102,9 +127,59 @@ module hsa_station
       .odd_close_valid  (odd_close_valid),
       .odd_close_slot   (odd_close_slot),
       .result_won       (bank_won[bank]),
-      .result_displaced (bank_displaced[bank])
+      .result_displaced (bank_displaced[bank]),
+      .test_mode        (test_mode),
+      .test_clk         (test_clk),
+      .bist_enable      (bist_enable),
+      .bist_clear       (bist_clear),
+      .bist_a_memory    (bist_a_memory),
+      .bist_a_write     (bist_a_write),
+      .bist_a_read      (bist_a_read),
+      .bist_a_address   (bist_a_address),
+      .bist_a_data      (bist_a_data),
+      .bist_a_compare   (bist_a_compare),
+      .bist_a_expected  (bist_a_expected),
+      .bist_b_memory    (bist_b_memory),
+      .bist_b_write     (bist_b_write),
+      .bist_b_read      (bist_b_read),
+      .bist_b_address   (bist_b_address),
+      .bist_b_data      (bist_b_data),
+      .bist_b_compare   (bist_b_compare),
+      .bist_b_expected  (bist_b_expected),
+      .fail_a           (bank_fail_a[bank]),
+      .fail_b           (bank_fail_b[bank])
     );
   end
+
+  // memory self-test controller, central band
+  hsa_mbist u_mbist (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .start      (bist_start),
+    .done       (bist_done),
+    .fail       (bist_fail),
+    .test_clk   (test_clk),
+    .enable     (bist_enable),
+    .clear      (bist_clear),
+    .a_memory   (bist_a_memory),
+    .a_write    (bist_a_write),
+    .a_read     (bist_a_read),
+    .a_address  (bist_a_address),
+    .a_data     (bist_a_data),
+    .a_compare  (bist_a_compare),
+    .a_expected (bist_a_expected),
+    .b_memory   (bist_b_memory),
+    .b_write    (bist_b_write),
+    .b_read     (bist_b_read),
+    .b_address  (bist_b_address),
+    .b_data     (bist_b_data),
+    .b_compare  (bist_b_compare),
+    .b_expected (bist_b_expected),
+    .fail_a     (bank_fail_a),
+    .fail_b     (bank_fail_b)
+  );
 
   hsa_response_xbar u_response (
     .bank_won        (bank_won),

@@ -22,7 +22,12 @@ module hsa_top
   input  logic                   scan_en,
   input  logic                   test_mode,
   input  logic [SCAN_CHAINS-1:0] scan_in,
-  output logic [SCAN_CHAINS-1:0] scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out,
+
+  // memory self-test
+  input  logic                   bist_start,
+  output logic                   bist_done,
+  output logic [STATIONS-1:0]    bist_fail
 );
 
   // reset register
@@ -118,6 +123,23 @@ module hsa_top
     .threshold        (threshold)
   );
 
+  // memory self-test: start and results registered, all held at 0 in functional mode
+  logic                bist_start_held;
+  logic [STATIONS-1:0] station_bist_done;
+  logic [STATIONS-1:0] station_bist_fail;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_start_held <= 1'b0;
+      bist_done <= 1'b0;
+      bist_fail <= '0;
+    end else begin
+      bist_start_held <= bist_start && test_mode;
+      bist_done <= test_mode && station_bist_done == '1;
+      bist_fail <= {STATIONS{test_mode}} & station_bist_fail;
+    end
+  end
+
   // station partitions, north to south
   logic [STATIONS-1:0]                  surv_valid;
   logic [STATIONS-1:0][RECORD_BITS-1:0] surv_data;
@@ -133,7 +155,10 @@ module hsa_top
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*0 +: STATION_CHAINS]),
-    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*0 +: STATION_CHAINS])
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*0 +: STATION_CHAINS]),
+    .bist_start    (bist_start_held),
+    .bist_done     (station_bist_done[0]),
+    .bist_fail     (station_bist_fail[0])
   );
 
   hsa_station u_station1 (
@@ -147,7 +172,10 @@ module hsa_top
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*1 +: STATION_CHAINS]),
-    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*1 +: STATION_CHAINS])
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*1 +: STATION_CHAINS]),
+    .bist_start    (bist_start_held),
+    .bist_done     (station_bist_done[1]),
+    .bist_fail     (station_bist_fail[1])
   );
 
   hsa_station u_station2 (
@@ -161,7 +189,10 @@ module hsa_top
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*2 +: STATION_CHAINS]),
-    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*2 +: STATION_CHAINS])
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*2 +: STATION_CHAINS]),
+    .bist_start    (bist_start_held),
+    .bist_done     (station_bist_done[2]),
+    .bist_fail     (station_bist_fail[2])
   );
 
   hsa_station u_station3 (
@@ -175,7 +206,10 @@ module hsa_top
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[TOP_CHAINS+STATION_CHAINS*3 +: STATION_CHAINS]),
-    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*3 +: STATION_CHAINS])
+    .scan_out      (scan_out[TOP_CHAINS+STATION_CHAINS*3 +: STATION_CHAINS]),
+    .bist_start    (bist_start_held),
+    .bist_done     (station_bist_done[3]),
+    .bist_fail     (station_bist_fail[3])
   );
 
   // frame builder, east strip
