@@ -71,7 +71,7 @@ xcheck-fails: $(TOP_RTL)
 	$(call failed,$(CHECKS)/indexed_liveness/xcheck.log,^xcheck: cycle [0-9]+: dut.surv_valid)
 
 # flat timing, one corner and mode a session, the partition alone first for its own port timing
-FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
 
 # Each corner reads the parasitics extracted at its own RC.
 # $(call flat_run,LOG,MODE_CORNER,LEVEL,SETTINGS)

@@ -191,7 +191,7 @@ if {!$flat} {
 
   set unread {}
   set held {}
-  set shift_mode [string match *_shift.sdc $::env(FLAT_SDC)]
+  set test_mode_held [regexp {_(shift|bist)\.sdc$} $::env(FLAT_SDC)]
 
   # A margin is how far the copy in place leaves the time that the partition's own timing
   # assumed at the port: later inputs and earlier required outputs eat into it.
@@ -207,13 +207,14 @@ if {!$flat} {
       set times [port_times $copy $name $direction $mean]
 
       # An output that nothing at the top reads, or an input that case analysis holds in
-      # shift mode, has no path in place. Any other untimed port is an error.
+      # shift and bist mode (the reset, behind test_mode), has no path in place. Any other
+      # untimed port is an error.
       if {$times eq "untimed"} {
         if {$direction eq "output"} {
           lappend unread "$copy/$name"
           continue
         }
-        if {$shift_mode} {
+        if {$test_mode_held} {
           lappend held "$copy/$name"
           continue
         }

@@ -52,3 +52,9 @@ set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in*}] \
   -region bottom:[expr {$core_x + 2}]-[expr {$partition_x - 2}]
 set_io_pin_constraint -pin_names [get_ports {scan_out*}] \
   -region bottom:[expr {$partition_right + 2}]-[expr {$core_right - 2}]
+
+# The memory self-test's pins take the free north edge, so that no pin of release 1.2 moves.
+set_io_pin_constraint -pin_names [get_ports {bist_start}] \
+  -region top:[expr {$core_x + 2}]-[expr {$partition_x - 2}]
+set_io_pin_constraint -pin_names [get_ports {bist_done bist_fail*}] \
+  -region top:[expr {$partition_right + 2}]-[expr {$core_right - 2}]

@@ -22,7 +22,7 @@ export LAYER_MAP := $(KIT)/sg13g2.map
 export LAYOUT_TECH := $(KIT)/sg13g2.lyt
 
 STATION_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_station_ports.sdc \
-  constraints/hsa_station_func.sdc constraints/hsa_station_shift.sdc
+  constraints/hsa_station_func.sdc constraints/hsa_station_shift.sdc constraints/hsa_station_bist.sdc
 SESSION := flow/kit.tcl flow/station.tcl flow/open.tcl flow/report.tcl $(PNR_HOOKS) $(STATION_SDC)
 
 # A stage runs with its level's settings and build folder, writes its log there and stops make on failure.
@@ -118,11 +118,12 @@ $(eval $(call layout_stage,station,$(STATION),route,groute,flow/route.tcl,$(SESS
 
 # extracted timing and the final database, DEF and netlist
 $(STATION)/final.sha256: $(STATION)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/mode_timing.tcl $(SESSION)
 $(STATION)/final.def: $(STATION)/final.sha256
 	$(call extract,$(STATION))
 	$(call run_stage,flow/finish.tcl,final)
-	$(call run_stage,flow/shift_timing.tcl,final_shift)
+	$(call run_stage,flow/mode_timing.tcl,final_shift,TIMING_MODE=shift)
+	$(call run_stage,flow/mode_timing.tcl,final_bist,TIMING_MODE=bist)
 station-final: $(STATION)/final.def
 
 $(STATION)/final.gds: $(STATION)/final.def flow/gds.py

@@ -21,9 +21,10 @@ handoff-top: private HANDOFF_LEVEL := top
 handoff-top: private HANDOFF_ENV := $(TOP_ENV)
 handoff-top: private HANDOFF_NOTE := The top after the station mask ECO. The partition hsa_station, placed four times, is handed over in ../hsa_station.
 
-FINAL_REPORTS := final.setup final.hold final.limits final.skew final_shift.setup final_shift.hold final_shift.limits
+FINAL_REPORTS := final.setup final.hold final.limits final.skew final_shift.setup final_shift.hold final_shift.limits \
+  final_bist.setup final_bist.hold final_bist.limits
 HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_DESIGN)
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift bist
 HANDOFF_FILES = $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/views/$(HANDOFF_DESIGN).lef \
   $(VIEW_CORNERS:%=$(HANDOFF_FROM)/views/$(HANDOFF_DESIGN)_%.lib) $(HANDOFF_FROM)/final.v $(HANDOFF_FROM)/final.spef \
   $(HANDOFF_FROM)/final_slow.spef $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.def \
@@ -64,9 +65,9 @@ handoff-station handoff-top:
 	$(TCLSH) flow/pin_order.tcl $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins.tsv
 	$(call list_file,$(HANDOFF_DESIGN).pins.tsv,pins in order along each edge with their layer and direction)
 	$(TCLSH) flow/port_budgets.tcl $(HANDOFF_DESIGN) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).budgets.txt
-	$(call list_file,$(HANDOFF_DESIGN).budgets.txt,input and output delays outside the block in both modes)
+	$(call list_file,$(HANDOFF_DESIGN).budgets.txt,input and output delays outside the block in each mode)
 
-# constraints of both modes, written from the final database
+# constraints of each mode, written from the final database
 	$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(mode)) \
 	  && $(call list_file,constraints/$(HANDOFF_DESIGN)_$(mode).sdc,constraints of $(mode) mode);)
 
@@ -78,10 +79,14 @@ handoff-station handoff-top:
 	$(call hand_over,$(HANDOFF_FROM)/reports/final_shift.setup.rpt,reports/final_shift.setup.rpt,setup in shift mode at the slow corner)
 	$(call hand_over,$(HANDOFF_FROM)/reports/final_shift.hold.rpt,reports/final_shift.hold.rpt,hold in shift mode at the fast corner)
 	$(call hand_over,$(HANDOFF_FROM)/reports/final_shift.limits.rpt,reports/final_shift.limits.rpt,slew$(comma) capacitance and fanout violators in shift mode (empty when there are none))
+	$(call hand_over,$(HANDOFF_FROM)/reports/final_bist.setup.rpt,reports/final_bist.setup.rpt,setup in bist mode at the slow corner)
+	$(call hand_over,$(HANDOFF_FROM)/reports/final_bist.hold.rpt,reports/final_bist.hold.rpt,hold in bist mode at the fast corner)
+	$(call hand_over,$(HANDOFF_FROM)/reports/final_bist.limits.rpt,reports/final_bist.limits.rpt,slew$(comma) capacitance and fanout violators in bist mode (empty when there are none))
 
-	printf '\n%s\n%s\n%s\n%s\n' \
-	  "An integrator reads constraints/$(HANDOFF_DESIGN)_func.sdc for normal operation and constraints/$(HANDOFF_DESIGN)_shift.sdc" \
-	  "for scan shift. Each reads alone, with the netlist and the Liberty and SPEF of one corner. Both were written from the" \
+	printf '\n%s\n%s\n%s\n%s\n%s\n' \
+	  "An integrator reads constraints/$(HANDOFF_DESIGN)_func.sdc for normal operation, constraints/$(HANDOFF_DESIGN)_shift.sdc" \
+	  "for scan shift and constraints/$(HANDOFF_DESIGN)_bist.sdc for the memory self-test. Each reads alone, with the netlist" \
+	  "and the Liberty and SPEF of one corner. All were written from the" \
 	  "final database, with every port delay timed from the clock pin of the register nearest the clock's mean arrival" \
 	  "(-reference_pin), and give the slack of the final reports." >> $(HANDOFF_DIR)/README.txt
 	@echo "hand-off of $(HANDOFF_DESIGN): $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"

@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set constraints $::env(HANDOFF_CONSTRAINTS)
 set tolerance $::env(HANDOFF_TOLERANCE)
-set stage [dict get {func final shift final_shift} $mode]
+set stage [dict get {func final shift final_shift bist final_bist} $mode]
 set side [dict get {slow max fast min} $corner]
 set check [dict get {slow setup fast hold} $corner]
 set label "hand-off check $design $mode $corner"

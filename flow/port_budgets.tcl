@@ -61,7 +61,7 @@ set outside {}
 set clocks {}
 set cases {}
 set budgets {}
-foreach mode {func shift} {
+foreach mode {func shift bist} {
   set sdc [interp create]
   interp eval $sdc {rename source {}}
   interp alias $sdc source {} read_constraints $sdc $mode
@@ -105,7 +105,7 @@ dict for {key sides} $budgets {
   puts $table [format "%-6s %-10s %-7s %-7s %-20s %s" $mode $direction {*}$limits [dict get $sides clock] $ports]
 }
 puts $table ""
-foreach mode {func shift} {
+foreach mode {func shift bist} {
   lassign [dict get $clocks $mode] name period
   set held [expr {[dict exists $cases $mode] ? "held by case analysis: [join [dict get $cases $mode] {, }]" : "no case analysis"}]
   puts $table [format "%s: %s at %.3f ns, %s" $mode $name $period $held]

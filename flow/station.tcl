@@ -10,8 +10,8 @@ set block_count 4
 set macro_halo 10.0
 
 # ports
-set west_ports {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mode scan_in*}
-set east_ports {surv_valid surv_data* scan_out*}
+set west_ports {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mode scan_in* bist_start}
+set east_ports {surv_valid surv_data* scan_out* bist_done bist_fail}
 set pin_layer Metal3
 set vertical_pin_layer Metal2
 set pin_spacing 4.0

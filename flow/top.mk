@@ -1,7 +1,7 @@
 TOP := $(BUILD)/hsa_top
 TOP_RTL := $(call json_files,design.json)
 TOP_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_top_ports.sdc \
-  constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc
+  constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc constraints/hsa_top_bist.sdc
 
 .PHONY: top-synth
 
@@ -53,11 +53,12 @@ $(eval $(call layout_stage,top,$(TOP),route,groute,flow/route.tcl,$(TOP_SESSION)
 
 # extracted timing in both modes, and the final database, DEF and netlist
 $(TOP)/final.sha256: $(TOP)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/mode_timing.tcl $(TOP_SESSION)
 $(TOP)/final.def: $(TOP)/final.sha256
 	$(call extract,$(TOP),$(TOP_ENV))
 	$(call top_stage,flow/finish.tcl,final)
-	$(call top_stage,flow/shift_timing.tcl,final_shift)
+	$(call top_stage,flow/mode_timing.tcl,final_shift,TIMING_MODE=shift)
+	$(call top_stage,flow/mode_timing.tcl,final_bist,TIMING_MODE=bist)
 top-final: $(TOP)/final.def
 
 # layout with four copies of the partition's

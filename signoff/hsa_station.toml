@@ -14,6 +14,10 @@ sdc = ["constraints/hsa_station_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsa_station_shift.sdc"]
 
+[[mode]]
+name = "bist"
+sdc = ["constraints/hsa_station_bist.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
@@ -60,6 +64,29 @@ output_ns = [0.0, 5.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["bist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["bist"]
+output_ns = [0.0, 5.0]
+
+# memory self-test: start from the top's register, results to the top's registers
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "bist_fail"
+output_ns = [0.0, 3.5]
 
 [[allow]]
 what = "unread_input"

@@ -15,6 +15,10 @@ sdc = ["constraints/hsa_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsa_top_shift.sdc"]
 
+[[mode]]
+name = "bist"
+sdc = ["constraints/hsa_top_bist.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
@@ -60,6 +64,44 @@ output_ns = [0.0, 3.3]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# the memory self-test mode keeps the budgets of func
+[[timing.port]]
+name = "west*"
+modes = ["bist"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["bist"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "east*"
+modes = ["bist"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["bist"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["bist"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 3.3]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
