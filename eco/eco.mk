@@ -46,11 +46,12 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/eco.sha256
 eco-route: $(ECO_TOP)/route.odb
 
 $(ECO_TOP)/final.sha256: $(ECO_TOP)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl eco/mask_report.tcl $(TOP_SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/mode_timing.tcl eco/mask_report.tcl $(TOP_SESSION)
 $(ECO_TOP)/final.def: $(ECO_TOP)/final.sha256
 	$(call extract,$(ECO_TOP),$(TOP_ENV))
 	$(call eco_stage,flow/finish.tcl,final)
-	$(call eco_stage,flow/shift_timing.tcl,final_shift)
+	$(call eco_stage,flow/mode_timing.tcl,final_shift,TIMING_MODE=shift)
+	$(call eco_stage,flow/mode_timing.tcl,final_bist,TIMING_MODE=bist)
 	$(call eco_stage,eco/mask_report.tcl,mask_report)
 	grep -h '^mask' $(ECO_TOP)/logs/mask_report.log
 eco-final: $(ECO_TOP)/final.def
