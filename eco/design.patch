@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -49,11 +49,11 @@
+@@ -50,11 +50,11 @@
     "+test=random +seed=3",
     "+test=hotspot",
     "+test=window",

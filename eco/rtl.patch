@@ -1,6 +1,5 @@
-diff -ru a/rtl/hsa_config.sv b/rtl/hsa_config.sv
---- a/rtl/hsa_config.sv	2026-12-21 21:34:33.354612450 +0000
-+++ b/rtl/hsa_config.sv	2026-12-21 21:34:40.973242226 +0000
+--- a/rtl/hsa_config.sv
++++ b/rtl/hsa_config.sv
 @@ -8,13 +8,15 @@
    input  logic [STATIONS-1:0]                         packet_valid,
    input  logic [STATIONS-1:0][THRESHOLD_BITS-1:0] packet_threshold,
@@ -32,9 +31,8 @@ diff -ru a/rtl/hsa_config.sv b/rtl/hsa_config.sv
          end
        end
      end
-diff -ru a/rtl/hsa_frame.sv b/rtl/hsa_frame.sv
---- a/rtl/hsa_frame.sv	2026-12-21 21:34:33.354643537 +0000
-+++ b/rtl/hsa_frame.sv	2026-12-21 21:34:40.974477311 +0000
+--- a/rtl/hsa_frame.sv
++++ b/rtl/hsa_frame.sv
 @@ -9,6 +9,9 @@
    input  logic [STATIONS-1:0]                  surv_valid,
    input  logic [STATIONS-1:0][RECORD_BITS-1:0] surv_data,
@@ -76,9 +74,8 @@ diff -ru a/rtl/hsa_frame.sv b/rtl/hsa_frame.sv
        .test_enable (scan_en),
        .reset_n     (rst_n),
        .gated_clk   (arrival_clk)
-diff -ru a/rtl/hsa_link_input.sv b/rtl/hsa_link_input.sv
---- a/rtl/hsa_link_input.sv	2026-12-21 21:34:33.354681692 +0000
-+++ b/rtl/hsa_link_input.sv	2026-12-21 21:34:40.972377091 +0000
+--- a/rtl/hsa_link_input.sv
++++ b/rtl/hsa_link_input.sv
 @@ -16,7 +16,8 @@
    // configuration packet
    output logic                          packet_valid,
@@ -96,9 +93,8 @@ diff -ru a/rtl/hsa_link_input.sv b/rtl/hsa_link_input.sv
 +  assign packet_mask = word[CFG_MASK_BIT];
  
  endmodule
-diff -ru a/rtl/hsa_pkg.sv b/rtl/hsa_pkg.sv
---- a/rtl/hsa_pkg.sv	2026-12-21 21:34:33.354714018 +0000
-+++ b/rtl/hsa_pkg.sv	2026-12-21 21:34:40.971633156 +0000
+--- a/rtl/hsa_pkg.sv
++++ b/rtl/hsa_pkg.sv
 @@ -22,6 +22,7 @@
    // configuration packet fields
    localparam int CFG_THRESHOLD_LSB = 12;
@@ -107,10 +103,9 @@ diff -ru a/rtl/hsa_pkg.sv b/rtl/hsa_pkg.sv
    localparam logic [3:0] CFG_THRESHOLD_RESET = 4'd4;
  
    // banks
-diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
---- a/rtl/hsa_top.sv	2026-12-21 21:34:33.355096537 +0000
-+++ b/rtl/hsa_top.sv	2026-12-21 21:34:45.142859263 +0000
-@@ -50,6 +50,7 @@
+--- a/rtl/hsa_top.sv
++++ b/rtl/hsa_top.sv
+@@ -55,6 +55,7 @@
    logic [STATIONS-1:0]                         packet_valid;
    logic [STATIONS-1:0][THRESHOLD_BITS-1:0] packet_threshold;
    logic [STATIONS-1:0]                         packet_enable;
@@ -118,7 +113,7 @@ diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
  
    hsa_link_input u_link0 (
      .clk              (clk),
-@@ -61,7 +62,8 @@
+@@ -66,7 +67,8 @@
      .cand_data        (cand_data[0]),
      .packet_valid     (packet_valid[0]),
      .packet_threshold (packet_threshold[0]),
@@ -128,7 +123,7 @@ diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
    );
  
    hsa_link_input u_link1 (
-@@ -74,7 +76,8 @@
+@@ -79,7 +81,8 @@
      .cand_data        (cand_data[1]),
      .packet_valid     (packet_valid[1]),
      .packet_threshold (packet_threshold[1]),
@@ -138,7 +133,7 @@ diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
    );
  
    hsa_link_input u_link2 (
-@@ -87,7 +90,8 @@
+@@ -92,7 +95,8 @@
      .cand_data        (cand_data[2]),
      .packet_valid     (packet_valid[2]),
      .packet_threshold (packet_threshold[2]),
@@ -148,7 +143,7 @@ diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
    );
  
    hsa_link_input u_link3 (
-@@ -100,12 +104,14 @@
+@@ -105,12 +109,14 @@
      .cand_data        (cand_data[3]),
      .packet_valid     (packet_valid[3]),
      .packet_threshold (packet_threshold[3]),
@@ -164,7 +159,7 @@ diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
  
    hsa_config u_config (
      .clk              (clk),
-@@ -113,9 +119,11 @@
+@@ -118,9 +124,11 @@
      .packet_valid     (packet_valid),
      .packet_threshold (packet_threshold),
      .packet_enable    (packet_enable),
@@ -176,8 +171,8 @@ diff -ru a/rtl/hsa_top.sv b/rtl/hsa_top.sv
 +    .mask             (mask)
    );
  
-   // station partitions, north to south
-@@ -185,6 +193,7 @@
+   // memory self-test: start and results registered, all held at 0 in functional mode
+@@ -219,6 +227,7 @@
      .scan_en    (scan_en),
      .surv_valid (surv_valid),
      .surv_data  (surv_data),
