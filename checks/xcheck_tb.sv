@@ -34,6 +34,8 @@ module xcheck_tb;
   logic surv_valid;
   logic [RECORD_BITS-1:0] surv_data;
   logic [STATION_CHAINS-1:0] scan_out;
+  logic bist_done;
+  logic bist_fail;
 
   // the partition sees the top's input register, which has already taken configuration out
   hsa_station dut (
@@ -47,7 +49,10 @@ module xcheck_tb;
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .scan_in       ('0),
-    .scan_out      (scan_out)
+    .scan_out      (scan_out),
+    .bist_start    (1'b0),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
   );
 `endif
 
@@ -70,10 +75,18 @@ module xcheck_tb;
 `ifdef TOP_LEVEL
     `PROBE(east_frame)
     `PROBE(east_data)
+    // the bench leaves bist_start undriven, which test_mode must keep out
+    `PROBE(dut.bist_done)
+    `PROBE(dut.bist_fail)
+    `PROBE(dut.bist_start_held)
+    `PROBE(dut.u_station0.u_mbist.enable)
+    `PROBE(dut.u_station3.u_mbist.enable)
     `include "xcheck_top_probes.svh"
 `else
     `PROBE(surv_valid)
     `PROBE(surv_data)
+    `PROBE(bist_done)
+    `PROBE(bist_fail)
     `include "xcheck_probes.svh"
 `endif
   endtask

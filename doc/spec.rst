@@ -19,11 +19,14 @@ part.  ``hsa_station_input``    partition input register (P0), two-cycle rule, s
                                 duplicate-layer resolution
 part.  ``hsa_request_xbar``     steers each hit by layer to its bank
 part.  ``hsa_bank`` (4)         ownership lookup, compare, write-back, claim records
-part.  ``hsa_sram`` (4)         one SRAM, ``*_DLY`` tied high, BIST inputs tied low
+part.  ``hsa_sram`` (4)         one SRAM, ``*_DLY`` tied high, BIST inputs from ``hsa_mbist``,
+                                compare registers and sticky fail flags for each port
 part.  ``hsa_response_xbar``    returns lookup results to the slots
 part.  ``hsa_retract``          retraction queue, up to four displaced owners a cycle
 part.  ``hsa_slots``            parameters, threshold, owned-hit counts, window and decision
 part.  ``hsa_clock_gate``       ``sg13g2_slgcp_1`` with ``scan_en`` as test enable
+part.  ``hsa_mbist``            memory self-test controller: sequence, broadcast accesses,
+                                expected words, ``bist_done`` and ``bist_fail`` (release 1.3)
 =====  =======================  ================================================================
 
 Ownership
@@ -232,8 +235,8 @@ The units are placed along the data flow from west to east. The input stage and 
 Edge           Pins
 =============  ======================================================================
 west           ``clk``, ``rst_n``, ``cand_valid``, ``cand_data``, ``cfg_threshold``,
-               ``scan_en``, ``test_mode``, ``scan_in``
-east           ``surv_valid``, ``surv_data``, ``scan_out``
+               ``scan_en``, ``test_mode``, ``scan_in``, ``bist_start``
+east           ``surv_valid``, ``surv_data``, ``scan_out``, ``bist_done``, ``bist_fail``
 =============  ======================================================================
 
 Top outline and placement
@@ -336,15 +339,17 @@ Partition port budgets
 
 The partition is timed alone against these budgets. Every budget counts from the mean clock arrival at the partition's registers, like the top's. The link, configuration, reset and survivor budgets leave the top about 5 ns of the period for its side of each path. The scan budgets were raised after flat timing of the top showed that the scan pins of ``u_station0``, 3.7 mm from the top's scan ports on the south edge, were reached 1.0 ns later and required 0.7 ns earlier than the first budgets (2.5 and 3.5 ns in ``func``, 10 ns in ``shift``) allowed.
 
-=====================================================  =========  ===========  ============
-Pins                                                   Direction  func, ns     shift, ns
-=====================================================  =========  ===========  ============
-``cand_valid``, ``cand_data``, ``cfg_threshold``       input      3.0          3.0
-``rst_n``                                              input      3.0          held
-``surv_valid``, ``surv_data``                          output     3.5          3.5
-``scan_in``                                            input      5.0          12.0
-``scan_out``                                           output     5.0          12.0
-=====================================================  =========  ===========  ============
+=====================================================  =========  ===========  ============  ===========
+Pins                                                   Direction  func, ns     shift, ns     bist, ns
+=====================================================  =========  ===========  ============  ===========
+``cand_valid``, ``cand_data``, ``cfg_threshold``       input      3.0          3.0           3.0
+``rst_n``                                              input      3.0          held          held
+``surv_valid``, ``surv_data``                          output     3.5          3.5           3.5
+``scan_in``                                            input      5.0          12.0          5.0
+``scan_out``                                           output     5.0          12.0          5.0
+``bist_start``                                         input      3.0          3.0           3.0
+``bist_done``, ``bist_fail``                           output     3.5          3.5           3.5
+=====================================================  =========  ===========  ============  ===========
 
 Flat timing of the top holds each copy in place to the partition's own port timing, with each level's parasitics extracted at the corner's RC. The worst margins over the four copies, from run top-6 with station-4 (``flat_timing_top.txt``), are below in ns. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
@@ -358,6 +363,39 @@ shift     fast    1.629 (``scan_in``)          1.669 (``scan_out``)         0.04
 ========  ======  ===========================  ===========================  ==============================  ==============================
 
 The survivor outputs of ``u_station2`` have almost no early margin, so a partition rebuilt with faster survivor outputs must be checked flat again for hold at the frame builder. Bits [47:40] of ``surv_data`` are not read at the top, which takes the arrival phase and the station from its own counters.
+
+Memory self-test
+----------------
+
+The self-test's function at the ports is given in the Ettringite-HSA interface (Memory self-test). Each partition holds one controller, ``hsa_mbist``, and the four SRAM wrappers hold the compare logic beside their macros.
+
+Controller
+~~~~~~~~~~
+
+The controller steps through the sequence with a background bit, a two-bit part (March on port A, March on port B, the two-port element, the port-A read), a three-bit element, an eight-bit address and a bit for the second access of a two-access element. A decoder turns the current step into the accesses of both ports, and issue registers drive them to all four macros: memory, write and read enables, address, and two data bits (the even and the odd bits of the word, since every background word is 0x0000, 0xffff, 0x5555 or 0xaaaa). A write sets all 16 bits of the bit mask. The expected word of a read takes the same two-bit form and is delayed one cycle with the read's compare enable, so that both meet the macro's read data in the cycle after the access.
+
+Each wrapper holds, for each port, a compare register that is set when an enabled read returns a word other than the expected one, and a sticky fail flag behind it. The controller ORs the eight flags into its ``bist_fail`` register, and a three-stage delay of the last access's mark sets ``bist_done`` in the same cycle as the last read's result. The flags are cleared while ``bist_start`` is low and in the cycle after a start.
+
+==========================================================  =====
+Registers                                                   Flops
+==========================================================  =====
+step (background, part, element, address, second access)    15
+start, running, enable, clear                               4
+issue registers, both ports                                 26
+expected words and compare enables, both ports              10
+last-access delay, ``bist_done``, ``bist_fail``             6
+compare registers and fail flags, 4 banks x 2 ports x 2     16
+top: ``bist_start`` register and the results                6
+==========================================================  =====
+
+A start takes the first step whatever the step register holds, so a scan load cannot start a run in the middle of the sequence.
+
+Clocking and modes
+~~~~~~~~~~~~~~~~~~
+
+The controller and the compare registers take a clock gate of their own whose enable is ``test_mode``, so that in functional mode they only leak. Each macro's ``A_BIST_CLK`` and ``B_BIST_CLK`` are on the same net as its ``A_CLK`` and ``B_CLK``, and the clock tree drives the four clock pins of a macro from one leaf buffer. The macros' timing views relate ``A_DOUT`` and ``B_DOUT`` to ``A_CLK`` and ``B_CLK`` only, so in ``bist`` the read data is timed from those pins while the BIST inputs are checked at ``A_BIST_CLK`` and ``B_BIST_CLK``. Each macro has its own AND gate (``u_bist_select``, an ``sg13g2_and2_1`` placed in the RTL) for ``A_BIST_EN`` and ``B_BIST_EN``, which synthesis does not share across the partition.
+
+The timing mode ``bist`` holds ``test_mode`` at 1 and ``scan_en`` at 0 by case analysis, at the functional period, so the SRAMs are tested at speed. The functional paths are timed in it as in ``func``, and the reset behind ``test_mode`` is held. The ``bist_start`` pin has the budget of the link inputs and ``bist_done`` and ``bist_fail`` that of the survivor outputs (Partition port budgets). At the top, ``bist_start`` enters on the north edge above the west strip and the results leave on the north edge above the east strip, on an edge that had no pin, so that no pin of release 1.2 moved.
 
 Protocol decisions
 ------------------
