@@ -36,8 +36,13 @@ module hsa_sram (
   logic        miss_a;
   logic        miss_b;
 
-  // leaving test mode returns the macro to its functional inputs at once
-  assign bist_select = test_mode & bist_enable;
+  // Leaving test mode returns the macro to its functional inputs at once. The gate is placed
+  // by hand, one for each macro, so that synthesis does not share one across the partition.
+  sg13g2_and2_1 u_bist_select (
+    .A (test_mode),
+    .B (bist_enable),
+    .X (bist_select)
+  );
 
   // port A reads, port B writes; the macro resolves no same-address conflict
   RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
