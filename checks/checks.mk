@@ -80,7 +80,7 @@ flat_run = mkdir -p $(dir $(1)); status=0; FLAT_CORNER=$(call flat_corner,$(2)) 
   FLAT_SDC=constraints/$(3)_$(firstword $(subst _, ,$(2))).sdc FLAT_TABLE=$(CHECKS)/flat/hsa_station_$(2).tsv \
   STATION_NETLIST=$(STATION)/final.v STATION_SPEF=$(STATION)/final_$(call flat_corner,$(2)).spef $(4) \
   $(STA) checks/flat_timing.tcl > $(1) 2>&1 || status=$$?
-flat_lines := ^(flat|setup|hold|budget|[0-9]+ (ports|outputs|inputs)|Error)
+flat_lines := ^(flat|setup|hold|budget|macro clock|[0-9]+ (ports|outputs|inputs)|Error)
 
 flat-timing: flat-timing-station flat-timing-top
 flat-timing-station: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/hsa_station_$(run).tsv)

@@ -179,6 +179,19 @@ if {!$flat} {
   }
   close $out
   puts [format "port timing of the partition alone written to %s, mean clock arrival %.3f ns" $table $mean]
+
+  # The macros' timing views take read data from A_CLK and B_CLK only, so the BIST clock pins,
+  # on the same net, are reported beside them.
+  foreach macro [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x16_c2_bm_bist"] {
+    set arrivals {}
+    foreach name {A_CLK A_BIST_CLK B_CLK B_BIST_CLK} {
+      lappend arrivals [get_property [get_pins [get_full_name $macro]/$name] arrival_max_rise]
+    }
+    lassign $arrivals a a_bist b b_bist
+    puts [format "macro clock pins %s: A_CLK %.4f A_BIST_CLK %.4f B_CLK %.4f B_BIST_CLK %.4f ns, spread %.4f ns" \
+      [get_full_name $macro] $a $a_bist $b $b_bist \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
 } else {
   set own [dict create]
   set rows [open $table]

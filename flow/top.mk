@@ -78,3 +78,14 @@ runs/hsa_top.png: $(TOP)/final.def flow/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
 top-picture: runs/hsa_top.png
+
+# placement trials of the routability aim, each from the committed flow to global route in a folder of its own
+ROUTABILITY_TRIALS := off mode aim90 aim85 aim85_from_0.2
+ROUTABILITY := $(BUILD)/trial/routability
+.PHONY: top-routability-trials
+top-routability-trials: $(STATION_VIEWS)
+	@mkdir -p $(BUILD)/trial; for trial in $(ROUTABILITY_TRIALS); do \
+	  ROUTABILITY_TRIAL=$$trial $(MAKE) --no-print-directory top-groute TOP=$(ROUTABILITY)/$$trial > $(ROUTABILITY)-$$trial.log 2>&1 \
+	    || { tail -n 20 $(ROUTABILITY)-$$trial.log; exit 1; }; \
+	done
+	flow/routability_table.sh $(ROUTABILITY) $(ROUTABILITY_TRIALS) | tee $(ROUTABILITY).txt

@@ -28,9 +28,20 @@ set scan_chains 3
 # placement
 set place_density 0.60
 # The frame builder's all-to-all wiring makes its core the tightest routing of the die. The placer
-# looks at routes once the density overflow is down to 0.2 and swells cells until they need at most
+# looks at routes once the density overflow is down to 0.4 and swells cells until they need at most
 # 85% of what the router has there.
 set place_routability {-routability_driven -routability_target_rc_metric 0.85 -routability_check_overflow 0.4}
+# make top-routability-trials places the top once for each of these aims, each to global route
+set routability_trials {
+  off {}
+  mode {-routability_driven}
+  aim90 {-routability_driven -routability_target_rc_metric 0.90 -routability_check_overflow 0.4}
+  aim85 {-routability_driven -routability_target_rc_metric 0.85 -routability_check_overflow 0.4}
+  aim85_from_0.2 {-routability_driven -routability_target_rc_metric 0.85 -routability_check_overflow 0.2}
+}
+if {[info exists ::env(ROUTABILITY_TRIAL)]} {
+  set place_routability [dict get $routability_trials $::env(ROUTABILITY_TRIAL)]
+}
 
 # spares
 set spare_cells {sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
