@@ -246,7 +246,8 @@ Condition                                  Self-test
 ``test_mode`` 0 (functional mode)          Idle. The top takes ``bist_start`` AND ``test_mode``, so ``bist_start``
                                            has no effect, driven or not; the controller's clock is gated off and
                                            ``bist_done`` and ``bist_fail`` are 0.
-``test_mode`` 1, ``scan_en`` 0             A run is started by a rise of ``bist_start`` (timing mode ``bist``).
+``test_mode`` 1, ``scan_en`` 0             A run is started by a rise of ``bist_start`` in test mode (timing
+                                           mode ``bist``).
 ``test_mode`` 1, ``scan_en`` 1             Scan shift: the controller's and the compare registers shift with
                                            their chains, so a run that is on is lost (below).
 =========================================  =====================================================================
@@ -278,7 +279,7 @@ Offset        Port    Element (March C-, then the two-port elements)
 Cycles
 ~~~~~~
 
-Cycle t is the first cycle in which ``bist_start`` is 1 at the top port, with ``test_mode`` 1 and ``scan_en`` 0, after at least one cycle in which it was 0.
+Cycle t is the first cycle in which ``bist_start`` is 1 at the top port, with ``test_mode`` 1 and ``scan_en`` 0, after at least one cycle in which it was 0 with ``test_mode`` 1. A ``bist_start`` that is already 1 when ``test_mode`` rises starts nothing until it has been 0 in test mode.
 
 ==============================================  ==================================================================
 Event                                           Effect

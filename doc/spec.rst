@@ -385,10 +385,10 @@ issue registers, both ports                                 26
 expected words and compare enables, both ports              10
 last-access delay, ``bist_done``, ``bist_fail``             6
 compare registers and fail flags, 4 banks x 2 ports x 2     16
-top: ``bist_start`` register and the results                6
+top: ``bist_start`` register, its arming flag, the results  7
 ==========================================================  =====
 
-A start takes the first step whatever the step register holds, so a scan load cannot start a run in the middle of the sequence.
+A start takes the first step whatever the step register holds, so a scan load cannot start a run in the middle of the sequence. At the top, a flag set by ``bist_start`` low in test mode arms the start register, so that a ``bist_start`` left high, or undriven and taken as 1 by a simulator, starts no run when ``test_mode`` rises. The testbench of the interface raises ``test_mode`` for twelve cycles in mid-traffic in its ``reset`` run, and the gate-level runs of it from all-ones and random starts failed on the first netlists for that reason, since the run overwrote live SRAM entries.
 
 Clocking and modes
 ~~~~~~~~~~~~~~~~~~

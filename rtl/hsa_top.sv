@@ -124,17 +124,22 @@ module hsa_top
   );
 
   // memory self-test: start and results registered, all held at 0 in functional mode
+  logic                bist_armed;
   logic                bist_start_held;
   logic [STATIONS-1:0] station_bist_done;
   logic [STATIONS-1:0] station_bist_fail;
 
+  // A start is a rise of bist_start in test mode. It is armed by bist_start low in test mode, so
+  // that a bist_start left high does not start a run when test_mode rises.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      bist_armed <= 1'b0;
       bist_start_held <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= '0;
     end else begin
-      bist_start_held <= bist_start && test_mode;
+      bist_armed <= test_mode && !bist_start;
+      bist_start_held <= test_mode && bist_start && (bist_armed || bist_start_held);
       bist_done <= test_mode && station_bist_done == '1;
       bist_fail <= {STATIONS{test_mode}} & station_bist_fail;
     end
