@@ -172,7 +172,7 @@
    );
  
    // memory self-test: start and results registered, all held at 0 in functional mode
-@@ -219,6 +227,7 @@
+@@ -224,6 +232,7 @@
      .scan_en    (scan_en),
      .surv_valid (surv_valid),
      .surv_data  (surv_data),
