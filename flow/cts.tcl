@@ -26,6 +26,24 @@ if {[llength $direct_nets]} {
 # Roots are sized by their load, so a gate with a few sinks gets a small buffer.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout \
   -max_skew $clock_skew -max_slew $clock_slew
+
+# The four clock pins of each memory go on one leaf, because its timing view takes read data from
+# A_CLK and B_CLK while the BIST inputs are checked at the BIST clock pins.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x16_c2_bm_bist"} continue
+  set leaf [[$inst findITerm A_CLK] getNet]
+  foreach name {B_CLK A_BIST_CLK B_BIST_CLK} {
+    set pin [$inst findITerm $name]
+    if {[$pin getNet] ne $leaf} {
+      $pin disconnect
+      $pin connect $leaf
+      incr moved
+    }
+  }
+}
+puts "clock tree: $moved memory clock pins moved to the leaf of their memory's A_CLK"
 estimate_parasitics -placement
 
 # port budgets now count from the mean arrival at the registers
