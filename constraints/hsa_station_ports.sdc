@@ -17,8 +17,10 @@ set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
 
 # memory self-test start from the top's register, results to the top's registers
+# The results of u_station3 travel 3.7 mm to the top's registers beside the north edge, which flat
+# timing in shift mode found 0.31 ns over the 3.5 ns of the survivors, so they have 5.0 ns.
 set_input_delay {*}$outside -max $link_input_max [get_ports bist_start]
 set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
 set bist_outputs [get_ports {bist_done bist_fail}]
-set_output_delay {*}$outside -max $survivor_output_max $bist_outputs
+set_output_delay {*}$outside -max 5.0 $bist_outputs
 set_output_delay {*}$outside -min 0.0 $bist_outputs

@@ -348,7 +348,7 @@ Pins                                                   Direction  func, ns     s
 ``scan_in``                                            input      5.0          12.0          5.0
 ``scan_out``                                           output     5.0          12.0          5.0
 ``bist_start``                                         input      3.0          3.0           3.0
-``bist_done``, ``bist_fail``                           output     3.5          3.5           3.5
+``bist_done``, ``bist_fail``                           output     5.0          5.0           5.0
 =====================================================  =========  ===========  ============  ===========
 
 Flat timing of the top holds each copy in place to the partition's own port timing, with each level's parasitics extracted at the corner's RC. The worst margins over the four copies, from run top-6 with station-4 (``flat_timing_top.txt``), are below in ns. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
@@ -395,7 +395,7 @@ Clocking and modes
 
 The controller and the compare registers take a clock gate of their own whose enable is ``test_mode``, so that in functional mode they only leak. Each macro's ``A_BIST_CLK`` and ``B_BIST_CLK`` are on the same net as its ``A_CLK`` and ``B_CLK``, and the clock tree drives the four clock pins of a macro from one leaf buffer. The macros' timing views relate ``A_DOUT`` and ``B_DOUT`` to ``A_CLK`` and ``B_CLK`` only, so in ``bist`` the read data is timed from those pins while the BIST inputs are checked at ``A_BIST_CLK`` and ``B_BIST_CLK``. Each macro has its own AND gate (``u_bist_select``, an ``sg13g2_and2_1`` placed in the RTL) for ``A_BIST_EN`` and ``B_BIST_EN``, which synthesis does not share across the partition.
 
-The timing mode ``bist`` holds ``test_mode`` at 1 and ``scan_en`` at 0 by case analysis, at the functional period, so the SRAMs are tested at speed. The functional paths are timed in it as in ``func``, and the reset behind ``test_mode`` is held. The ``bist_start`` pin has the budget of the link inputs and ``bist_done`` and ``bist_fail`` that of the survivor outputs (Partition port budgets). At the top, ``bist_start`` enters on the north edge above the west strip and the results leave on the north edge above the east strip, on an edge that had no pin, so that no pin of release 1.2 moved.
+The timing mode ``bist`` holds ``test_mode`` at 1 and ``scan_en`` at 0 by case analysis, at the functional period, so the SRAMs are tested at speed. The functional paths are timed in it as in ``func``, and the reset behind ``test_mode`` is held. The ``bist_start`` pin has the budget of the link inputs (Partition port budgets). ``bist_done`` and ``bist_fail`` first had that of the survivor outputs, 3.5 ns, but the results of ``u_station3`` travel 3.7 mm to the top's registers beside the north edge, and flat timing in ``shift`` found them 0.31 ns late in place, so they have 5.0 ns like ``scan_out``. At the top, ``bist_start`` enters on the north edge above the west strip and the results leave on the north edge above the east strip, on an edge that had no pin, so that no pin of release 1.2 moved.
 
 Protocol decisions
 ------------------

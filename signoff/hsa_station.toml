@@ -75,18 +75,18 @@ name = "scan_out*"
 modes = ["bist"]
 output_ns = [0.0, 5.0]
 
-# memory self-test: start from the top's register, results to the top's registers
+# memory self-test: start from the top's register, results to the top's registers 3.7 mm away at most (flat timing)
 [[timing.port]]
 name = "bist_start"
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "bist_done"
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "bist_fail"
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 5.0]
 
 [[allow]]
 what = "unread_input"
