@@ -35,7 +35,12 @@ module lockstep_tb;
   logic [SCAN_CHAINS-1:0] scan_out [2];
 
   r10_hsa_top u_release (.*, .east_data(east_data[0]), .east_frame(east_frame[0]), .scan_out(scan_out[0]));
-  hsa_top u_current (.*, .east_data(east_data[1]), .east_frame(east_frame[1]), .scan_out(scan_out[1]));
+  // the memory self-test of release 1.3 stays idle in functional mode
+  logic                bist_done;
+  logic [STATIONS-1:0] bist_fail;
+
+  hsa_top u_current (.*, .east_data(east_data[1]), .east_frame(east_frame[1]), .scan_out(scan_out[1]),
+                     .bist_start(1'b0), .bist_done(bist_done), .bist_fail(bist_fail));
 
   // accepted candidates, seen in the partition input register
   logic [STATIONS-1:0] accepted;
@@ -172,6 +177,10 @@ module lockstep_tb;
       $display("LOCKSTEP FAIL cycle %0d (cycle %0d after reset): release 1.0 east_frame %b east_data %h, current east_frame %b east_data %h",
                cycle, since_reset, east_frame[0], east_data[0], east_frame[1], east_data[1]);
       $fatal(1, "lockstep difference");
+    end
+    if (bist_done !== 1'b0 || bist_fail !== '0) begin
+      $display("LOCKSTEP FAIL cycle %0d: self-test outputs %b %b in functional mode", cycle, bist_done, bist_fail);
+      $fatal(1, "self-test active");
     end
   endtask
 
