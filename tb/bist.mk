@@ -1,0 +1,56 @@
+BIST := $(TB)/bist
+BIST_BENCH := tb/bench_pkg.sv model/hsa_model.sv tb/hsa_bist_tb.sv
+BIST_RUNS := +test=bist +test=functional +test=mode_fall +test=mode_reset +test=restart
+BIST_FAULT_MODEL := tests/cases/hsa_sram_fault.sv
+BIST_FAULTS := $(sort $(wildcard tests/cases/faults/*.patch))
+
+.PHONY: bist-bench bist-bench-4state bist-gates bist-faults
+
+$(BIST)/rtl/Vhsa_bist_tb: $(TB_RTL) $(BIST_BENCH) $(TB_SHARED)
+	$(call tb_build,$(@D),hsa_bist_tb,$(TB_RTL) $(BIST_BENCH))
+
+# every self-test run on the RTL
+bist-bench: $(BIST)/rtl/Vhsa_bist_tb
+	tb/runs.sh $(BIST)/rtl $(TB_PERIOD) "$(BIST_RUNS)" $<
+
+bist-bench-4state:
+	tb/runs.sh $(BIST)/four-state $(TB_PERIOD) "$(BIST_RUNS)" $(call SIM_RUN,+incdir+tb $(TB_MODELS) $(TB_RTL) $(BIST_BENCH),hsa_bist_tb)
+
+# The sign-off command runs this bench on the RTL alone, so it is run here on
+# the routed netlists of both levels with the kit's cell models, where a scan
+# shift moves the chains.
+BIST_NETLISTS ?= $(STATION)/final.v $(TOP)/final.v
+
+bist-gates: $(BIST_NETLISTS)
+	tb/runs.sh $(BIST)/gates $(TB_PERIOD) "$(BIST_RUNS)" $(call SIM_RUN,+incdir+tb $(TB_MODELS) rtl/hsa_pkg.sv $(BIST_NETLISTS) $(BIST_BENCH),hsa_bist_tb)
+
+# Each patch plants one memory fault in a copy of the RTL under build/, and
+# brings in the fault model by an include from the project's root. The clean
+# run must then flag exactly the station, port and address that the patch's
+# expected line names, and the fault must sit in one macro alone.
+$(BIST)/fault/%/Vhsa_bist_tb: tests/cases/faults/%.patch $(BIST_FAULT_MODEL) $(TB_RTL) $(BIST_BENCH) $(TB_SHARED)
+	rm -rf $(BIST)/fault-src/$* && mkdir -p $(BIST)/fault-src/$*
+	cp -r rtl $(BIST)/fault-src/$*/
+	patch -s -d $(BIST)/fault-src/$* -p1 --no-backup-if-mismatch < $<
+	$(call tb_build,$(@D),hsa_bist_tb,+incdir+. $(addprefix $(BIST)/fault-src/$*/,$(TB_RTL)) $(BIST_BENCH))
+
+bist-faults: $(foreach patch,$(BIST_FAULTS),$(BIST)/fault/$(basename $(notdir $(patch)))/Vhsa_bist_tb)
+	@caught=0; missed=0; \
+	for fault in $(basename $(notdir $(BIST_FAULTS))); do \
+	  dir=$(BIST)/fault/$$fault; \
+	  expected=$$(sed -n 's/^expected: //p' tests/cases/faults/$$fault.patch); \
+	  status=0; \
+	  tb/runs.sh $$dir $(TB_PERIOD) "+test=bist,$${expected// /,}" $$dir/Vhsa_bist_tb > $$dir/runs.txt || status=$$?; \
+	  planted=$$(cat $$dir/*.log | grep -c '^FAULT PLANTED' || true); \
+	  if [ -z "$$expected" ]; then \
+	    missed=$$((missed + 1)); echo "missed  $$fault: the patch has no expected line"; \
+	  elif [ $$planted -ne 1 ]; then \
+	    missed=$$((missed + 1)); echo "missed  $$fault: planted in $$planted macros"; \
+	  elif [ $$status -ne 0 ]; then \
+	    missed=$$((missed + 1)); echo "missed  $$fault: $$(grep -m 1 '^FAIL' $$dir/runs.txt | cut -c 7-)"; \
+	  else \
+	    caught=$$((caught + 1)); echo "caught  $$fault: $$(cat $$dir/*.log | grep -m 1 '^MBIST FAULT' | cut -c 13-)"; \
+	  fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ] && [ $$caught -gt 0 ]
