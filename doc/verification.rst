@@ -605,3 +605,130 @@ Not checked
 * A slot making a second odd-layer access in one bank while it holds a record there, which would show mutant 102. Neither the partition nor the bank testbench makes one.
 * The bench is not run on netlists here. Gate-level runs are made by the sign-off command.
 * The benches simulate the SRAM from the kit's functional model of the macro, so the macro's own write timing is taken as given. The case with B at q+3 was seen to fail only on the wrapper's write moved one cycle late (Results).
+
+Memory self-test bench
+----------------------
+
+``hsa_bist_tb`` (``tb/hsa_bist_tb.sv``) checks the memory self-test of release 1.3 at the top-level ports. It was written from the Ettringite-HSA interface (Memory self-test, Reset, Top-level ports, Scan and test) apart from the RTL. It instantiates ``hsa_top`` once as ``dut`` with every port connected, ``scan_en``, ``scan_in`` and the three self-test ports included, and takes the clock, the reset, the fail task and the watchdog from ``bench_common.svh``. Functional traffic comes from a generator of its own, with hits on twelve wires a layer, so that candidates meet live owners, and random packets, and the east link is compared with ``hsa_model`` in every cycle outside test mode. One process checks the outputs and drives the inputs at each falling edge, and the scenarios only set the next cycle's inputs and wait for it. The simulator copies a task that waits on the clock into every caller, so the work of a cycle is kept in one place.
+
+Checks
+~~~~~~
+
+Cycle t is the first cycle with ``bist_start`` 1, ``test_mode`` 1 and ``scan_en`` 0 after a cycle with ``bist_start`` 0, and u is the first cycle with ``bist_start`` 0 after it. Every value is compared as a four-state value.
+
+================================================  ===============================================================
+Cycles                                            Checked
+================================================  ===============================================================
+after a cycle with ``test_mode`` 0                ``bist_done`` and ``bist_fail`` 0
+t and t+1                                         0, or the values shown before where ``bist_start`` was 0 for
+                                                  fewer than three cycles
+t+2 to t+262                                      0
+t+263 to t+11,269                                 ``bist_done`` 0, and a ``bist_fail`` bit that rises is a memory
+                                                  fault and must stay 1
+t+11,270 on, ``bist_start`` still 1               ``bist_done`` 1, ``bist_fail`` unchanged
+u to u+2                                          0 or the values shown before
+u+3 on                                            0 until the next run
+after ``scan_en`` 1 in test mode                  nothing until a cycle with ``bist_start`` 0 and ``scan_en`` 0,
+                                                  then as from u
+================================================  ===============================================================
+
+A run also fails unless each self-test run that it plans reaches ``bist_done`` at exactly t+11,270, and unless each stretch of traffic shows survivors on the east link.
+
+When bit s of ``bist_fail`` first rises in cycle c, the bench takes the access k = c - t - 7 and names from the test sequence its background, port, element, address and expected word. It fails with a line such as ``memory fault: bist_fail[2] first 1 in cycle t+443: station 2, access 436: solid background, port A, element 'up: read D(a), write ~D(a)', address 90 (0x5a), expected 0x0000``, which adds that the bank is not visible at the ports in RTL. The scan unload of ``fail_a`` and ``fail_b`` names it. With ``+expect_station``, ``+expect_port`` and ``+expect_address`` the bench instead requires that station alone, and a read of that port at that address, as the first flag of every run, and ``bist_fail`` with that bit alone at ``bist_done``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Plusargs
+     - Checks
+     - Covers
+   * - ``+test=bist``
+     - Two whole runs, the second after one cycle with ``bist_start`` 0. The results are held for 30 and 20 cycles, and ``bist_start`` is then 0 for five cycles. The first run prints ``FIGURE bist_cycles 11270``, and ``FIGURE bist_start_ns`` and ``FIGURE bist_done_ns`` bound it as a power window. 22,617 cycles.
+     - Cycles, Running the test
+   * - ``+test=functional``
+     - ``test_mode`` 0 with traffic throughout. ``bist_start`` toggles 60 times after 1 to 7 cycles, is unknown for 100 cycles and is then 1 for 11,570 cycles. No self-test output may rise, and the east link must match the model (6,505 beats with survivors in 12,251 cycles).
+     - Modes
+   * - ``+test=mode_fall``
+     - Traffic, then a run. ``test_mode`` falls at t+5,222, while both ports run the two-port element, with ``bist_start`` still 1, and traffic starts in the same cycle without a reset. It must match the model for 900 cycles. If the SRAMs stayed on their self-test inputs, the lookups would read wrong entries. Then one cycle of test mode with ``bist_start`` 0 and a new run, checked for 600 cycles.
+     - Modes, Cycles (``test_mode`` falls)
+   * - ``+test=mode_reset``
+     - A run, and ``test_mode`` and ``bist_start`` fall at t+2,862 in the port-B march. ``rst_n`` is low for three cycles, and 800 cycles of traffic follow.
+     - Modes, Reset
+   * - ``+test=restart``
+     - A two-cycle pulse and a restart after two cycles at 0. ``scan_en`` 1 for 40 cycles at t+2,000 with random ``scan_in``, then one cycle with ``bist_start`` 0. A restart at t+5,704 in the checkerboard background after one cycle at 0 and one at t+700 after four cycles at 0. A whole run with ``rst_n`` low in t and t+1, t+300, six cycles from t+5,500 and five cycles from t+11,268. ``test_mode`` then falls with the result held, and a reset and 400 cycles of traffic follow.
+     - Cycles (restart, ``rst_n``, ``scan_en``, ``test_mode`` falls)
+
+A restarted run's ``bist_done`` is expected 11,270 cycles after the last rise alone, so the done of an earlier run fails it. After a scan shift the east link is not compared until the next reset, because on a netlist the shift replaces the functional state. The five runs take 17.4 to 17.7 s together in the simulator on the RTL, and the twelve runs of the top-level testbench 4.7 to 6.4 s from the same build rules, about 23 s for both.
+
+Faulty memory
+~~~~~~~~~~~~~
+
+``hsa_sram_fault`` (``tests/cases/hsa_sram_fault.sv``) has the ports of the kit's macro ``RM_IHPSG13_2P_256x16_c2_bm_bist`` and instantiates it. It plants one fault, chosen by its parameters, in the instance whose path holds every word of ``TARGET`` (``"u_station2 g_bank[1]"``, for example), prints a ``FAULT PLANTED`` line with that path and leaves the other instances clean. It selects each port's functional or self-test inputs as the macro does, so a fault acts in both modes. Decoder faults and lost writes change the macro's inputs. A faulty cell's content is kept beside the macro and replaces its bit on reads, and a read fault inverts one bit of one port's read data.
+
+Each patch in ``tests/cases/faults`` starts with a line 'deliberate test bug' and a line ``expected:`` with the plusargs of the flag it must give. It replaces the macro instance in ``rtl/hsa_sram.sv`` by the model and includes the model from the project's root, so that every bench that builds the RTL finds it. ``make bist-faults`` applies each patch to a copy of the RTL, builds the bench and runs ``+test=bist`` with the expected plusargs. It also requires the fault in exactly one macro. Every fault below was flagged in the solid background, in both runs, by its own station alone.
+
+================  ============  ==============================================  ========  ======  ====  =======  =========================
+Patch             Station,      Fault                                           First     Access  Port  Address  Element
+                  bank                                                          flag
+================  ============  ==============================================  ========  ======  ====  =======  =========================
+stuck_station0    0, 0          bit 3 of cell 17 stuck at 1                     t+297     290     A     17       up: read D, write ~D
+stuck_station1    1, 1          bit 12 of cell 200 stuck at 0                   t+1,175   1,168   A     200      up: read ~D, write D
+stuck_station2    2, 2          bit 0 of cell 90 stuck at 1                     t+443     436     A     90       up: read D, write ~D
+stuck_station3    3, 3          bit 15 of cell 255 stuck at 0                   t+1,285   1,278   A     255      up: read ~D, write D
+no_rise           1, 3          bit 7 of cell 64 cannot rise                    t+903     896     A     64       up: read ~D, write D
+no_fall           2, 0          bit 9 of cell 3 cannot fall                     t+1,791   1,784   A     3        down: read D, write ~D
+alias             3, 2          address 129 decoded as 128                      t+521     514     A     129      up: read D, write ~D
+coupling          0, 3          a rise of bit 2 at 10 sets bit 5 at 40          t+343     336     A     40       up: read D, write ~D
+lost_write_b      2, 3          port-B writes to 77 lost                        t+3,489   3,482   B     77       up: read ~D, write D
+lost_write_row    1, 0          a port-B write to 54 lost while port A reads    t+5,437   5,430   A     54       up: read ~D(a)
+                                54 or 55 in the same cycle
+read_a            3, 1          port-A reads of 150 return bit 11 inverted      t+563     556     A     150      up: read D, write ~D
+================  ============  ==============================================  ========  ======  ====  =======  =========================
+
+lost_write_row passes March C- on both ports and is first flagged in the read of ~D after the two-port element, so only that element finds it.
+
+Netlists and the sign-off command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs an ``[[extra_bench]]`` in its coverage and mutants checks only. With this bench as ``[[extra_bench]]`` in a copy of the top's configuration, the bench check ran the twelve runs of the design's own bench alone, gate-level simulation ran those twelve on both netlists alone, and the design check counted the twelve runs of the design's bench. Coverage built this bench from the design's RTL files and its own files, with the folders of all of them as include folders, ran its runs under their plusargs' names (``test=bist``) and accepted a module in its files that nothing instantiates. Both benches together reached 99.5% of the lines and 99.4% of the branches, and the design's own bench alone 90.3% and 81.6%, and only that figure binds at a release.
+
+For faults, every check first elaborates the RTL alone, so a patch whose model only a bench lists fails as 'the RTL does not elaborate' and is no catch. ``fails = "bench"`` caught stuck_station2 only because the ``rules`` run of the design's bench saw bit 0 in functional traffic, and missed stuck_station1 and lost_write_row. ``fails = "bench:run/test=bist"`` names no item, and a run that fails in coverage counts as an error there, not as a catch. A fault with ``command = "make bist-bench BIST_RUNS=+test=bist"`` and a ``says`` text with the station and cycle of the first flag was caught. ``tests/cases/faults/faults.toml`` holds these entries.
+
+The mutants check of that configuration caught 25 of 30 mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), and the design's own bench alone 70% and 85%, which is what binds at a release. Three survivors are in the self-test. The set term of ``fail_b`` stuck at 0 (station 3, bank 1) and ``miss_b`` stuck at 0 (station 0, bank 0) act only on a mismatch, which a clean memory never gives. The third (survivor 2) keeps the port-B march from issuing its reads, which a clean memory cannot show either. ``make bist-faults`` catches it in a copy with the same change, because lost_write_b is then first flagged on port A in cycle t+5,460. The other survivors are ``u_link0.word`` without its reset, the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1, and the enable of a compare clock gate stuck at 1, as in mutant-top-91 of the pending list.
+
+Since the sign-off command runs this bench on the RTL alone, ``make bist-gates`` runs it on the routed netlists of both levels, in the four-state simulator with the kit's cell models, which the two-state simulator cannot run. There the scan scenario shifts the chains. The first version of the bench compared the east link after the shift, and failed on the routed netlist in the first cycle after ``test_mode`` fell, with ``east_frame`` out of phase, so it now waits for a reset. The runs were also made on the synthesised netlists, which have no chains yet, with ``BIST_NETLISTS`` naming them.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+``tb/bist.mk`` holds the targets. Each check was also run once on a bad input in a copy of the project under ``build/``.
+
+======================  ================================================  ====================================================
+Target                  Result                                            On a bad input
+======================  ================================================  ====================================================
+``bist-bench``          5 passed, 0 failed                                failed on three RTL copies: ``bist_done`` one cycle
+                                                                          early (``bist`` and ``restart`` at t+11,269), the
+                                                                          top's ``bist_done`` not gated by ``test_mode``
+                                                                          (``restart`` at cycle 19,764), the SRAMs' selection
+                                                                          without ``test_mode`` (``mode_fall``, on an
+                                                                          assertion of ``hsa_bank``, and built without
+                                                                          assertions on the east link at cycle 5,756)
+``bist-bench-4state``   5 passed, 0 failed, 146 s                         failed on ``bist_done`` one cycle early
+``bist-gates``          5 passed, 0 failed, 24 s on the routed netlists,  failed at t+11,270 with ``bist_done`` taken from
+                        and 5 passed on the synthesised ones, 18 s        the flop of ``bist_fail[0]``
+``bist-faults``         11 caught, 0 missed                               a wrong station and a wrong port expected: 0
+                                                                          caught, 2 missed
+======================  ================================================  ====================================================
+
+Not checked by this bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A rise of ``test_mode`` with ``bist_start`` still 1. The interface has the run go on from where it stopped, but in a separate simulation of the RTL with ``test_mode`` 0 from t+3,000 for 50 cycles ``bist_done`` came 11,270 cycles after ``test_mode`` rose (t+14,320), so the RTL starts a new run from access 0. The bench refuses the case.
+* A rise of ``bist_start`` while ``scan_en`` is 1, and ``scan_out``.
+* The bank and port flags inside the partitions, which only a scan unload shows.
+* A lost or disturbed port-A write while port B reads. The two-port element writes on port B alone.
+* Power in the self-test, which the sign-off command measures on a workload run.
