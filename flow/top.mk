@@ -1,7 +1,7 @@
 TOP := $(BUILD)/hsa_top
 TOP_RTL := $(call json_files,design.json)
 TOP_SDC := constraints/clock.sdc constraints/boundary.sdc constraints/hsa_top_ports.sdc \
-  constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc
+  constraints/hsa_top_func.sdc constraints/hsa_top_shift.sdc constraints/hsa_top_bist.sdc
 
 .PHONY: top-synth
 
@@ -53,11 +53,12 @@ $(eval $(call layout_stage,top,$(TOP),route,groute,flow/route.tcl,$(TOP_SESSION)
 
 # extracted timing in both modes, and the final database, DEF and netlist
 $(TOP)/final.sha256: $(TOP)/route.odb FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/shift_timing.tcl $(TOP_SESSION)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/mode_timing.tcl $(TOP_SESSION)
 $(TOP)/final.def: $(TOP)/final.sha256
 	$(call extract,$(TOP),$(TOP_ENV))
 	$(call top_stage,flow/finish.tcl,final)
-	$(call top_stage,flow/shift_timing.tcl,final_shift)
+	$(call top_stage,flow/mode_timing.tcl,final_shift,TIMING_MODE=shift)
+	$(call top_stage,flow/mode_timing.tcl,final_bist,TIMING_MODE=bist)
 top-final: $(TOP)/final.def
 
 # layout with four copies of the partition's
@@ -77,3 +78,14 @@ runs/hsa_top.png: $(TOP)/final.def flow/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
 top-picture: runs/hsa_top.png
+
+# placement trials of the routability aim, each from the committed flow to global route in a folder of its own
+ROUTABILITY_TRIALS := off mode aim90 aim85 aim85_from_0.2
+ROUTABILITY := $(BUILD)/trial/routability
+.PHONY: top-routability-trials
+top-routability-trials: $(STATION_VIEWS)
+	@mkdir -p $(BUILD)/trial; for trial in $(ROUTABILITY_TRIALS); do \
+	  ROUTABILITY_TRIAL=$$trial $(MAKE) --no-print-directory top-groute TOP=$(ROUTABILITY)/$$trial > $(ROUTABILITY)-$$trial.log 2>&1 \
+	    || { tail -n 20 $(ROUTABILITY)-$$trial.log; exit 1; }; \
+	done
+	flow/routability_table.sh $(ROUTABILITY) $(ROUTABILITY_TRIALS) | tee $(ROUTABILITY).txt
