@@ -247,6 +247,7 @@ module hsa_bist_tb;
   logic [3:0]    loose_fail = '0;
   bit            start_before = 1'b0;
   bit            mode_before = 1'b0;
+  bit            suspended = 1'b0;
   int            low_cycles = 0;
   int            fail_rise [STATIONS] = '{default: -1};
   logic [3:0]    fail_held = '0;
@@ -372,28 +373,33 @@ module hsa_bist_tb;
       expect_zero("no run since bist_start fell");
   endtask
 
-  // the inputs of this cycle change the self-test state
-  task automatic track_bist(logic start, logic mode, logic shift);
+  // the inputs of this cycle change the self-test state; a start needs
+  // bist_start 0 with test_mode 1 in the cycle before
+  task automatic track_bist(logic start, logic mode, logic shift, logic reset_n);
     bit rising;
-    rising = start === 1'b1 && !start_before;
+    rising = start === 1'b1 && !start_before && mode_before;
     if (!mode) begin
       // the run stops with its clock, and the outputs are 0 from the next cycle
       if (run_on) begin
         run_on = 0;
+        suspended = 1;
         loose_any = 0;
         loose_fail = bist_fail;
       end
+      if (!reset_n)
+        suspended = 0;
     end else if (shift) begin
       undefined = 1;
       run_on = 0;
     end else begin
       if (!mode_before) begin
-        if (start === 1'b1 && start_before)
-          fail($sformatf("cycle %0d: test_mode rises with bist_start still 1, which this bench does not model", cycle));
+        if (start === 1'b1 && start_before && suspended)
+          fail($sformatf("cycle %0d: test_mode rises with bist_start still 1 after a run stopped with it, which this bench does not model", cycle));
         loose_until = cycle + CLEAR_CYCLES;
         loose_done = 0;
       end
       if (start !== 1'b1) begin
+        suspended = 0;
         if (undefined) begin
           undefined = 0;
           loose_any = 1;
@@ -465,7 +471,7 @@ module hsa_bist_tb;
       shifted = 1;
     if (!next_rst_n && !next_mode)
       shifted = 0;
-    track_bist(next_start, next_mode, next_scan);
+    track_bist(next_start, next_mode, next_scan, next_rst_n);
     model.cycle(next_rst_n, next_mode, valid, data);
     cycle++;
   endtask
@@ -569,7 +575,10 @@ module hsa_bist_tb;
     cycles(4);
   endtask
 
-  // bist_start toggled, undriven and held 1 for longer than a run, all with traffic
+  // bist_start toggled, undriven and held 1 for longer than a run, all with
+  // traffic; test_mode then rises for 24 cycles with bist_start still 1 and
+  // traffic resumes without a reset, so a run started there would overwrite
+  // live entries
   task automatic test_functional();
     traffic.configure = 1;
     traffic_on = 1;
@@ -583,6 +592,12 @@ module hsa_bist_tb;
     cycles(100);
     next_start = 1;
     cycles(DONE_CYCLES + 300);
+    traffic_on = 0;
+    next_mode = 1;
+    cycles(24);
+    next_mode = 0;
+    traffic_on = 1;
+    cycles(300);
     next_start = 0;
     send_traffic(200);
   endtask
