@@ -614,7 +614,7 @@ Memory self-test bench
 Checks
 ~~~~~~
 
-Cycle t is the first cycle with ``bist_start`` 1, ``test_mode`` 1 and ``scan_en`` 0 after a cycle with ``bist_start`` 0, and u is the first cycle with ``bist_start`` 0 after it. Every value is compared as a four-state value.
+Cycle t is the first cycle with ``bist_start`` 1, ``test_mode`` 1 and ``scan_en`` 0 after a cycle with ``bist_start`` 0 and ``test_mode`` 1, and u is the first cycle with ``bist_start`` 0 after it. A ``bist_start`` that is 1 when ``test_mode`` rises starts no run. Every value is compared as a four-state value.
 
 ================================================  ===============================================================
 Cycles                                            Checked
@@ -650,8 +650,8 @@ Runs
      - Two whole runs, the second after one cycle with ``bist_start`` 0. The results are held for 30 and 20 cycles, and ``bist_start`` is then 0 for five cycles. The first run prints ``FIGURE bist_cycles 11270``, and ``FIGURE bist_start_ns`` and ``FIGURE bist_done_ns`` bound it as a power window. 22,617 cycles.
      - Cycles, Running the test
    * - ``+test=functional``
-     - ``test_mode`` 0 with traffic throughout. ``bist_start`` toggles 60 times after 1 to 7 cycles, is unknown for 100 cycles and is then 1 for 11,570 cycles. No self-test output may rise, and the east link must match the model (6,505 beats with survivors in 12,251 cycles).
-     - Modes
+     - ``test_mode`` 0 with traffic. ``bist_start`` toggles 60 times after 1 to 7 cycles, is unknown for 100 cycles and is then 1 for 11,570 cycles. ``test_mode`` then rises for 24 cycles with ``bist_start`` still 1 and the links idle, and traffic resumes without a reset. A run started there would overwrite entries that are still live. No self-test output may rise, and the east link must match the model (6,669 beats with survivors in 12,575 cycles).
+     - Modes, Cycles
    * - ``+test=mode_fall``
      - Traffic, then a run. ``test_mode`` falls at t+5,222, while both ports run the two-port element, with ``bist_start`` still 1, and traffic starts in the same cycle without a reset. It must match the model for 900 cycles. If the SRAMs stayed on their self-test inputs, the lookups would read wrong entries. Then one cycle of test mode with ``bist_start`` 0 and a new run, checked for 600 cycles.
      - Modes, Cycles (``test_mode`` falls)
@@ -662,7 +662,7 @@ Runs
      - A two-cycle pulse and a restart after two cycles at 0. ``scan_en`` 1 for 40 cycles at t+2,000 with random ``scan_in``, then one cycle with ``bist_start`` 0. A restart at t+5,704 in the checkerboard background after one cycle at 0 and one at t+700 after four cycles at 0. A whole run with ``rst_n`` low in t and t+1, t+300, six cycles from t+5,500 and five cycles from t+11,268. ``test_mode`` then falls with the result held, and a reset and 400 cycles of traffic follow.
      - Cycles (restart, ``rst_n``, ``scan_en``, ``test_mode`` falls)
 
-A restarted run's ``bist_done`` is expected 11,270 cycles after the last rise alone, so the done of an earlier run fails it. After a scan shift the east link is not compared until the next reset, because on a netlist the shift replaces the functional state. The five runs take 17.4 to 17.7 s together in the simulator on the RTL, and the twelve runs of the top-level testbench 4.7 to 6.4 s from the same build rules, about 23 s for both.
+A restarted run's ``bist_done`` is expected 11,270 cycles after the last rise alone, so the done of an earlier run fails it. After a scan shift the east link is not compared until the next reset, because on a netlist the shift replaces the functional state. The five runs take 17.5 to 22.3 s together in the simulator on the RTL, and the twelve runs of the top-level testbench 4.7 to 5.8 s from the same build rules, depending on the machine's load.
 
 Faulty memory
 ~~~~~~~~~~~~~
@@ -694,11 +694,11 @@ lost_write_row passes March C- on both ports and is first flagged in the read of
 Netlists and the sign-off command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command runs an ``[[extra_bench]]`` in its coverage and mutants checks only. With this bench as ``[[extra_bench]]`` in a copy of the top's configuration, the bench check ran the twelve runs of the design's own bench alone, gate-level simulation ran those twelve on both netlists alone, and the design check counted the twelve runs of the design's bench. Coverage built this bench from the design's RTL files and its own files, with the folders of all of them as include folders, ran its runs under their plusargs' names (``test=bist``) and accepted a module in its files that nothing instantiates. Both benches together reached 99.5% of the lines and 99.4% of the branches, and the design's own bench alone 90.3% and 81.6%, and only that figure binds at a release.
+The sign-off command runs an ``[[extra_bench]]`` in its coverage and mutants checks only. With this bench as ``[[extra_bench]]`` in a copy of the top's configuration, the bench check ran the twelve runs of the design's own bench alone, gate-level simulation ran those twelve on both netlists alone, and the design check counted the twelve runs of the design's bench. Coverage built this bench from the design's RTL files and its own files, with the folders of all of them as include folders, ran its runs under their plusargs' names (``test=bist``) and accepted a module in its files that nothing instantiates. Both benches together reached 99.5% of the lines and 99.4% of the branches, and the design's own bench alone 90.4% and 81.6%, and only that figure binds at a release.
 
 For faults, every check first elaborates the RTL alone, so a patch whose model only a bench lists fails as 'the RTL does not elaborate' and is no catch. ``fails = "bench"`` caught stuck_station2 only because the ``rules`` run of the design's bench saw bit 0 in functional traffic, and missed stuck_station1 and lost_write_row. ``fails = "bench:run/test=bist"`` names no item, and a run that fails in coverage counts as an error there, not as a catch. A fault with ``command = "make bist-bench BIST_RUNS=+test=bist"`` and a ``says`` text with the station and cycle of the first flag was caught. ``tests/cases/faults/faults.toml`` holds these entries.
 
-The mutants check of that configuration caught 25 of 30 mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), and the design's own bench alone 70% and 85%, which is what binds at a release. Three survivors are in the self-test. The set term of ``fail_b`` stuck at 0 (station 3, bank 1) and ``miss_b`` stuck at 0 (station 0, bank 0) act only on a mismatch, which a clean memory never gives. The third (survivor 2) keeps the port-B march from issuing its reads, which a clean memory cannot show either. ``make bist-faults`` catches it in a copy with the same change, because lost_write_b is then first flagged on port A in cycle t+5,460. The other survivors are ``u_link0.word`` without its reset, the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1, and the enable of a compare clock gate stuck at 1, as in mutant-top-91 of the pending list.
+The mutants check of that configuration caught 25 of 30 mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), and the design's own bench alone 66.7% and 85%, which is what binds at a release. Three survivors are in the self-test. The set term of ``fail_b`` stuck at 0 (station 3, bank 1) and ``miss_b`` stuck at 0 (station 0, bank 0) act only on a mismatch, which a clean memory never gives. The third (survivor 2) keeps the port-B march from issuing its reads, which a clean memory cannot show either. ``make bist-faults`` catches it in a copy with the same change, because lost_write_b is then first flagged on port A in cycle t+5,460. The other survivors are ``u_link0.word`` without its reset, the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1, and the enable of a compare clock gate stuck at 1, as in mutant-top-91 of the pending list.
 
 Since the sign-off command runs this bench on the RTL alone, ``make bist-gates`` runs it on the routed netlists of both levels, in the four-state simulator with the kit's cell models, which the two-state simulator cannot run. There the scan scenario shifts the chains. The first version of the bench compared the east link after the shift, and failed on the routed netlist in the first cycle after ``test_mode`` fell, with ``east_frame`` out of phase, so it now waits for a reset. The runs were also made on the synthesised netlists, which have no chains yet, with ``BIST_NETLISTS`` naming them.
 
@@ -710,16 +710,20 @@ Targets and results
 ======================  ================================================  ====================================================
 Target                  Result                                            On a bad input
 ======================  ================================================  ====================================================
-``bist-bench``          5 passed, 0 failed                                failed on three RTL copies: ``bist_done`` one cycle
+``bist-bench``          5 passed, 0 failed                                failed on four RTL copies: ``bist_done`` one cycle
                                                                           early (``bist`` and ``restart`` at t+11,269), the
                                                                           top's ``bist_done`` not gated by ``test_mode``
                                                                           (``restart`` at cycle 19,764), the SRAMs' selection
                                                                           without ``test_mode`` (``mode_fall``, on an
                                                                           assertion of ``hsa_bank``, and built without
-                                                                          assertions on the east link at cycle 5,756)
-``bist-bench-4state``   5 passed, 0 failed, 146 s                         failed on ``bist_done`` one cycle early
-``bist-gates``          5 passed, 0 failed, 24 s on the routed netlists,  failed at t+11,270 with ``bist_done`` taken from
-                        and 5 passed on the synthesised ones, 18 s        the flop of ``bist_fail[0]``
+                                                                          assertions on the east link at cycle 5,756),
+                                                                          and the top as it was before a start needed
+                                                                          ``bist_start`` 0 in test mode (``functional``,
+                                                                          on the same assertion, and without assertions
+                                                                          at cycle 11,958)
+``bist-bench-4state``   5 passed, 0 failed, 172 s                         failed on ``bist_done`` one cycle early
+``bist-gates``          5 passed, 0 failed, 28 s on the routed netlists,  failed at t+11,270 with ``bist_done`` taken from
+                        and 5 passed on the synthesised ones, 21 s        the flop of ``bist_fail[0]``
 ``bist-faults``         11 caught, 0 missed                               a wrong station and a wrong port expected: 0
                                                                           caught, 2 missed
 ======================  ================================================  ====================================================
@@ -727,7 +731,7 @@ Target                  Result                                            On a b
 Not checked by this bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A rise of ``test_mode`` with ``bist_start`` still 1. The interface has the run go on from where it stopped, but in a separate simulation of the RTL with ``test_mode`` 0 from t+3,000 for 50 cycles ``bist_done`` came 11,270 cycles after ``test_mode`` rose (t+14,320), so the RTL starts a new run from access 0. The bench refuses the case.
+* A rise of ``test_mode`` with ``bist_start`` still 1 after a run stopped with ``test_mode``. The interface's cycles table has the run go on from where it stopped, while its definition of t says that such a ``bist_start`` starts nothing. In a separate simulation of the RTL with ``test_mode`` 0 from t+3,000 for 50 cycles, ``bist_done`` had not come 36,950 cycles after ``test_mode`` rose, so the RTL neither goes on nor starts again. The bench refuses the case.
 * A rise of ``bist_start`` while ``scan_en`` is 1, and ``scan_out``.
 * The bank and port flags inside the partitions, which only a scan unload shows.
 * A lost or disturbed port-A write while port B reads. The two-port element writes on port B alone.
