@@ -303,9 +303,9 @@ during a run                                    no other way to start a run whil
 ``test_mode`` falls during a run                The SRAMs take their functional inputs and clock in the same cycle.
                                                 The controller's clock stops, and ``bist_done`` and ``bist_fail``
                                                 are 0 from the next cycle. A reset follows before functional use.
-``test_mode`` rises again                       The controller goes on from where it stopped if ``bist_start`` is
-                                                still 1; a tester holds ``bist_start`` at 0 for at least one cycle
-                                                first, which clears it, and starts a new run.
+``test_mode`` rises again                       No run goes on or starts: the top's start register fell with
+                                                ``test_mode``, so the controller is cleared in the first cycle of
+                                                test mode. A new run needs ``bist_start`` 0 in test mode, then 1.
 ``rst_n`` low during a run                      No effect while ``test_mode`` is 1.
 ``scan_en`` 1 during a run                      The controller's state is shifted out and replaced, so the run's
                                                 result is not defined; ``bist_start`` low for one cycle with

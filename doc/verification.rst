@@ -731,7 +731,7 @@ Target                  Result                                            On a b
 Not checked by this bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A rise of ``test_mode`` with ``bist_start`` still 1 after a run stopped with ``test_mode``. The interface's cycles table has the run go on from where it stopped, while its definition of t says that such a ``bist_start`` starts nothing. In a separate simulation of the RTL with ``test_mode`` 0 from t+3,000 for 50 cycles, ``bist_done`` had not come 36,950 cycles after ``test_mode`` rose, so the RTL neither goes on nor starts again. The bench refuses the case.
+* A rise of ``test_mode`` with ``bist_start`` still 1 after a run stopped with ``test_mode``. The interface first gave the run as going on, and now gives it as cleared with no new run, which is what the RTL does: in a separate simulation of the RTL with ``test_mode`` 0 from t+3,000 for 50 cycles, ``bist_done`` had not come 36,950 cycles after ``test_mode`` rose. The bench still refuses the case rather than checking it.
 * A rise of ``bist_start`` while ``scan_en`` is 1, and ``scan_out``.
 * The bank and port flags inside the partitions, which only a scan unload shows.
 * A lost or disturbed port-A write while port B reads. The two-port element writes on port B alone.

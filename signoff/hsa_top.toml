@@ -21,6 +21,9 @@ sdc = ["constraints/hsa_top_bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+# the kit's behavioural core in a model of the project's own, which plants read faults only in the
+# self-test testbench's faults run
+model = ["tb/hsa_memory_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "hsa_station"
@@ -116,3 +119,79 @@ max = 70.0
 
 [power]
 workload = "test=workload"
+
+# the memory self-test testbench, in the coverage and mutants checks
+[[extra_bench]]
+top = "hsa_bist_tb"
+files = ["tb/bench_pkg.sv", "model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist", "+test=functional", "+test=mode_fall", "+test=mode_reset", "+test=restart",
+  "+test=faults +memory_faults=rotate"]
+
+# memory faults planted in a copy by the faulty model of tests/cases/hsa_sram_fault.sv; the self-test
+# testbench, which the sign-off command runs only in coverage and mutants, must flag each one
+[[fault]]
+name = "bist_stuck_station0"
+patch = "tests/cases/faults/stuck_station0.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[0] first 1 in cycle t+297"
+
+[[fault]]
+name = "bist_stuck_station1"
+patch = "tests/cases/faults/stuck_station1.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[1] first 1 in cycle t+1175"
+
+[[fault]]
+name = "bist_stuck_station2"
+patch = "tests/cases/faults/stuck_station2.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[2] first 1 in cycle t+443"
+
+[[fault]]
+name = "bist_stuck_station3"
+patch = "tests/cases/faults/stuck_station3.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[3] first 1 in cycle t+1285"
+
+[[fault]]
+name = "bist_no_rise"
+patch = "tests/cases/faults/no_rise.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[1] first 1 in cycle t+903"
+
+[[fault]]
+name = "bist_no_fall"
+patch = "tests/cases/faults/no_fall.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[2] first 1 in cycle t+1791"
+
+[[fault]]
+name = "bist_alias"
+patch = "tests/cases/faults/alias.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[3] first 1 in cycle t+521"
+
+[[fault]]
+name = "bist_coupling"
+patch = "tests/cases/faults/coupling.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[0] first 1 in cycle t+343"
+
+[[fault]]
+name = "bist_lost_write_b"
+patch = "tests/cases/faults/lost_write_b.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[2] first 1 in cycle t+3489"
+
+[[fault]]
+name = "bist_lost_write_row"
+patch = "tests/cases/faults/lost_write_row.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[1] first 1 in cycle t+5437"
+
+[[fault]]
+name = "bist_read_a"
+patch = "tests/cases/faults/read_a.patch"
+command = "make bist-bench BIST_RUNS=+test=bist"
+says = "memory fault: bist_fail[3] first 1 in cycle t+563"

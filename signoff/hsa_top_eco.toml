@@ -32,6 +32,9 @@ sdc = ["constraints/hsa_top_bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+# the kit's behavioural core in a model of the project's own, which plants read faults only in the
+# self-test testbench's faults run
+model = ["tb/hsa_memory_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "hsa_station"
@@ -131,3 +134,11 @@ max = 0
 
 [power]
 workload = "test=workload"
+
+# the memory self-test testbench, in the coverage and mutants checks
+[[extra_bench]]
+top = "hsa_bist_tb"
+files = ["tb/bench_pkg.sv", "model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist", "+test=functional", "+test=mode_fall", "+test=mode_reset", "+test=restart",
+  "+test=faults +memory_faults=rotate"]

@@ -4,7 +4,7 @@ BIST_RUNS := +test=bist +test=functional +test=mode_fall +test=mode_reset +test=
 BIST_FAULT_MODEL := tests/cases/hsa_sram_fault.sv
 BIST_FAULTS := $(sort $(wildcard tests/cases/faults/*.patch))
 
-.PHONY: bist-bench bist-bench-4state bist-gates bist-faults
+.PHONY: bist-bench bist-bench-4state bist-gates bist-faults bist-bench-model
 
 $(BIST)/rtl/Vhsa_bist_tb: $(TB_RTL) $(BIST_BENCH) $(TB_SHARED)
 	$(call tb_build,$(@D),hsa_bist_tb,$(TB_RTL) $(BIST_BENCH))
@@ -54,3 +54,13 @@ bist-faults: $(foreach patch,$(BIST_FAULTS),$(BIST)/fault/$(basename $(notdir $(
 	done; \
 	echo "$$caught caught, $$missed missed"; \
 	[ $$missed -eq 0 ] && [ $$caught -gt 0 ]
+
+# The faults run on the project's memory model, the kit's core with a read fault in each bank and
+# port in turn, as the sign-off command runs it (the configurations name that model).
+BIST_MODEL_RUNS := +test=faults,+memory_faults=rotate
+$(BIST)/model/Vhsa_bist_tb: TB_MODELS := $(filter-out %/RM_IHPSG13_2P_256x16_c2_bm_bist.v,$(TB_MODELS)) tb/hsa_memory_model.sv
+$(BIST)/model/Vhsa_bist_tb: $(TB_RTL) $(BIST_BENCH) $(TB_SHARED) tb/hsa_memory_model.sv
+	$(call tb_build,$(@D),hsa_bist_tb,$(TB_RTL) $(BIST_BENCH))
+
+bist-bench-model: $(BIST)/model/Vhsa_bist_tb
+	tb/runs.sh $(BIST)/model $(TB_PERIOD) "$(BIST_MODEL_RUNS) +test=bist" $<

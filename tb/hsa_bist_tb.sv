@@ -263,6 +263,11 @@ module hsa_bist_tb;
   bit    run_flagged = 1'b0;
   int    faults_seen = 0;
 
+  // the memory model's rotating fault (+memory_faults=rotate): every station flags at once
+  bit         rotating = 1'b0;
+  string      session_port = "";
+  logic [3:0] session_flags = '0;
+
   // east link; on a netlist a scan shift replaces the functional state, which
   // then has no defined value until the next reset
   int records_seen = 0;
@@ -283,6 +288,14 @@ module hsa_bist_tb;
     access = access_of(k);
     text = $sformatf("bist_fail[%0d] first 1 in cycle t+%0d: station %0d, %s; the bank is not visible at the ports in RTL (scan flops fail_a and fail_b of each bank name it)",
                      station, cycle - run_start, station, access_text(k));
+    if (rotating) begin
+      if (!access.valid || !access.read || access.port != session_port || access.address != 17)
+        fail($sformatf("flag not at the read of address 17 on port %s: %s", session_port, text));
+      session_flags[station] = 1'b1;
+      $display("MBIST FAULT %s", text);
+      faults_seen++;
+      return;
+    end
     if (expect_station < 0)
       fail($sformatf("memory fault: %s", text));
     if (run_flagged) begin
@@ -682,6 +695,31 @@ module hsa_bist_tb;
     send_traffic(400);
   endtask
 
+  // The memory model plants a read fault of address 17 in bank n mod 4 of every station, on port A
+  // in runs 0 to 3 and on port B in runs 4 to 7. Each run must flag every station at the first
+  // read of that address on that port, and is stopped there.
+  task automatic test_faults();
+    int t;
+    int first;
+    enter_test_mode();
+    for (int n = 0; n < 8; n++) begin
+      session_port = n < 4 ? "A" : "B";
+      session_flags = '0;
+      first = (n < 4 ? 0 : MARCH_ACCESSES) + ADDRESSES + 2 * 17;
+      rise(t);
+      run_until(t, FAIL_CYCLES + first + 3);
+      for (int s = 0; s < STATIONS; s++)
+        if (fail_rise[s] != t + FAIL_CYCLES + first)
+          fail($sformatf("run %0d, fault in bank %0d port %s: bist_fail[%0d] rose in cycle %0d, expected t+%0d",
+                         n, n % 4, session_port, s, fail_rise[s] < 0 ? -1 : fail_rise[s] - t, FAIL_CYCLES + first));
+      if (session_flags != '1)
+        fail($sformatf("run %0d: stations flagged %b, expected all", n, session_flags));
+      fall(CLEAR_CYCLES + 2);
+    end
+    next_mode = 0;
+    cycles(4);
+  endtask
+
   function automatic int planned_runs(string name);
     case (name)
       "bist": return 2;
@@ -697,6 +735,11 @@ module hsa_bist_tb;
     void'($value$plusargs("expect_station=%d", expect_station));
     void'($value$plusargs("expect_port=%s", expect_port));
     void'($value$plusargs("expect_address=%d", expect_address));
+    begin
+      string faults;
+      if ($value$plusargs("memory_faults=%s", faults))
+        rotating = faults == "rotate";
+    end
 
     model = new();
     traffic = new(seed);
@@ -712,6 +755,7 @@ module hsa_bist_tb;
       "mode_fall":  test_mode_fall();
       "mode_reset": test_mode_reset();
       "restart":    test_restart();
+      "faults":     if (rotating) test_faults(); else fail("the faults run needs +memory_faults=rotate");
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

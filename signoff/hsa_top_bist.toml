@@ -1,0 +1,123 @@
+# The memory self-test as the workload: the same layout and constraints as the level's own configuration,
+# with the self-test bench as the design's bench. Run with --only bench,gatesim,power,ir, since the
+# bench figures that the mission's goals name come from the functional bench.
+include = ["signoff/hsa_top.limits.toml", "signoff/hsa_top_bist.limits.toml"]
+name = "hsa_top_bist"
+design = "designs/hsa_top_bist.json"
+patience = 4
+
+[files]
+synth = "build/hsa_top/synth.v"
+def = "build/hsa_top/final.def"
+gds = "build/hsa_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsa_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hsa_top_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+# the kit's behavioural core in a model of the project's own, which plants read faults only in the
+# self-test testbench's faults run
+model = ["tb/hsa_memory_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[macro]]
+name = "hsa_station"
+lef = "build/hsa_station/views/hsa_station.lef"
+gds = "build/hsa_station/final.gds"
+lib = { slow = "build/hsa_station/views/hsa_station_slow.lib", typical = "build/hsa_station/views/hsa_station_typ.lib", fast = "build/hsa_station/views/hsa_station_fast.lib" }
+report = "build/signoff/hsa_station_bist/report.json"
+
+# shift-mode and scan budgets; the link and east budgets of func are the specification's
+[[timing.port]]
+name = "west*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "east*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# the memory self-test mode keeps the budgets of func
+[[timing.port]]
+name = "west*"
+modes = ["bist"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["bist"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "east*"
+modes = ["bist"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["bist"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["bist"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 3.3]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[power]
+workload = "test=bist"
+mode = "bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_done_ns"
