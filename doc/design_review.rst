@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. F1 and F2 come from the review of release 1.1, and E1 to E5 from the review of the plan of release 1.2 (spare cells and the station mask), which worked cases through the change. Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
+The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. F1 and F2 come from the review of release 1.1, E1 to E5 from the review of the plan of release 1.2 (spare cells and the station mask), which worked cases through the change, and H1 to H3 from the review of the plan of release 1.3 (the memory self-test). Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +107,20 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - low
      - The mask is a port of ``hsa_frame``, and the gate is inside it, after the assertions on the partition pins.
      - the patched testbench, whose runs all pass with the RTL's assertions on (``make eco-bench``), and the same runs on the ECO's netlist in the gate-level simulation of the ECO's sign-off run
+   * - H1
+     - A port-B write that is lost when port A reads the same row at the same edge passes all four March passes, because no cycle has both ports enabled. The function reads on port A and writes on port B every cycle, and would lose the write-back of the first such pair of lookups.
+     - medium
+     - Each background gets one element with both ports busy in every cycle, port A reading address j while port B writes address j-1, and then a port-A read of every address, 1,024 accesses more, 11,264 in all (interface, Memory self-test, Test sequence).
+     - the planted fault ``lost_write_row`` (a port-B write lost while port A reads its row), which passes March C- on both ports and is flagged at t+5,437 in the read after the two-port element (``make bist-faults`` and the sign-off faults check of the top)
+   * - H2
+     - At cycle 3,000 of a run ``test_mode`` falls without a reset. The controller's clock stops with it, so the BIST enable stays 1 and port A of every macro keeps serving the held self-test address and clock, and every lookup reads a wrong entry until the next reset. A scan load that sets the enable register ends the same way.
+     - low
+     - Each macro's ``A_BIST_EN`` and ``B_BIST_EN`` is the AND of ``test_mode`` and the controller's enable, in a gate of its own beside the macro, and a reset follows test mode before functional use (interface, Memory self-test, Modes; specification, Memory self-test).
+     - self-test testbench run ``mode_fall`` (``test_mode`` falls in the two-port element with ``bist_start`` still 1, and traffic follows at once without a reset and matches the model), which fails on a copy of the RTL whose selection leaves out ``test_mode``
+   * - H3
+     - Release 1.2 ties the macros' 88 BIST inputs low and release 1.3 drives them from controller registers, so a comparison of the two with the macros as black boxes finds 352 unequal pins a partition.
+     - low
+     - The function's evidence is the locked testbench and model, unchanged, and the lockstep simulation against release 1.0's RTL on the east link. Equivalence stays within the release, each netlist against its own RTL.
+     - the interface testbench on the RTL and both netlists in the sign-off runs, ``make lockstep`` (2.4 million cycles, no difference, the self-test outputs 0 in every cycle), and the sign-off command's equivalence and RTL checks of each level
 
 The reviews also recomputed the following and found them sound: the SRAM orientations against the Metal2 pins on the lower edge, the lookup latencies of 5 and 6 cycles in every bank, at most eight survivors a crossing in a 384-bit frame, the latest survivor at the frame builder nine cycles before its frame leaves, the aspect ratios of both outlines, the pin count on the partition's west edge, the grid's layer directions over the SRAMs' Metal4 supply pins, the 1.5% and 1.5% split of the IR-drop limit, chains of 1,000 flops at 40 ns, and the names of ports, clock and modes.

@@ -658,11 +658,19 @@ Runs
    * - ``+test=mode_reset``
      - A run, and ``test_mode`` and ``bist_start`` fall at t+2,862 in the port-B march. ``rst_n`` is low for three cycles, and 800 cycles of traffic follow.
      - Modes, Reset
+   * - ``+test=faults +memory_faults=rotate``
+     - Eight runs on the project's memory model (below), each stopped three cycles after its expected flag. In run n the model inverts bit 0 of address 17 in the reads of bank n mod 4 of every station, on port A for n < 4 and on port B for n >= 4. Every station must raise ``bist_fail`` at the first read of address 17 on that port, t+297 for port A and t+2,857 for port B, and nowhere else. With the kit's model the run fails in its first run.
+     - Faults (compare registers and flags of every bank and port)
    * - ``+test=restart``
      - A two-cycle pulse and a restart after two cycles at 0. ``scan_en`` 1 for 40 cycles at t+2,000 with random ``scan_in``, then one cycle with ``bist_start`` 0. A restart at t+5,704 in the checkerboard background after one cycle at 0 and one at t+700 after four cycles at 0. A whole run with ``rst_n`` low in t and t+1, t+300, six cycles from t+5,500 and five cycles from t+11,268. ``test_mode`` then falls with the result held, and a reset and 400 cycles of traffic follow.
      - Cycles (restart, ``rst_n``, ``scan_en``, ``test_mode`` falls)
 
 A restarted run's ``bist_done`` is expected 11,270 cycles after the last rise alone, so the done of an earlier run fails it. After a scan shift the east link is not compared until the next reset, because on a netlist the shift replaces the functional state. The five runs take 17.5 to 22.3 s together in the simulator on the RTL, and the twelve runs of the top-level testbench 4.7 to 5.8 s from the same build rules, depending on the machine's load.
+
+Memory model
+~~~~~~~~~~~~
+
+A clean memory never gives a mismatch, so the compare registers and fail flags of a bank show nothing at the ports unless that bank reads wrong data. The sign-off configurations therefore name a memory model of the project's own, ``tb/hsa_memory_model.sv``, for ``RM_IHPSG13_2P_256x16_c2_bm_bist``. It instantiates the kit's behavioural core (the module that the kit's own model instantiates), so that every run of the sign-off command, the interface testbench's included, simulates the kit's memory. Only with ``+memory_faults=rotate`` does it plant a read fault, in the runs that the ``faults`` run names above. ``make bist-bench`` and the other targets of ``tb/bist.mk`` build on the kit's model itself, and ``make bist-bench-model`` runs ``faults`` and ``bist`` on the project's model.
 
 Faulty memory
 ~~~~~~~~~~~~~
@@ -696,7 +704,7 @@ Netlists and the sign-off command
 
 The sign-off command runs an ``[[extra_bench]]`` in its coverage and mutants checks only. With this bench as ``[[extra_bench]]`` in a copy of the top's configuration, the bench check ran the twelve runs of the design's own bench alone, gate-level simulation ran those twelve on both netlists alone, and the design check counted the twelve runs of the design's bench. Coverage built this bench from the design's RTL files and its own files, with the folders of all of them as include folders, ran its runs under their plusargs' names (``test=bist``) and accepted a module in its files that nothing instantiates. Both benches together reached 99.5% of the lines and 99.4% of the branches, and the design's own bench alone 90.4% and 81.6%, and only that figure binds at a release.
 
-For faults, every check first elaborates the RTL alone, so a patch whose model only a bench lists fails as 'the RTL does not elaborate' and is no catch. ``fails = "bench"`` caught stuck_station2 only because the ``rules`` run of the design's bench saw bit 0 in functional traffic, and missed stuck_station1 and lost_write_row. ``fails = "bench:run/test=bist"`` names no item, and a run that fails in coverage counts as an error there, not as a catch. A fault with ``command = "make bist-bench BIST_RUNS=+test=bist"`` and a ``says`` text with the station and cycle of the first flag was caught. ``tests/cases/faults/faults.toml`` holds these entries.
+For faults, every check first elaborates the RTL alone, so a patch whose model only a bench lists fails as 'the RTL does not elaborate' and is no catch. ``fails = "bench"`` caught stuck_station2 only because the ``rules`` run of the design's bench saw bit 0 in functional traffic, and missed stuck_station1 and lost_write_row. ``fails = "bench:run/test=bist"`` names no item, and a run that fails in coverage counts as an error there, not as a catch. A fault with ``command = "make bist-bench BIST_RUNS=+test=bist"`` and a ``says`` text with the station and cycle of the first flag was caught. The top's sign-off configuration holds these eleven entries.
 
 The mutants check of that configuration caught 25 of 30 mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), and the design's own bench alone 66.7% and 85%, which is what binds at a release. Three survivors are in the self-test. The set term of ``fail_b`` stuck at 0 (station 3, bank 1) and ``miss_b`` stuck at 0 (station 0, bank 0) act only on a mismatch, which a clean memory never gives. The third (survivor 2) keeps the port-B march from issuing its reads, which a clean memory cannot show either. ``make bist-faults`` catches it in a copy with the same change, because lost_write_b is then first flagged on port A in cycle t+5,460. The other survivors are ``u_link0.word`` without its reset, the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1, and the enable of a compare clock gate stuck at 1, as in mutant-top-91 of the pending list.
 

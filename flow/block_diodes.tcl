@@ -43,3 +43,8 @@ foreach iterm $protected {
 global_connect
 detailed_placement
 puts "antenna: $count diodes at the pins of [join $diode_blocks {, }]"
+
+# A diode is a load, so a net that the repair left at the fanout limit of 8 would now pass it.
+estimate_parasitics -placement
+repair_design
+detailed_placement

@@ -71,8 +71,16 @@ station-floorplan: $(STATION)/floorplan.odb
 # The pin table was written from the floorplan of release 1.1 and is kept as committed.
 station-pin-table:
 	@test -n "$(PIN_DB)" || { echo "give PIN_DB, the database whose pins the table takes"; exit 1; }
-	PIN_DB=$(PIN_DB) PIN_TABLE=flow/station_pins.tsv $(PNR) flow/pin_table.tcl
+	PIN_DB=$(PIN_DB) PIN_TABLE=flow/station_pins.tsv PIN_SOURCE="pins of release 1.1, and the self-test pins of release 1.3" \
+	  $(PNR) flow/pin_table.tcl
 .PHONY: station-pin-table
+
+# the same for the top, whose pins of release 1.2 stay where they were
+top-pin-table:
+	@test -n "$(PIN_DB)" || { echo "give PIN_DB, the database whose pins the table takes"; exit 1; }
+	PIN_DB=$(PIN_DB) PIN_TABLE=flow/top_pins.tsv PIN_SOURCE="pins of release 1.2, and the self-test pins of release 1.3" \
+	  $(PNR) flow/pin_table.tcl
+.PHONY: top-pin-table
 
 # placement and scan chains
 $(eval $(call layout_stage,station,$(STATION),place,floorplan,flow/place.tcl flow/spares.tcl flow/spares_station.tcl flow/scan_stitch.tcl,$(SESSION)))

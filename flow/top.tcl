@@ -13,6 +13,8 @@ set partition_halo 3.78
 # ports
 set pin_layer Metal3
 set vertical_pin_layer Metal2
+# Pins stay where release 1.2 placed them, whatever the netlist, and the self-test's take the north edge.
+set pin_table flow/top_pins.tsv
 set pin_spacing 2.0
 
 # layers
