@@ -33,7 +33,7 @@
      end
 --- a/rtl/hsa_frame.sv
 +++ b/rtl/hsa_frame.sv
-@@ -9,6 +9,9 @@
+@@ -12,6 +12,9 @@
    input  logic [STATIONS-1:0]                  surv_valid,
    input  logic [STATIONS-1:0][RECORD_BITS-1:0] surv_data,
  
@@ -43,7 +43,7 @@
    // east link
    output logic [EAST_BITS-1:0]                 east_data,
    output logic                                 east_frame
-@@ -68,6 +71,12 @@
+@@ -71,6 +74,12 @@
    assign pin_phase_sum = phase + (PHASE_BITS+1)'(PIN_PHASE_OFFSET);
    assign arrival_phase = pin_phase_sum >= (PHASE_BITS+1)'(CROSSING_CYCLES) ? PHASE_BITS'(pin_phase_sum - (PHASE_BITS+1)'(CROSSING_CYCLES)) : PHASE_BITS'(pin_phase_sum);
  
@@ -56,7 +56,7 @@
    // survivor input registers
    logic [STATIONS-1:0] arrived;
    logic [STATIONS-1:0] arrived_before;
-@@ -77,7 +86,7 @@
+@@ -80,7 +89,7 @@
        arrived <= '0;
        arrived_before <= '0;
      end else begin
@@ -65,7 +65,7 @@
        arrived_before <= arrived;
      end
    end
-@@ -102,7 +111,7 @@
+@@ -105,7 +114,7 @@
      // arrival phase 0 is still there when the first position is written.
      hsa_clock_gate u_gate_arrival (
        .clk         (clk),
@@ -172,8 +172,8 @@
    );
  
    // memory self-test: start and results registered, all held at 0 in functional mode
-@@ -224,6 +232,7 @@
-     .scan_en    (scan_en),
+@@ -225,6 +233,7 @@
+     .test_mode  (test_mode),
      .surv_valid (surv_valid),
      .surv_data  (surv_data),
 +    .mask       (mask),

@@ -4,6 +4,9 @@ module hsa_frame
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                                 test_mode,
+  // verilator lint_on UNUSEDSIGNAL
 
   // survivors at the partitions' east pins
   input  logic [STATIONS-1:0]                  surv_valid,
@@ -174,12 +177,13 @@ module hsa_frame
     assign collected.data[2*s] = first_data;
     assign collected.data[2*s+1] = second_data;
 
-    // survivor protocol
-    assert property (@(posedge clk) disable iff (!rst_n) !(arrived[s] && arrived_before[s]));
-    assert property (@(posedge clk) disable iff (!rst_n) surv_valid[s] || surv_data[s] == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) !surv_valid[s] || surv_data[s][RECORD_VALID_BIT]);
-    assert property (@(posedge clk) disable iff (!rst_n) !surv_valid[s] || surv_data[s][RECORD_SLOT_LSB +: RECORD_SLOT_BITS] < RECORD_SLOT_BITS'(SLOTS));
-    assert property (@(posedge clk) disable iff (!rst_n) !surv_valid[s] || surv_data[s][RECORD_PHASE_LSB +: PHASE_BITS] == arrival_phase);
+    // Survivor protocol, in functional mode: a scan shift in test mode leaves the partitions'
+    // outputs arbitrary until the next reset.
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(arrived[s] && arrived_before[s]));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) surv_valid[s] || surv_data[s] == '0);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) !surv_valid[s] || surv_data[s][RECORD_VALID_BIT]);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) !surv_valid[s] || surv_data[s][RECORD_SLOT_LSB +: RECORD_SLOT_BITS] < RECORD_SLOT_BITS'(SLOTS));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) !surv_valid[s] || surv_data[s][RECORD_PHASE_LSB +: PHASE_BITS] == arrival_phase);
   end
 
   // frame ring, the oldest entry written once per crossing at phase 1

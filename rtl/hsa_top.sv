@@ -222,6 +222,7 @@ module hsa_top
     .clk        (clk),
     .rst_n      (reset_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .surv_valid (surv_valid),
     .surv_data  (surv_data),
     .east_data  (east_data),
