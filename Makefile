@@ -24,7 +24,7 @@ SIGNOFF ?= signoff
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make signoff-rtl   sign-off of design, bench and mutants on the RTL"
-	@echo "make signoff       both levels and the ECO from a clean checkout to GDS, then sign-off and checks"
+	@echo "make signoff       both levels and the ECO from a clean checkout to GDS, then sign-off, the self-test workload and checks"
 	@echo "make bench         testbench runs in the simulator"
 	@echo "make latency       lookup and end-to-end latency per bank"
 	@echo "make lockstep      release 1.0 and the current RTL side by side on random traffic"
@@ -36,6 +36,7 @@ lock:
 
 signoff-rtl:
 	$(SIGNOFF) run signoff/hsa_top.toml --out $(BUILD)/signoff/hsa_top.rtl --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/hsa_top_bist.toml --out $(BUILD)/signoff/hsa_top_bist.rtl --only design,bench
 
 signoff-early: station-place top-synth
 	$(SIGNOFF) run signoff/hsa_station.toml --early $(BUILD)/hsa_station/place.def
@@ -46,7 +47,9 @@ ci: signoff-rtl xcheck-top xcheck-fails station-ci station-equiv signoff-early e
 # both levels from a clean checkout to GDS, the sign-off runs, then the project's own checks
 signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_station.toml
+	$(SIGNOFF) run signoff/hsa_station_bist.toml --only bench,gatesim,power,ir
 	$(SIGNOFF) run signoff/hsa_top.toml
+	$(SIGNOFF) run signoff/hsa_top_bist.toml --only bench,gatesim,power,ir
 	$(MAKE) eco-gds eco-synth
 	$(SIGNOFF) run signoff/hsa_top_eco.toml
-	$(MAKE) checks latency eco-checks lockstep
+	$(MAKE) checks latency eco-checks lockstep bist-gates
