@@ -135,10 +135,10 @@ max = 0
 [power]
 workload = "test=workload"
 
-# the memory self-test testbench, in the coverage and mutants checks
+# the memory self-test testbench, in the coverage and mutants checks, with the patched reference model
 [[extra_bench]]
 top = "hsa_bist_tb"
-files = ["tb/bench_pkg.sv", "model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
+files = ["tb/bench_pkg.sv", "build/eco/src/model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist", "+test=functional", "+test=mode_fall", "+test=mode_reset", "+test=restart",
   "+test=faults +memory_faults=rotate"]
