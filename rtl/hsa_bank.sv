@@ -280,7 +280,7 @@ module hsa_bank
   end
 
   // at most one record of a layer holds the compared wire
-  assert property (@(posedge clk) disable iff (!reset_n) !compare_valid || (claim_match & (claim_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!reset_n || test_mode) !compare_valid || (claim_match & (claim_match - 1'b1)) == '0);
 
   // claim record updates
   always_comb begin

@@ -4,6 +4,11 @@ module hsa_slots
   input  logic                       clk,
   input  logic                       reset_n,
   input  logic                       scan_en,
+  // The assertions hold in functional mode only, since scan opens every clock gate and leaves
+  // the registers arbitrary until a reset.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                       test_mode,
+  // verilator lint_on UNUSEDSIGNAL
 
   // accepted candidate in P0
   input  logic                       p0_valid,
@@ -110,7 +115,7 @@ module hsa_slots
     assign early_slot[stage] = slot;
 
     // a held slot register already holds the value it would load
-    assert property (@(posedge clk) disable iff (!reset_n) early_valid[stage-1] || early_slot[stage-1] == slot);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) early_valid[stage-1] || early_slot[stage-1] == slot);
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -202,7 +207,7 @@ module hsa_slots
 
     assign late_slot[stage] = slot;
 
-    assert property (@(posedge clk) disable iff (!reset_n) late_valid[stage-1] || late_slot[stage-1] == slot);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) late_valid[stage-1] || late_slot[stage-1] == slot);
   end
 
   assign release_valid = late_valid[RELEASE_TAP];
@@ -277,9 +282,9 @@ module hsa_slots
 
   // count checks
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_count_check
-    assert property (@(posedge clk) disable iff (!reset_n) !raised[slot] || retract_count[slot] == '0);
-    assert property (@(posedge clk) disable iff (!reset_n) raised[slot] || COUNT_BITS'(retract_count[slot]) <= count[slot]);
-    assert property (@(posedge clk) disable iff (!reset_n) count_next[slot] <= COUNT_BITS'(LAYERS));
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) !raised[slot] || retract_count[slot] == '0);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) raised[slot] || COUNT_BITS'(retract_count[slot]) <= count[slot]);
+    assert property (@(posedge clk) disable iff (!reset_n || test_mode) count_next[slot] <= COUNT_BITS'(LAYERS));
   end
 
   // slot selects written as and-or, so that no slot number past the last reads anything

@@ -197,6 +197,7 @@ module hsa_station
     .clk              (clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .p0_valid         (p0_valid),
     .p0_slot          (p0_slot),
     .p0_parameters    (p0_parameters),

@@ -2,47 +2,47 @@ name,figure,value
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
-hsa_station,cell_area_um2,388129
+hsa_station,cell_area_um2,395741
 hsa_station,core_area_um2,1.16258e+06
 hsa_station,die_area_um2,1.192e+06
 hsa_station,excepted_endpoints,0
-hsa_station,exceptions,4
-hsa_station,hold_slack_ns,0.06777
+hsa_station,exceptions,6
+hsa_station,hold_slack_ns,0.046509
 hsa_station,period_ns,8.316
-hsa_station,power_mw,13.4756
-hsa_station,setup_slack_ns,2.05323
-hsa_station,synth_cells,11606
-hsa_station,timed_endpoints,20230
-hsa_station,wire_length_um,904844
+hsa_station,power_mw,13.6118
+hsa_station,setup_slack_ns,1.39493
+hsa_station,synth_cells,12077
+hsa_station,timed_endpoints,29991
+hsa_station,wire_length_um,994583
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
-hsa_top,cell_area_um2,235667
+hsa_top,cell_area_um2,234303
 hsa_top,core_area_um2,6.19827e+06
 hsa_top,die_area_um2,6.26282e+06
 hsa_top,excepted_endpoints,0
-hsa_top,exceptions,4
-hsa_top,hold_slack_ns,0.053854
+hsa_top,exceptions,6
+hsa_top,hold_slack_ns,0.02971
 hsa_top,period_ns,8.316
-hsa_top,power_mw,66.9028
-hsa_top,setup_slack_ns,2.63972
-hsa_top,synth_cells,6424
+hsa_top,power_mw,67.358
+hsa_top,setup_slack_ns,1.68196
+hsa_top,synth_cells,6434
 hsa_top,throughput_per_slot,10.0208
-hsa_top,timed_endpoints,12548
-hsa_top,wire_length_um,997846
+hsa_top,timed_endpoints,17769
+hsa_top,wire_length_um,1.04593e+06
 hsa_top_eco,bench_end_to_end_cycles,69
 hsa_top_eco,bench_slots,24
 hsa_top_eco,bench_throughput_mcps,240.5
-hsa_top_eco,cell_area_um2,235667
+hsa_top_eco,cell_area_um2,234303
 hsa_top_eco,core_area_um2,6.19827e+06
 hsa_top_eco,die_area_um2,6.26282e+06
 hsa_top_eco,excepted_endpoints,0
-hsa_top_eco,exceptions,4
-hsa_top_eco,hold_slack_ns,0.053231
+hsa_top_eco,exceptions,6
+hsa_top_eco,hold_slack_ns,0.029607
 hsa_top_eco,period_ns,8.316
-hsa_top_eco,power_mw,66.9296
-hsa_top_eco,setup_slack_ns,2.62649
-hsa_top_eco,synth_cells,6419
+hsa_top_eco,power_mw,67.3794
+hsa_top_eco,setup_slack_ns,1.68125
+hsa_top_eco,synth_cells,6464
 hsa_top_eco,throughput_per_slot,10.0208
-hsa_top_eco,timed_endpoints,12556
-hsa_top_eco,wire_length_um,1.00885e+06
+hsa_top_eco,timed_endpoints,17781
+hsa_top_eco,wire_length_um,1.05695e+06

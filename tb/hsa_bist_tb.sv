@@ -687,6 +687,9 @@ module hsa_bist_tb;
     cycles(5);
     next_rst_n = 1;
     run_until(t, DONE_CYCLES + 20);
+    // after the scan shift the state is arbitrary, so rst_n is low before test_mode falls
+    next_rst_n = 0;
+    step();
     next_mode = 0;
     cycles(2);
     next_start = 0;
