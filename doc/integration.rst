@@ -1,18 +1,16 @@
 Integration notes
 =================
 
-Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the top from its layout after the station mask ECO: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of both modes written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
+Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the top from its layout after the station mask ECO: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of each mode (``func``, ``shift`` and ``bist``) written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
 
-The figures below belong to the layouts of release 1.2, run station-8 (commit c493811) of the partition and run top-11-eco (commit 0a04522) of the top. Release 1.2 is release 1.1's RTL rebuilt on all layers with spare cells in both levels (runs station-8 and top-11, commit c493811), with one functional change, the station mask, made in metal on the routed top-11 (run top-11-eco). A figure from another run names it.
-
-The whole sign-off runs of station-8, top-11 and top-11-eco passed, the last with its frozen check of a change in metal only.
+The figures below belong to the layouts of release 1.3, run station-9 of the partition and run top-12-eco of the top. Release 1.3 adds the memory self-test and is a new base on all layers (runs station-9 and top-12), with the station mask of release 1.2 made again in metal on the routed top-12 (run top-12-eco). A figure from another run names it.
 
 Pins and routing
 ----------------
 
-Every signal pin lies on the west, east or south edge. Positions are pin centres in um along the edge from the south-west corner, so they are y on the west and east edges and x on the south edge. ``flow/pin_order.tcl`` writes the order of every edge from the final DEF into ``hsa_top.pins.tsv`` and ``hsa_station.pins.tsv``, which are handed over with the pin layer and direction.
+Every signal pin lies on the west, east, south or north edge. Positions are pin centres in um along the edge from the south-west corner, so they are y on the west and east edges and x on the south and north edges. ``flow/pin_order.tcl`` writes the order of every edge from the final DEF into ``hsa_top.pins.tsv`` and ``hsa_station.pins.tsv``, which are handed over with the pin layer and direction.
 
-The partition's pins are placed from a table, ``flow/station_pins.tsv``, which ``flow/pin_table.tcl`` wrote from the floorplan of release 1.1, so a change of the partition's netlist no longer moves them. Every pin of station-8, top-11 and top-11-eco lies at its position of release 1.1 on the same layer, and the positions below are those of release 1.2. The ECO changed no port, pin or pin order, which the frozen check of its sign-off run confirms.
+Both levels place their pins from a table, ``flow/station_pins.tsv`` with the partition's pins of release 1.1 and ``flow/top_pins.tsv`` with the top's pins of release 1.2, which ``flow/pin_table.tcl`` wrote from those floorplans (``make station-pin-table`` and ``make top-pin-table`` write them back unchanged from the floorplans of release 1.3). Every pin of release 1.2 lies at its position on the same layer in station-9, top-12 and top-12-eco. The self-test's pins were added: ``bist_start`` on the partition's west edge at 684.18 um, ``bist_done`` and ``bist_fail`` on its east edge at 524.58 and 528.78 um, and the top's six on its north edge, which had no pin. The ECO changed no port, pin or pin order, which the frozen check of its sign-off run confirms.
 
 =====  ===========================================================  =====================  ======
 Edge   Pins of ``hsa_top``                                          Position (um)          Layer
@@ -25,6 +23,9 @@ west   ``west0_valid``, ``west0_data`` beside ``u_station0``        2,939.58 to 
 east   ``east_frame``, then ``east_data``                           1,557.78 to 2,002.98   Metal3
 south  ``scan_in``, with ``scan_en`` and ``test_mode`` among them   20.64 to 111.84        Metal2
 south  ``scan_out``                                                 1,448.64 to 1,491.84   Metal2
+north  ``bist_start`` above the west strip                          109.44                 Metal2
+north  ``bist_done``, ``bist_fail[0]`` to ``bist_fail[3]`` above    1,458.24 to 1,467.84   Metal2
+       the east strip
 =====  ===========================================================  =====================  ======
 
 The pins of ``hsa_top`` are at least 2.1 um apart on the west and east edges and 2.4 um on the south edge. Signals are routed on Metal1 to Metal5, and on TopMetal1 outside the partitions. The abstract blocks every layer over the whole block outside its pins, so the chip routes nothing across it.
@@ -41,6 +42,8 @@ east   ``surv_data``                                                297.78 to 50
 east   ``surv_valid`` among the ``surv_data`` pins                  394.38                 Metal3
 east   ``scan_out``, bit 3 among the ``surv_data`` pins and bits    352.38,                Metal3
        2, 0 and 1 in this order after them                          511.98 to 520.38
+west   ``bist_start``, after ``clk``                                684.18                 Metal3
+east   ``bist_done``, ``bist_fail``, after ``scan_out``             524.58, 528.78         Metal3
 =====  ===========================================================  =====================  ======
 
 The partition's pins are at least 4.2 um apart.
@@ -53,10 +56,11 @@ Both levels have the supply pins ``VDD`` and ``VSS`` and no other supply. The pa
 ===========  ===================================================  ===================================================
 Level        Supply pins                                          Grid layers
 ===========  ===================================================  ===================================================
-hsa_top      horizontal TopMetal2 straps, 6.0 um wide at a        Metal1 rails, TopMetal1 straps 2.2 um wide at
-             pitch of 56 um for each net, from x = 5.28 to        75.6 um in the strips and channels, TopMetal2
-             1,681.92 um                                          straps over all, joined to the partitions'
-                                                                  TopMetal1 pins
+hsa_top      horizontal TopMetal2 straps, 6.0 um wide at a        Metal1 rails, TopMetal1 straps 2.2 um wide, at
+             pitch of 56 um for each net, from x = 5.28 to        75.6 um for each net in the channels and in
+             1,681.92 um                                          ``VDD`` and ``VSS`` pairs in the strips,
+                                                                  TopMetal2 straps over all, joined to the
+                                                                  partitions' TopMetal1 pins
 hsa_station  vertical TopMetal1 straps, 2.2 um wide at a pitch    Metal1 rails tied straight to the TopMetal1
              of 75.6 um for each net, from y = 6.9 to 888.9 um    straps, Metal5 straps 2.0 um wide at 20 um over
                                                                   the SRAMs
@@ -67,16 +71,16 @@ The chip grid joins the block's TopMetal2 straps at their east and west ends, wh
 Clock, reset and modes
 ----------------------
 
-``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in both modes, with 5% early and late derates on cells and nets.
+``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and in the memory self-test, and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in every mode, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-8 (``build/hsa_station/views/hsa_station_<corner>.lib``) and top-11-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). The ECO left every cell and wire of the clock tree in place. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.64 ns longer at the slow corner.
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9 (``build/hsa_station/views/hsa_station_<corner>.lib``) and top-12-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). The ECO left every cell and wire of the clock tree in place. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.64 ns longer at the slow corner.
 
 ===========  ==========  =======  =========  =========  =========  =========
 Level        Run         Corner   Min, rise  Min, fall  Max, rise  Max, fall
 ===========  ==========  =======  =========  =========  =========  =========
-hsa_station  station-8   slow     1.280      1.204      1.446      1.354
-hsa_station  station-8   typical  0.799      0.759      0.896      0.859
-hsa_station  station-8   fast     0.512      0.489      0.582      0.561
+hsa_station  station-9   slow     1.112      1.105      1.331      1.279
+hsa_station  station-9   typical  0.708      0.709      0.855      0.826
+hsa_station  station-9   fast     0.464      0.465      0.569      0.552
 hsa_top      top-11-eco  slow     1.712      1.626      2.033      1.958
 hsa_top      top-11-eco  typical  1.074      1.030      1.272      1.228
 hsa_top      top-11-eco  fast     0.688      0.663      0.799      0.785
@@ -106,9 +110,18 @@ Mode           ``scan_en``  ``test_mode``  Use
 =============  ===========  =============  ==================================================
 ``func``       0            0              normal operation
 ``shift``      1            1              scan shift at 25 MHz, internal reset held inactive
+``bist``       0            1              memory self-test at 120.24 MHz, internal reset held
+                                           inactive
 =============  ===========  =============  ==================================================
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each mode and carry no port budget, so they must stay constant while the block runs in a mode.
+
+Memory self-test
+----------------
+
+A tester runs the self-test as the Ettringite-HSA interface gives it (Memory self-test, Running the test): ``rst_n`` low at power-up, then ``test_mode`` 1, ``scan_en`` 0 and ``bist_start`` 0 for at least one cycle, a rise of ``bist_start``, and ``bist_done`` 11,270 cycles later with ``bist_fail[s]`` telling whether station s failed. ``bist_start`` is registered at the top and needs no synchronizer, but it must be driven synchronously to ``clk``, and the chip must hold it or ``test_mode`` at 0 in functional mode. After test mode, a reset follows before functional use, and after a scan shift in test mode ``rst_n`` must already be low when ``test_mode`` falls.
+
+For diagnosis, each bank's two fail flags (``g_bank[b].u_bank.u_sram.fail_a`` and ``fail_b`` in each partition) are scan flops, whose places in the chains ``build/hsa_station/scan_chains.tsv`` gives. Each memory's four clock pins are on one leaf of the partition's tree, within 0.3 ps at the slow corner (``runs/mbist.rst``), since the memories' timing views take read data from ``A_CLK`` and ``B_CLK`` while the BIST inputs are checked at ``A_BIST_CLK`` and ``B_BIST_CLK``.
 
 Station mask
 ------------
@@ -120,16 +133,16 @@ The change is not compatible with a sender that sets unused packet bits, for exa
 Scan chains
 -----------
 
-The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` (top-11, whose chains the ECO kept) and ``build/hsa_station/scan_chains.tsv``.
+The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` (top-12, whose chains the ECO kept) and ``build/hsa_station/scan_chains.tsv``.
 
 =================  ================  ===================  ==================
 Bits of the ports  Level             Chains in the level  Flops a chain
 =================  ================  ===================  ==================
-0 to 2             ``hsa_top``       0 to 2               747, 747, 747
-3+4s to 6+4s       ``u_station<s>``  0 to 3               966, 966, 966, 966
+0 to 2             ``hsa_top``       0 to 2               750, 750, 748
+3+4s to 6+4s       ``u_station<s>``  0 to 3               986, 986, 986, 983
 =================  ================  ===================  ==================
 
-The chains hold 2,241 flops at the top and 3,864 in each partition, spare flops included, 30 at the top and 24 in each partition. The four spare flops that the ECO took as mask registers stay on their chains. The longest chain takes 966 shift cycles. The SRAMs are not on the chains and keep their BIST pins tied off.
+The chains hold 2,248 flops at the top and 3,941 in each partition, spare flops included, 30 at the top and 24 in each partition, and the self-test's 7 at the top and 77 in each partition. The four spare flops that the ECO took as mask registers stay on their chains. The longest chain takes 986 shift cycles. The SRAMs are not on the chains. The self-test tests them (Memory self-test).
 
 Timing budgets at the ports
 ---------------------------
@@ -139,48 +152,58 @@ The budgets are the delays outside the block, counted from the registers' mean c
 =====================================  ======  =========  =========
 Ports of ``hsa_top``                   Mode    Input      Output
 =====================================  ======  =========  =========
-``west*``, ``rst_n``                   both    3.7 ns
-``east*``                              both               3.3 ns
+``west*``, ``rst_n``                   func,   3.7 ns
+                                       shift
+``east*``                              func,              3.3 ns
+                                       shift
 ``scan_in``                            func    2.5 ns
 ``scan_in``                            shift   10.0 ns
 ``scan_out``                           func               3.3 ns
 ``scan_out``                           shift              10.0 ns
+``west*``, ``rst_n``, ``east*``,       bist    as func    as func
+``scan_in``, ``scan_out``
+``bist_start``                         all     3.7 ns
+``bist_done``, ``bist_fail``           all                3.3 ns
 =====================================  ======  =========  =========
 
 The budgets assume a driver of sg13g2_buf_4 on every input and 20 fF on every port. Minimum delays are 0 ns.
 
 The partition is timed alone against its own budgets (``constraints/hsa_station_*.sdc``, ``signoff/hsa_station.toml``), which only a flat timing of the block needs.
 
-=====================================================  =========  ===========  ============
-Ports of ``hsa_station``                               Direction  func, ns     shift, ns
-=====================================================  =========  ===========  ============
-``cand_valid``, ``cand_data``, ``cfg_threshold``       input      3.0          3.0
-``rst_n``                                              input      3.0          3.0
-``surv_valid``, ``surv_data``                          output     3.5          3.5
-``scan_in``                                            input      5.0          12.0
-``scan_out``                                           output     5.0          12.0
-=====================================================  =========  ===========  ============
+=====================================================  =========  ===========  ============  ===========
+Ports of ``hsa_station``                               Direction  func, ns     shift, ns     bist, ns
+=====================================================  =========  ===========  ============  ===========
+``cand_valid``, ``cand_data``, ``cfg_threshold``       input      3.0          3.0           3.0
+``rst_n``                                              input      3.0          3.0           3.0
+``surv_valid``, ``surv_data``                          output     3.5          3.5           3.5
+``scan_in``                                            input      5.0          12.0          5.0
+``scan_out``                                           output     5.0          12.0          5.0
+``bist_start``                                         input      3.0          3.0           3.0
+``bist_done``, ``bist_fail``                           output     5.0          5.0           5.0
+=====================================================  =========  ===========  ============  ===========
 
 Minimum delays are 0 ns, except on ``surv_valid`` and ``surv_data``, whose minimum output delay is -0.15 ns in both modes, so the partition holds its survivors 0.15 ns past its mean clock arrival. This budget was added because flat timing with the smaller clock tree of release 1.1 found the top capturing survivors up to 0.02 ns after a copy's mean clock arrival, where the partition assumed -0.03 ns.
 
-In ``shift`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. Flat timing of the block (``make eco-checks``, top-11-eco with station-8, each level extracted at the corner's RC, ``runs/flat_timing_top.txt``) holds every copy in place to these budgets in both modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+In ``shift`` and ``bist`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. The results ``bist_done`` and ``bist_fail`` have 5.0 ns, because those of ``u_station3`` travel 3.7 mm to the top's result registers beside the north edge, and flat timing found them 0.31 ns late in place with the 3.5 ns of the survivors. Flat timing of the block (``make checks``, top-12 with station-9, each level extracted at the corner's RC, ``runs/flat_timing_top.txt``) holds every copy in place to these budgets in all three modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
 =====  ======  ============================  ============================  ============================  ============================
 Mode   Corner  Input late                    Output late                   Input early                   Output early
 =====  ======  ============================  ============================  ============================  ============================
-func   slow    0.530 ``rst_n``               0.923 ``surv_valid``          0.156 ``scan_in[0]``          0.041 ``surv_data[38]``
-               u_station3                    u_station0                    u_station3                    u_station2
-func   fast    2.007 ``rst_n``               1.398 ``scan_out[1]``         0.056 ``scan_in[0]``          0.094 ``scan_out[2]``
-               u_station3                    u_station0                    u_station3                    u_station3
-shift  slow    0.701 ``scan_in[3]``          0.923 ``surv_valid``          0.156 ``scan_in[0]``          0.041 ``surv_data[38]``
-               u_station0                    u_station0                    u_station3                    u_station2
-shift  fast    1.575 ``scan_in[3]``          1.698 ``scan_out[1]``         0.056 ``scan_in[0]``          0.094 ``scan_out[2]``
-               u_station0                    u_station0                    u_station3                    u_station3
+func   slow    0.194 ``rst_n``               0.435 ``scan_out[3]``         0.148 ``scan_in[1]``          0.183 ``surv_data[26]``
+               u_station3                    u_station1                    u_station3                    u_station1
+func   fast    1.857 ``rst_n``               1.286 ``scan_out[2]``         0.050 ``scan_in[1]``          0.137 ``scan_out[2]``
+               u_station3                    u_station1                    u_station3                    u_station3
+shift  slow    0.532 ``scan_in[3]``          0.735 ``scan_out[3]``         0.148 ``scan_in[1]``          0.183 ``surv_data[26]``
+               u_station0                    u_station1                    u_station3                    u_station1
+shift  fast    1.508 ``scan_in[3]``          1.586 ``scan_out[2]``         0.050 ``scan_in[1]``          0.117 ``bist_fail``
+               u_station0                    u_station1                    u_station3                    u_station0
+bist   slow    1.032 ``scan_in[3]``          0.435 ``scan_out[3]``         0.148 ``scan_in[1]``          0.183 ``surv_data[26]``
+               u_station0                    u_station1                    u_station3                    u_station1
+bist   fast    2.008 ``scan_in[3]``          1.286 ``scan_out[2]``         0.050 ``scan_in[1]``          0.117 ``bist_fail``
+               u_station0                    u_station1                    u_station3                    u_station0
 =====  ======  ============================  ============================  ============================  ============================
 
-The base top-11, timed flat with station-8 by ``make checks``, gives every margin within 0.011 ns of these except the late output at the slow corner. The ECO's AND gate on each partition's ``surv_valid`` makes that pin of ``u_station0`` the worst late output at the slow corner, at 0.923 ns in both modes, where top-11's worst was ``scan_out[3]`` of ``u_station0`` at 0.973 ns in ``func`` and 1.273 ns in ``shift``.
-
-The thinnest margin is the hold side of ``surv_data[38]`` of ``u_station2`` at the slow corner, 0.041 ns in both modes (0.042 ns on top-11), so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 2.342 ns for setup (func, slow) and 0.021 ns for hold (fast) on top-11-eco, against 2.342 and 0.022 ns on top-11. The typical corner was not timed flat.
+The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.050 ns in every mode, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 1.395 ns for setup (``func`` and ``bist``, slow) and 0.033 ns for hold (fast), both inside the partition. The typical corner was not timed flat. The ECO'd top-12-eco is timed flat the same way by ``make eco-checks``, whose figures are in ``runs/release_run.txt``.
 
 Hand-off constraints
 --------------------
@@ -213,28 +236,31 @@ Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with th
 Power and IR drop
 -----------------
 
-Power and static drop are those of the whole sign-off runs of station-8 (``build/signoff/hsa_station/report.json``), top-11 (``build/signoff/hsa_top/report.json``) and top-11-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop in ``func`` are those of the whole sign-off runs of station-9 (``build/signoff/hsa_station/report.json``), top-12 (``build/signoff/hsa_top/report.json``) and top-12-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations (``build/signoff/hsa_station_bist``, ``build/signoff/hsa_top_bist``), over one whole self-test run. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
-==================================  ==================  ==================  ==================
-Figure                              ``hsa_station``     ``hsa_top``, base   ``hsa_top``
-==================================  ==================  ==================  ==================
-Run                                 station-8           top-11              top-11-eco
-Power (mW)                          13.48               66.90               66.93
-Goal (mW)                           14.8                70.0                70.0
-Of which blocks inside (mW)         1.36, four SRAMs    53.90, four         53.90, four
-                                                        partitions          partitions
-Worst static drop on ``VDD``        0.057%, 0.684 mV    0.134%, 1.61 mV     0.134%, 1.61 mV
-Worst static drop on ``VSS``        0.043%, 0.513 mV    0.099%, 1.18 mV     0.099%, 1.18 mV
-Limit on each rail                  1.5%                1.5%                1.5%
-==================================  ==================  ==================  ==================
+==================================  ==================  ==================  ==================  ==================
+Figure                              ``hsa_station``     ``hsa_station``     ``hsa_top``         ``hsa_top``
+                                    ``func``            ``bist``            ``func``            ``bist``
+==================================  ==================  ==================  ==================  ==================
+Run                                 station-9           station-9           top-12-eco          top-12
+Power (mW)                          13.61               8.78                67.38               41.56
+Goal (mW)                           14.8                --                  70.0                --
+Of which blocks inside (mW)         1.36, four SRAMs    4.42, four SRAMs    54.45, four         35.14, four
+                                                                            partitions          partitions
+Worst static drop                   0.044%, 0.522 mV    0.040%, 0.474 mV    0.058%, 0.695 mV    0.057%, 0.684 mV
+Limit on each rail                  1.5%                1.5%                1.5%                1.5%
+==================================  ==================  ==================  ==================  ==================
 
-The top counts each partition with the 13.48 mW of the partition's run. The spare cells draw 0.126 mW in each partition and 0.160 mW at the top, so they account for about 0.66 mW of the top's rise of 1.81 mW over release 1.1 (65.09 mW). The rest is the clock tree's share of the spare flops and the new placement of the top. The ECO adds 0.03 mW. Added, the worst drops of the two levels come to 2.29 mV (0.191%) on ``VDD`` and 1.70 mV (0.141%) on ``VSS``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
+The top counts each partition with the power of the partition's own run of the same mode. In ``bist`` the memories draw three times their functional power, since each is accessed in every cycle, while the lookup logic is idle, so both levels draw less than on the functional workload. The self-test adds 0.13 mW to the partition's functional power (13.48 mW at release 1.2), its controller and compare registers only leaking behind their clock gate. Added, the worst drops of the two levels come to 1.22 mV (0.10%) in ``func``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The top's worst drop follows the current on single Metal1 rails, not its total power. A rail of the west or east strip beside a partition ends at the partition's halo, and only the TopMetal1 straps of its net within the strip tie it down. The west strip has one ``VDD`` strap, at x = 56.68 um, so each ``VDD`` rail there runs 51.4 um west and 54.4 um east of its only via stack. In the east strip the last ``VSS`` strap is at x = 1,606.48 um, 75.4 um short of the rail ends. A stack from Metal1 to TopMetal1 (Via1 to Via4 with five cuts each, TopVia1 with two) is 18 ohm at the kit's resistances, and the whole current of a rail's stretch crosses it. The partitions' current takes none of these paths. All of a partition's current enters through its TopMetal1 pins under the TopMetal2 straps (272 TopVia2 arrays on ``VDD`` in each outline), where top-11-eco reports 0.21 to 0.23 mV.
+Strip straps
+~~~~~~~~~~~~
 
-In top-11-eco the worst ``VDD`` point is again at the east end of the west-strip rail that carries the clock root, now beside ``u_station2``. The analysis reports it at the diode ``antenna_block_491`` at (109.2, 1,523.34) um, 52.5 um east of the rail's via stack at x = 56.68 um. The root ``clkbuf_0_clk`` (``sg13g2_buf_16``, 66.0 uW) is placed at x = 99.36 to 111.36 um on this rail, the same x as in release 1.1. The stack carries 70.0 uA, 55.0 uA of it the root's. Of the 1.61 mV, 1.36 mV falls in the stack and the straps above it, and 0.25 mV along the rail. The next three ``VDD`` rails, at 0.95 to 1.05 mV, also lie in the west strip, each with a clock buffer past its via stack. The worst ``VSS`` point (1.18 mV) is at the flop ``u_frame.east_data[48]`` at (1,669.26, 2,055.99) um, on an east-strip rail beside ``u_station1``, 73.5 um east of the rail's last via stack at x = 1,606.48 um. The cells past that stack draw 58.1 uA, and the largest of them is the clock buffer ``clkbuf_8_5__f_clk`` (43.4 uW). The ECO moved neither point and changed the worst drops by at most 0.001 mV.
+From release 1.3 the strips have TopMetal1 straps of their own (``flow/grid_top.tcl``). ``VDD`` and ``VSS`` straps stand in pairs 4.6 um apart, one pair 1 um inside each end of every strip rail and the others evenly between at most 75.6 um apart, so the west strip holds three pairs and the east strip four. The channels keep one strap of each net every 75.6 um. A rail's drop follows the current in its busiest via stack, which is 18 ohm from Metal1 to TopMetal1, and release 1.2 left each ``VDD`` rail of the west strip with a single stack, at x = 56.68 um, with the clock root 52.5 um past it.
 
-In station-8 the worst ``VDD`` point (0.684 mV) is at ``clkbuf_0__00187_``, the buffer of the gated clock of ``u_slots.g_late[50]``, at (455.1, 450.1) um in the band between the memory rows, 20.4 um from its rail's via stack at x = 434.68 um. The worst ``VSS`` point (0.513 mV) is nearby, at ``u_slots.early_valid[2]`` at (489.4, 446.4) um. Station-7 gave 0.591 and 0.427 mV. ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents, and gives the currents and distances above.
+The strap plan was chosen over moving the clock root under the one strap. A trial on top-11's own placement with only the root moved over the strap (top-11r) lowered the worst ``VDD`` drop from 1.61 to 1.39 mV, because the rail's stack still carried 71.7 uA. The same netlist laid out again with the strip straps (top-11s) gave 0.908 mV on ``VDD`` and 0.829 mV on ``VSS`` (1.18 mV before), and the busiest west-strip stack fell from 70.0 to 32.4 uA. The straps took 2.3% of the global router's Metal2 and Metal4 resources, 0.3% of Metal3 and Metal5 and none of TopMetal1.
+
+In top-12 the worst ``VDD`` point (0.695 mV) is at ``u_link1.word[44]`` at (101.3, 2,067.7) um, on a west-strip rail 3.4 um from its via stack, which carries 36.8 uA. The worst ``VSS`` point (0.684 mV) is at the clock buffer ``clkbuf_4_0__f_clk`` in the channel between ``u_station3`` and ``u_station2`` at (449.0, 907.2) um, 23.4 um from its stack. The clock root ``clkbuf_0_clk`` stands at x = 105.36 um beside a strap pair, at 0.664 mV on ``VSS``. ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents, and gives the figures above.
 
 Drop of release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -278,5 +304,5 @@ The following are left to the chip's own flow.
 * The chip's share of the drop. The drop of the chip's grid up to the block's TopMetal2 pins comes on top of the block's figures and must be held within the chip's own budget. Dynamic drop was not analysed at either level, and neither was the drop inside the SRAMs, whose current is taken from their Liberty power.
 * Clock tree balancing. The port budgets count from the registers' mean clock arrival, so the chip's other sinks of ``clk`` must be balanced to the insertion delay of the block's view (Clock, reset and modes). The jitter of the clock at the pin must fit within the 250 ps of setup and 50 ps of hold uncertainty that the block was signed off with.
 * Antenna diodes at the pins. No input of ``hsa_top`` has a diode at its pin. Its abstract gives each of the 555 inputs a gate area and partial metal areas and no diffusion area, and each of the 148 outputs a diffusion area. Where the chip's wire to an input would break the kit's antenna rule with that gate area, the chip must place a diode beside the pin. The block's own nets pass the antenna check at both levels.
-* ``scan_en`` and ``test_mode`` held at 0 by the chip in normal operation.
+* ``scan_en`` and ``test_mode`` held at 0 by the chip in normal operation, ``bist_start`` driven synchronously to ``clk`` or tied low, and a reset after test mode before functional use.
 * Later changes in metal. Both levels carry groups of spare cells for them (Ettringite-HSA specification, Spare cells): 24 groups in each partition on a 6 by 4 grid between the memory rows, and 26 at the top, beside each link's input register, beside each partition's survivor pins, along the channels and on a grid over both strips outside the frame builder's core. The station mask used 24 spare cells of the top, in each station's link group a flop, a mux and a ``buf_8``, a ``buf_8`` in a channel group, and in the pin group an AND gate and a diode. Every other spare cell is free, all of the partition's included. A change inside the partition needs a new sign-off of the partition and then of the top with its views.

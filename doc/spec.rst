@@ -287,14 +287,16 @@ Every flop is a scan flop with asynchronous reset, and the chains are stitched b
 ==========  ======  ========================  =============================================
 Level       Chains  Flops                     Ports
 ==========  ======  ========================  =============================================
-partition   4       3,864, 966 a chain        ``scan_in`` west, ``scan_out`` east
-top         3       2,241, 747 a chain        ``scan_in`` and ``scan_out`` bits 0 to 2
+partition   4       3,941, 983 to 986 a       ``scan_in`` west, ``scan_out`` east
+                    chain
+top         3       2,248, 748 to 750 a       ``scan_in`` and ``scan_out`` bits 0 to 2
+                    chain
 all                                           19 = 3 + 4 x 4 at the top ports
 ==========  ======  ========================  =============================================
 
 The partitions' chains are brought to the top ports unchanged (bits 3+4s to 6+4s for station s). In ``shift``, case analysis holds ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds the internal reset inactive so that the shift is not disturbed. The clock gates take ``scan_en`` as their test enable and are open during shift. The SRAMs are not on the chains.
 
-The counts include the spare flops of release 1.2 (24 in the partition, 30 at the top). Release 1.1 had 960 and 737 a chain.
+The counts include the spare flops of release 1.2 (24 in the partition, 30 at the top) and the self-test's flops of release 1.3 (77 in the partition, 7 at the top). Release 1.2 had 966 and 747 a chain, release 1.1 960 and 737.
 
 Spare cells
 -----------

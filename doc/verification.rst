@@ -706,7 +706,7 @@ The sign-off command runs an ``[[extra_bench]]`` in its coverage and mutants che
 
 For faults, every check first elaborates the RTL alone, so a patch whose model only a bench lists fails as 'the RTL does not elaborate' and is no catch. ``fails = "bench"`` caught stuck_station2 only because the ``rules`` run of the design's bench saw bit 0 in functional traffic, and missed stuck_station1 and lost_write_row. ``fails = "bench:run/test=bist"`` names no item, and a run that fails in coverage counts as an error there, not as a catch. A fault with ``command = "make bist-bench BIST_RUNS=+test=bist"`` and a ``says`` text with the station and cycle of the first flag was caught. The top's sign-off configuration holds these eleven entries.
 
-The mutants check of that configuration caught 25 of 30 mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14), and the design's own bench alone 66.7% and 85%, which is what binds at a release. Three survivors are in the self-test. The set term of ``fail_b`` stuck at 0 (station 3, bank 1) and ``miss_b`` stuck at 0 (station 0, bank 0) act only on a mismatch, which a clean memory never gives. The third (survivor 2) keeps the port-B march from issuing its reads, which a clean memory cannot show either. ``make bist-faults`` catches it in a copy with the same change, because lost_write_b is then first flagged on port A in cycle t+5,460. The other survivors are ``u_link0.word`` without its reset, the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1, and the enable of a compare clock gate stuck at 1, as in mutant-top-91 of the pending list.
+With this bench as an extra bench without the ``faults`` run, the mutants check of the top caught 25 of 30 mutants over all modules (bar 26). Three survivors were in the self-test: the set term of ``fail_b`` stuck at 0 (station 3, bank 1), ``miss_b`` stuck at 0 (station 0, bank 0), and the port-B march not issuing its reads (station 3). Each acts only on a mismatch, which a clean memory never gives, so the ``faults`` run on the project's memory model was added, which makes every bank and port fail in turn. With it the sign-off runs of release 1.3 caught 28 of 30 over all modules and 19 of 20 in control logic at each level and on the ECO'd top. The survivors are mutants that no port stimulus reaches: at the top ``u_link0.word`` without its reset (a link word is read only with its valid bit, which is reset), the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1 (a slot's claim record holds a wire only while the entry's owner is that slot, since any other winner displaces it and clears the record) and the compare clock gate's enable stuck at 1 (``mutant-top-91`` of the pending list); in the partition the count of slot 21 without its reset and ``request_valid`` of bank 3 without its reset (``mutant-station-23`` and ``mutant-station-93``) and the same owner compare in bank 3. The design's own bench alone reaches 66.7% at the top and 76.7% in the partition, which is what would bind at a release with the ``--release`` bars, since an extra bench does not count there.
 
 Since the sign-off command runs this bench on the RTL alone, ``make bist-gates`` runs it on the routed netlists of both levels, in the four-state simulator with the kit's cell models, which the two-state simulator cannot run. There the scan scenario shifts the chains. The first version of the bench compared the east link after the shift, and failed on the routed netlist in the first cycle after ``test_mode`` fell, with ``east_frame`` out of phase, so it now waits for a reset. The runs were also made on the synthesised netlists, which have no chains yet, with ``BIST_NETLISTS`` naming them.
 

@@ -62,14 +62,28 @@ top-11      c493811  placement      +1.323   0      +0.094    not run    --    8
 top-11      c493811  global route   +2.457   0      +0.074    0 (1284)   --    --
 top-11      c493811  GDS            +2.640   0      +0.054    0 (1284)   0     81%
 top-11-eco  0a04522  ECO, GDS       +2.626   0      +0.054    --         0     81%
+top-11r     8ac13b1  GDS            +2.621   0      +0.048    --         --    --
+top-11s     8ac13b1  placement      +1.322   0      +0.089    not run    --    80%
+top-11s     8ac13b1  global route   +1.880   0      +0.051    0 (215)    --    --
+top-11s     8ac13b1  GDS            +2.296   0      +0.043    0 (215)    0     81%
+station-9   20e4d42  placement      +0.884   0      -0.189    not run    --    53% of 1.163 mm2
+station-9   20e4d42  global route   +1.436   0      +0.100    0 (84)     --    --
+station-9   20e4d42  GDS            +1.395   0      +0.033    0 (84)     0     54%
+top-12      2476c59  placement      -0.186   -0.19  +0.089    not run    --    80%
+top-12      2476c59  global route   +1.209   0      +0.079    0 (1646)   --    --
+top-12      2476c59  GDS            +1.695   0      +0.061    0 (1646)   0     81%
+top-12-eco  2476c59  ECO, GDS       +1.695   0      +0.061    --         0     81%
 =========== ======== ============== ======== ====== ========= ========== ===== ==================
 
 Runs station-5 to station-7 and top-7 to top-9 are the power recovery of release 1.1 (``power_recovery.rst``). Station-4t is a trial of the 1.0 RTL with the new clock-tree settings, timed by the sign-off command's slack check alone. Where the first routes' overflow is not given, it was not kept; every run ended global routing at 0, since the flow stops otherwise. Station-5 and top-7 were built with the clock-tree settings of 1.0.
 
 Runs station-8, top-10, top-11 and top-11-eco are release 1.2 (``eco_mask.rst``): the base with spare cells and the partition's pins from a table, then the station mask as an ECO on top-11. Top-10 ran the flow of c493811 without the top's routability setting, which was added after it (marked \*). The ECO's row gives the finish stage's figures of the ECO'd top. Its placement, tree and global route are top-11's.
 
+Runs top-11r and top-11s are trials of top-11's netlist for the top's grid, taken to GDS and through the sign-off command's power and drop checks only: top-11r with the clock root moved over the west strip's one ``VDD`` strap, top-11s with the strip straps that release 1.3 keeps (integration notes, Strip straps). Runs station-9, top-12 and top-12-eco are release 1.3 (``mbist.rst``): the base with the memory self-test, the top's pins from a table and the strip straps, then the station mask made again as an ECO on top-12. The top's placement misses setup by 0.19 ns before the clock tree, and the repair after the tree closes it. Release 1.3's commit 82a6935 rebuilds these three layouts unchanged, from flows that no later commit touched.
+
 Records of the runs that decided something:
 
+* ``mbist.rst``: release 1.3, the memory self-test in the layout: the controller's place and nets, the memories' clock pins, timing in ``bist``, power and drop in ``bist``, and what failed on the way.
 * ``eco_mask.rst``: release 1.2, the base runs station-8 and top-11 with their spare cells, the frame builder's congestion at global route and the placer's routability setting that took it from 111% to 97%, the trial ECO on the base, and the station mask ECO top-11-eco: spares used, nets, layers, the mask path before and after repeaters, and its sign-off.
 
 * ``first_synthesis.rst``: cell counts of both levels against the estimates, and the choice of ``SLOTS``.
