@@ -76,3 +76,23 @@ Release 1.2
 -----------
 
 With spare cells the top's first placement (top-10) left the frame builder's core at 111%, and the placer's routability aim of 85% of the router's capacity took it to 97% (top-11). The trials and the reason are in ``eco_mask.rst`` (The frame builder's core).
+
+Release 1.3
+-----------
+
+The base of release 1.3 (top-12, with the self-test, the top's pins from a table and the strip straps) ends global routing with no overflow, and its tightest area is again in the frame builder's core, at 99% of what detailed routing can fill, at (1,569.6, 1,627.2) um. The partition (station-9) ends at 90%, on its west pin edge. The placer's routability aim was judged again on this base, each trial from the committed flow to global route in a folder of its own (``make top-routability-trials``, ``flow/routability_table.sh``), with station-9's views:
+
+=================================================  ============  ========  ===============
+Placement                                          First routes  Tightest  Setup, hold at
+                                                                           global route (ns)
+=================================================  ============  ========  ===============
+no routability aim (``off``)                       265           103%      +2.464, +0.078
+the placer's routability mode alone (``mode``)     265           103%      +2.464, +0.078
+aim 0.90 from an overflow of 0.4 (``aim90``)       311           103%      +1.256, +0.061
+aim 0.85 from an overflow of 0.4 (``aim85``,       1,646         99%       +1.209, +0.079
+the flow's setting, top-12)
+aim 0.85 from an overflow of 0.2                   346           99%       +1.731, +0.073
+(``aim85_from_0.2``)
+=================================================  ============  ========  ===============
+
+The aim that release 1.2's record named, 0.85 from an overflow of 0.2, gives the same 99% as the flow's setting, with 0.52 ns more setup at global route and fewer tracks over after the first routes. The flow's setting was kept for release 1.3, whose layouts were already signed off with it, and top-12 routed with no violation. The ``aim85`` trial reproduces top-12's figures exactly. Release 1.2's own trials were made on a scratch copy of the flow and are recorded in ``eco_mask.rst``.
