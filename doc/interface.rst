@@ -252,7 +252,7 @@ Condition                                  Self-test
                                            their chains, so a run that is on is lost (below).
 =========================================  =====================================================================
 
-With ``test_mode`` high the internal reset is held inactive (Scan and test), so ``rst_n`` does not stop or clear a run. Between runs the controller is cleared by ``bist_start`` being low. Each macro's ``A_BIST_EN`` and ``B_BIST_EN`` is the AND of ``test_mode`` and the controller's enable, so that a fall of ``test_mode`` returns every macro to its functional inputs and clock in the same cycle, whatever the controller holds. Functional use after test mode needs a reset, as after power-up: ``test_mode`` low, then ``rst_n`` low for at least one cycle. The west ports are to be idle in test mode, and the east link's contents are not defined then.
+With ``test_mode`` high the internal reset is held inactive (Scan and test), so ``rst_n`` does not stop or clear a run. Between runs the controller is cleared by ``bist_start`` being low. Each macro's ``A_BIST_EN`` and ``B_BIST_EN`` is the AND of ``test_mode`` and the controller's enable, so that a fall of ``test_mode`` returns every macro to its functional inputs and clock in the same cycle, whatever the controller holds. Functional use after test mode needs a reset, as after power-up: ``test_mode`` low, then ``rst_n`` low for at least one cycle. After a scan shift in test mode the registers hold arbitrary values, so ``rst_n`` is taken low before ``test_mode`` falls, and the block is then in reset from the first functional cycle. The west ports are to be idle in test mode, and the east link's contents are not defined then.
 
 Test sequence
 ~~~~~~~~~~~~~
