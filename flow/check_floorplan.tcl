@@ -31,8 +31,8 @@ set utilization_range {45.0 55.0}
 set aspect_range {1.4 1.6}
 set least_halo 5.0
 set memory_count 4
-set west_targets {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mode scan_in*}
-set east_targets {surv_valid surv_data* scan_out*}
+set west_targets {clk rst_n cand_valid cand_data* cfg_threshold* scan_en test_mode scan_in* bist_start}
+set east_targets {surv_valid surv_data* scan_out* bist_done bist_fail}
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 set grid_layers {Metal1 Metal5 TopMetal1}
@@ -146,7 +146,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pin_sides [expr {![llength $wrong_side] && $signal_ports == $all_signal_ports}] \
-  "$signal_ports ports, links and scan inputs west, survivors and scan outputs east; off their edge: [lrange $wrong_side 0 4]"
+  "$signal_ports ports, links, scan inputs and the self-test start west, survivors, scan outputs and the self-test results east; off their edge: [lrange $wrong_side 0 4]"
 set supply_layers {}
 foreach net {VDD VSS} {
   foreach bpin [[$block findBTerm $net] getBPins] {
