@@ -73,7 +73,7 @@ Clock, reset and modes
 
 ``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and in the memory self-test, and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in every mode, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9 (``build/hsa_station/views/hsa_station_<corner>.lib``) and top-12-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). The ECO left every cell and wire of the clock tree in place. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.64 ns longer at the slow corner.
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9 (``build/hsa_station/views/hsa_station_<corner>.lib``) and top-12-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). The ECO left every cell and wire of the clock tree in place. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.52 ns longer at the slow corner. The figures were read from the views that ``make handoff`` wrote in the release run of commit 0ce01ec (``runs/release_run.txt``).
 
 ===========  ==========  =======  =========  =========  =========  =========
 Level        Run         Corner   Min, rise  Min, fall  Max, rise  Max, fall
@@ -81,9 +81,9 @@ Level        Run         Corner   Min, rise  Min, fall  Max, rise  Max, fall
 hsa_station  station-9   slow     1.112      1.105      1.331      1.279
 hsa_station  station-9   typical  0.708      0.709      0.855      0.826
 hsa_station  station-9   fast     0.464      0.465      0.569      0.552
-hsa_top      top-11-eco  slow     1.712      1.626      2.033      1.958
-hsa_top      top-11-eco  typical  1.074      1.030      1.272      1.228
-hsa_top      top-11-eco  fast     0.688      0.663      0.799      0.785
+hsa_top      top-12-eco  slow     1.573      1.560      1.834      1.749
+hsa_top      top-12-eco  typical  1.009      0.999      1.178      1.140
+hsa_top      top-12-eco  fast     0.666      0.649      0.779      0.765
 ===========  ==========  =======  =========  =========  =========  =========
 
 The budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees ``hsa_top`` as one sink group with the latency of its view. The partition's figures are needed only where the partition is timed on its own.
@@ -203,30 +203,34 @@ bist   fast    2.008 ``scan_in[3]``          1.286 ``scan_out[2]``         0.050
                u_station0                    u_station1                    u_station3                    u_station0
 =====  ======  ============================  ============================  ============================  ============================
 
-The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.050 ns in every mode, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 1.395 ns for setup (``func`` and ``bist``, slow) and 0.033 ns for hold (fast), both inside the partition. The typical corner was not timed flat. The ECO'd top-12-eco is timed flat the same way by ``make eco-checks``, whose figures are in ``runs/release_run.txt``.
+The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.050 ns in every mode, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 1.395 ns for setup (``func`` and ``bist``, slow) and 0.033 ns for hold (fast), both inside the partition. The typical corner was not timed flat. The ECO'd top-12-eco is timed flat the same way by ``make eco-checks``, and gave the same worst slacks and the same thinnest margin in all three modes (``runs/flat_timing_top.txt``, second part, from the release run of commit 0ce01ec).
 
 Hand-off constraints
 --------------------
 
-Each level is handed over with one constraints file a mode, ``constraints/hsa_station_func.sdc`` and ``constraints/hsa_station_shift.sdc`` for the partition and ``constraints/hsa_top_func.sdc`` and ``constraints/hsa_top_shift.sdc`` for the block. Each reads alone, with the level's netlist, the kit's Liberty and the SPEF of the same corner (``_slow.spef`` with the slow Liberty, ``_fast.spef`` with the fast). The top also reads the partition's Liberty view from ``../hsa_station``. The nominal ``.spef`` is handed over as well, for timing at the typical corner.
+Each level is handed over with one constraints file a mode, ``constraints/hsa_station_func.sdc``, ``constraints/hsa_station_shift.sdc`` and ``constraints/hsa_station_bist.sdc`` for the partition and ``constraints/hsa_top_func.sdc``, ``constraints/hsa_top_shift.sdc`` and ``constraints/hsa_top_bist.sdc`` for the block. Each reads alone, with the level's netlist, the kit's Liberty and the SPEF of the same corner (``_slow.spef`` with the slow Liberty, ``_fast.spef`` with the fast). The top also reads the partition's Liberty view from ``../hsa_station``. The nominal ``.spef`` is handed over as well, for timing at the typical corner.
 
-The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_slot[16].data[0]$_DFF_PP0_/CLK`` in the partition and ``u_frame.g_entry[1].held[161]$_DFF_PP0_/CLK`` at the top), so the files are written again with every new layout.
+The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_carry[3].g_data.data[0]$_DFF_PP0_/CLK`` in the partition and ``u_frame.g_entry[1].held[221]$_DFF_PP0_/CLK`` at the top, in every mode), so the files are written again with every new layout.
 
-``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.899 ns against 1.949 ns).
+``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.345 ns against 1.395 ns on station-9 in the release run).
 
-The check was run by ``make handoff`` on station-8 and top-11-eco. The hand-off READMEs name the project's commit as 7da73b8 with uncommitted changes, which touched two documents only, so the flow and constraints were those of 7da73b8. The reference pins above belong to those netlists.
+The check was run by ``make handoff`` on station-9 and top-12-eco in the release run of commit 0ce01ec, from a clean checkout (``runs/release_run.txt``), and the hand-off READMEs name that commit. The reference pins above belong to those netlists.
 
 ===========  =====  ======  =====  =====  ===============  =================
 Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
 ===========  =====  ======  =====  =====  ===============  =================
-hsa_station  func   slow    setup  40     1.949            1.9494
-hsa_station  func   fast    hold   40     0.055            0.0548
-hsa_station  shift  slow    setup  20     26.633           26.6334
-hsa_station  shift  fast    hold   20     0.055            0.0548
-hsa_top      func   slow    setup  40     2.626            2.6264
-hsa_top      func   fast    hold   40     0.054            0.0538
-hsa_top      shift  slow    setup  21     27.419           27.4189
-hsa_top      shift  fast    hold   21     0.054            0.0538
+hsa_station  func   slow    setup  40     1.395            1.3951
+hsa_station  func   fast    hold   40     0.033            0.0328
+hsa_station  shift  slow    setup  20     26.905           26.9055
+hsa_station  shift  fast    hold   20     0.033            0.0328
+hsa_station  bist   slow    setup  20     1.395            1.3951
+hsa_station  bist   fast    hold   20     0.033            0.0328
+hsa_top      func   slow    setup  40     1.695            1.6947
+hsa_top      func   fast    hold   40     0.061            0.0610
+hsa_top      shift  slow    setup  21     27.299           27.2993
+hsa_top      shift  fast    hold   21     0.061            0.0610
+hsa_top      bist   slow    setup  21     2.112            2.1115
+hsa_top      bist   fast    hold   21     0.061            0.0610
 ===========  =====  ======  =====  =====  ===============  =================
 
 Every path of every report agreed within 0.5 ps.

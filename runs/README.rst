@@ -79,7 +79,7 @@ Runs station-5 to station-7 and top-7 to top-9 are the power recovery of release
 
 Runs station-8, top-10, top-11 and top-11-eco are release 1.2 (``eco_mask.rst``): the base with spare cells and the partition's pins from a table, then the station mask as an ECO on top-11. Top-10 ran the flow of c493811 without the top's routability setting, which was added after it (marked \*). The ECO's row gives the finish stage's figures of the ECO'd top. Its placement, tree and global route are top-11's.
 
-Runs top-11r and top-11s are trials of top-11's netlist for the top's grid, taken to GDS and through the sign-off command's power and drop checks only: top-11r with the clock root moved over the west strip's one ``VDD`` strap, top-11s with the strip straps that release 1.3 keeps (integration notes, Strip straps). Runs station-9, top-12 and top-12-eco are release 1.3 (``mbist.rst``): the base with the memory self-test, the top's pins from a table and the strip straps, then the station mask made again as an ECO on top-12. The top's placement misses setup by 0.19 ns before the clock tree, and the repair after the tree closes it. Release 1.3's commit 82a6935 rebuilds these three layouts unchanged, from flows that no later commit touched.
+Runs top-11r and top-11s are trials of top-11's netlist for the top's grid, taken to GDS and through the sign-off command's power and drop checks only: top-11r with the clock root moved over the west strip's one ``VDD`` strap, top-11s with the strip straps that release 1.3 keeps (integration notes, Strip straps). Runs station-9, top-12 and top-12-eco are release 1.3 (``mbist.rst``): the base with the memory self-test, the top's pins from a table and the strip straps, then the station mask made again as an ECO on top-12. The top's placement misses setup by 0.19 ns before the clock tree, and the repair after the tree closes it. Release 1.3's commit 0ce01ec rebuilds these three layouts unchanged, from flows that no later commit touched.
 
 Records of the runs that decided something:
 
@@ -91,12 +91,13 @@ Records of the runs that decided something:
 * ``top_first_layout.rst``: the top with four placed partitions, from the channel congestion of the first global route to GDS.
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
 * ``rtl_freeze.rst``: the RTL freeze, its commit, the cell counts of both levels and the partition's placed utilization.
-* ``signoff_station.txt``: the report lines of the partition's latest whole sign-off run, on station-8, the base of release 1.2. Its first whole run, on station-3, failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
-* ``release_run.txt``: release 1.2, ``make signoff`` as one job from a clean checkout of commit caaebe4 and then ``make handoff``: the base of both levels rebuilt to GDS with the timing of station-8 and top-11, the ECO applied with the figures of top-11-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the project's checks, the lockstep comparison and the hand-off check passed. Below it, release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
-* ``signoff_top.txt``: the report lines of the top's latest whole sign-off run, on top-11, the base of release 1.2. The first whole runs, on top-4, passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
-* ``signoff_top_eco.txt``: the report lines of the whole sign-off run of the ECO'd top, top-11-eco, with its frozen check against top-11. Its first run failed only the design check, because the patched bench had twenty runs where the command allows twelve; the bench was then arranged to run its scenarios in twelve runs.
+* ``signoff_station.txt``: the report lines of the partition's latest whole sign-off run, on station-9, the base of release 1.3, in the release run of commit 0ce01ec. Its first whole run, on station-3, failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
+* ``release_run.txt``: release 1.3, ``make signoff`` as one job from a clean checkout of commit 0ce01ec and then ``make handoff``: the base of both levels with the memory self-test rebuilt to GDS with the timing of station-9 and top-12, the ECO applied with the figures of top-12-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the self-test configurations' bench, gate-level simulation, power and drop passed, the project's checks in all three modes, the lockstep comparison, the self-test testbench on the routed netlists and the hand-off check passed; after it, the project's checks on bad inputs on the same build, one of which needed its case corrected. Below it, release 1.2, ``make signoff`` as one job from a clean checkout of commit caaebe4 and then ``make handoff``: the base of both levels rebuilt to GDS with the timing of station-8 and top-11, the ECO applied with the figures of top-11-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the project's checks, the lockstep comparison and the hand-off check passed. Below it, release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
+* ``signoff_top.txt``: the report lines of the top's latest whole sign-off run, on top-12, the base of release 1.3, in the release run of commit 0ce01ec. The first whole runs, on top-4, passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
+* ``signoff_top_eco.txt``: the report lines of the latest whole sign-off run of the ECO'd top, top-12-eco, with its frozen check against top-12, in the release run of commit 0ce01ec. At release 1.2 it ran on top-11-eco. Its first run failed only the design check, because the patched bench had twenty runs where the command allows twelve; the bench was then arranged to run its scenarios in twelve runs.
 * ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).
 * Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
 * ``power_recovery.rst``: the power of release 1.0 by class, unit and register group, the levers with their estimates, the RTL and clock-tree changes of release 1.1 with what each saved, the survivor budget that flat timing then called for, and the release runs station-7 and top-9.
 * ``flat_timing_corners.rst``: flat timing with each level extracted at the corner's RC, before and after, on station-4 and top-6. Every budget holds in all four copies.
-* ``flat_timing_top.txt``: flat timing of the top with the four placed partitions, after the scan ports were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.
+* ``signoff_bist.txt``: the report lines of the self-test configurations of both levels (bench, gate-level simulation, power and drop in ``bist``) on station-9 and top-12, in the release run of commit 0ce01ec.
+* ``flat_timing_top.txt``, ``flat_timing_station.txt``, ``scan_sim_station.txt``, ``scan_sim_top.txt``, ``xcheck.txt`` and ``latency.txt``: the lines of the project's checks in the release run of commit 0ce01ec, with the bad inputs run after it on the same build. Flat timing of the top first decided the scan ports' budgets, after they were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.
