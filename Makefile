@@ -13,6 +13,7 @@ include $(wildcard checks/checks.mk)
 include $(wildcard checks/lockstep.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard tb/bist.mk)
+include $(wildcard checks/diagnosis.mk)
 include $(wildcard protocol/protocol.mk)
 include $(wildcard eco/eco.mk)
 include $(wildcard flow/handoff.mk)
@@ -52,4 +53,4 @@ signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_top_bist.toml --only bench,gatesim,power,ir
 	$(MAKE) eco-gds eco-synth
 	$(SIGNOFF) run signoff/hsa_top_eco.toml
-	$(MAKE) checks latency eco-checks lockstep bist-gates
+	$(MAKE) checks latency eco-checks lockstep bist-gates diagnosis

@@ -49,7 +49,9 @@
    "+test=mode_fall",
    "+test=mode_reset",
    "+test=restart",
-   "+test=faults +memory_faults=rotate"
+   "+test=faults +memory_faults=rotate",
+   "+test=scan_start",
+   "+test=mode_rise"
   ]
  },
  "spec": "doc/interface.rst",

@@ -123,6 +123,34 @@ A tester runs the self-test as the Ettringite-HSA interface gives it (Memory sel
 
 For diagnosis, each bank's two fail flags (``g_bank[b].u_bank.u_sram.fail_a`` and ``fail_b`` in each partition) are scan flops, whose places in the chains ``build/hsa_station/scan_chains.tsv`` gives. Each memory's four clock pins are on one leaf of the partition's tree, within 0.3 ps at the slow corner (``runs/mbist.rst``), since the memories' timing views take read data from ``A_CLK`` and ``B_CLK`` while the BIST inputs are checked at ``A_BIST_CLK`` and ``B_BIST_CLK``.
 
+Reading the fail flags
+~~~~~~~~~~~~~~~~~~~~~~
+
+A failing read sets the flag of its bank and port, and the flag holds while ``bist_start`` stays 1. After a run that set ``bist_fail[s]``, the failing memories of station s are found as follows:
+
+1. Wait for ``bist_done`` and leave ``bist_start`` and ``test_mode`` at 1.
+2. Set ``scan_en`` to 1 and shift with the clock of the ``shift`` mode (25 MHz or slower). What is shifted in does not matter.
+3. Read each flag at its top ``scan_out`` bit after the number of shift clocks that the table gives. Before the first shift clock ``scan_out`` shows the last flop of its chain, so the flop at position p of a chain of L flops is at ``scan_out`` after L - 1 - p shift clocks.
+4. A flag that reads 1 names the failing bank and port, and every other flag reads 0.
+5. Set ``rst_n`` low, then ``bist_start`` and ``test_mode`` to 0, and reset the block before functional use.
+
+The table was generated from ``build/hsa_station/scan_chains.tsv`` of the partition's layout station-9 (release 1.3) by ``checks/scan_flags.py build/hsa_station/scan_chains.tsv 4 --table``. The flags are scan-stitched by placement, so a partition that is placed again moves them, and the table must then be generated again from the new order file. In station-9 all eight lie in the partition's chain 3 of 983 flops, at top ``scan_out`` bits 6, 10, 14 and 18 for stations 0 to 3, and every flag has been read after 265 shift clocks.
+
+====  ====  ==========  =====  ====================  ========  ============
+Bank  Port  Flag        Chain  Top ``scan_out`` bit  Position  Shift clocks
+====  ====  ==========  =====  ====================  ========  ============
+0     A     ``fail_a``  3      6+4s                  719       263
+0     B     ``fail_b``  3      6+4s                  717       265
+1     A     ``fail_a``  3      6+4s                  718       264
+1     B     ``fail_b``  3      6+4s                  720       262
+2     A     ``fail_a``  3      6+4s                  722       260
+2     B     ``fail_b``  3      6+4s                  725       257
+3     A     ``fail_a``  3      6+4s                  723       259
+3     B     ``fail_b``  3      6+4s                  724       258
+====  ====  ==========  =====  ====================  ========  ============
+
+``make diagnosis`` checks this reading on the routed partition (Ettringite-HSA verification, Diagnosis by scan unload).
+
 Station mask
 ------------
 

@@ -303,13 +303,35 @@ during a run                                    no other way to start a run whil
 ``test_mode`` falls during a run                The SRAMs take their functional inputs and clock in the same cycle.
                                                 The controller's clock stops, and ``bist_done`` and ``bist_fail``
                                                 are 0 from the next cycle. A reset follows before functional use.
-``test_mode`` rises again                       No run goes on or starts: the top's start register fell with
-                                                ``test_mode``, so the controller is cleared in the first cycle of
-                                                test mode. A new run needs ``bist_start`` 0 in test mode, then 1.
+``test_mode`` first 1 again in cycle r,         No run goes on or starts, whether ``bist_start`` is 0 or 1. The
+after it fell in cycle f                        top's start register fell with ``test_mode``, so the controller is
+                                                cleared in cycle r. ``bist_done`` and ``bist_fail`` are 0 in cycle
+                                                r, show in cycle r+1 alone what they would have shown in cycle
+                                                f+1 had ``test_mode`` stayed 1, and are 0 from cycle r+2. For a
+                                                run that was on, ``bist_done`` is thus 1 in cycle r+1 when f is
+                                                t+11,269 or later. A reset while ``test_mode`` is 0 clears the
+                                                controller, and both outputs then stay 0.
+``bist_start`` still 1 when ``test_mode``       Nothing starts, however long ``bist_start`` stays 1. A new run
+rises again                                     needs ``bist_start`` 0 for at least one cycle in test mode, then
+                                                1, and that rise is cycle t.
 ``rst_n`` low during a run                      No effect while ``test_mode`` is 1.
 ``scan_en`` 1 during a run                      The controller's state is shifted out and replaced, so the run's
                                                 result is not defined; ``bist_start`` low for one cycle with
                                                 ``scan_en`` 0 clears the controller for a new run.
+``bist_start`` rises while ``scan_en`` is 1     The top does not take the rise as a start, because its start
+                                                register shifts with its chain. While ``bist_start`` stays 1
+                                                after ``scan_en`` falls, what follows depends on the values the
+                                                shift loaded. A run can go on from a loaded step and raise
+                                                ``bist_done`` later, and ``bist_done`` and ``bist_fail`` can show
+                                                a result that no run gave. With every chain loaded with zeros (at
+                                                least 1,000 cycles of shift, the longest chain) nothing starts, and
+                                                both outputs are 0 from the first cycle with ``scan_en`` 0. In
+                                                every case a run needs ``bist_start`` 0 for at least one cycle
+                                                with ``scan_en`` 0, then 1. With u the first such cycle at 0, the
+                                                outputs are 0 from cycle u+3.
+``bist_start`` rises while ``scan_en`` is 1,    The RTL has no scan chains, and there ``scan_en`` has no effect
+in RTL simulation                               in test mode. The rise is taken as cycle t, as with ``scan_en``
+                                                0, and the run completes at t+11,270.
 ==============================================  ==================================================================
 
 A run thus takes 11,264 cycles of access and 11,270 cycles from the rise of ``bist_start`` to ``bist_done``, 93.7 us at 120.24 MHz. At the partition's pins every event is one cycle earlier than at the top ports (the top registers ``bist_start`` and both outputs).

@@ -739,8 +739,133 @@ Target                  Result                                            On a b
 Not checked by this bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A rise of ``test_mode`` with ``bist_start`` still 1 after a run stopped with ``test_mode``. The interface first gave the run as going on, and now gives it as cleared with no new run, which is what the RTL does: in a separate simulation of the RTL with ``test_mode`` 0 from t+3,000 for 50 cycles, ``bist_done`` had not come 36,950 cycles after ``test_mode`` rose. The bench still refuses the case rather than checking it.
-* A rise of ``bist_start`` while ``scan_en`` is 1, and ``scan_out``.
-* The bank and port flags inside the partitions, which only a scan unload shows.
+* Release 1.3 left out a rise of ``test_mode`` with ``bist_start`` still 1 and a rise of ``bist_start`` while ``scan_en`` is 1, which the bench refused. Both are now runs of their own (Self-test edge cases below).
+* The bank and port flags inside the partitions, which only a scan unload shows (Diagnosis by scan unload below, on the partition alone).
 * A lost or disturbed port-A write while port B reads. The two-port element writes on port B alone.
 * Power in the self-test, which the sign-off command measures on a workload run.
+
+Diagnosis by scan unload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make diagnosis`` (``checks/diagnosis.mk``) runs the self-test on the routed partition netlist with one memory fault planted, unloads the chains as a tester would for diagnosis (integration notes, Reading the fail flags) and reads the eight fail flags. The netlist and its chain order file are ``DIAGNOSIS_NETLIST`` and ``DIAGNOSIS_ORDER``, by default ``build/hsa_station/final.v`` and ``build/hsa_station/scan_chains.tsv``, so that a partition after an ECO can be checked by naming its files. The runs are made in the four-state simulator with the kit's cell models at zero delay, and the bench ``checks/diagnosis_tb.sv`` drives the partition's pins directly, with the west side idle.
+
+Each of the eight runs plants a read fault in one bank and port of a copy of the netlist, in which that bank's macro is replaced by the faulty memory model. A read fault is used because it is the only kind in that model that the self-test finds on one port alone. A stuck cell or a lost port-B write also fails port A's reads of the word, in the two-port element and the read of ~D after it. The bench holds ``rst_n`` low for four cycles, raises ``test_mode`` with ``bist_start`` 0 for four cycles and then raises ``bist_start``. It requires ``bist_done`` in cycle s+11,268 at the partition's pins, counted from the first cycle s of ``bist_start`` there (the top's t+11,270, one cycle later at the ports), and ``bist_fail`` 1. It then sets ``scan_en`` to 1 with ``bist_start`` still 1, shifts out all four chains, and reads each flag at the chain and position that ``checks/scan_flags.py`` takes from the order file. The run passes when exactly the planted port's flag reads 1 and the other seven read 0 (an unknown counts as wrong), and its log holds exactly one planted fault.
+
+On station-9 every run passed, and the whole check took about 8 s for the eight builds and runs:
+
+====  ====  =======  ===  =====================================  =====
+Bank  Port  Address  Bit  Flag read (chain, position)            Value
+====  ====  =======  ===  =====================================  =====
+0     A     17       0    ``fail_a`` of bank 0 (3, 719)           1
+0     B     200      15   ``fail_b`` of bank 0 (3, 717)           1
+1     A     93       6    ``fail_a`` of bank 1 (3, 718)           1
+1     B     6        9    ``fail_b`` of bank 1 (3, 720)           1
+2     A     255      3    ``fail_a`` of bank 2 (3, 722)           1
+2     B     128      12   ``fail_b`` of bank 2 (3, 725)           1
+3     A     0        10   ``fail_a`` of bank 3 (3, 723)           1
+3     B     61       5    ``fail_b`` of bank 3 (3, 724)           1
+====  ====  =======  ===  =====================================  =====
+
+In each run the other seven flags read 0. A run of the bench on the netlist without a fault read all eight flags 0 with ``bist_fail`` 0 and failed, as it must.
+
+``make diagnosis-fails`` runs the same check with a copy of the order file in which ``tests/cases/swapped_flags.py`` has swapped the entries of ``fail_a`` and ``fail_b`` of bank 0. It failed on the runs of bank 0 and passed the other six::
+
+  diagnosis: bank 0 port A: fail_a of bank 0 at chain 3 position 717 reads 0, not 1
+  diagnosis: bank 0 port A: fail_b of bank 0 at chain 3 position 719 reads 1, not 0
+  diagnosis: fail, 2 of 8 planted faults not read back at their own flag alone
+
+The check does not cover:
+
+* the top level, where the flags leave at ``scan_out`` bits 6+4s. The top's chains are checked by the scan shift alone.
+* more than one fault in a run, and fault kinds that set both flags of a bank.
+* the cycle in which ``bist_fail`` rose, which names the failing access. The faulty-memory runs of the self-test bench check it on the RTL.
+* timing. The shift runs at zero delay with the functional period, and the shift mode's timing is left to the flat timing check.
+* the state of the block after the unload and the reset before functional use.
+
+Self-test edge cases
+~~~~~~~~~~~~~~~~~~~~
+
+Two runs check the self-test where ``bist_start`` is already 1 when test mode or a shift ends (Ettringite-HSA interface, Memory self-test, Cycles). They run in ``make bist-bench``, in both self-test configurations and as the extra bench of the four functional configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Plusargs
+     - Checks
+     - Covers
+   * - ``+test=mode_rise``
+     - ``bist_start`` is 1 from five cycles after the first reset and ``test_mode`` then rises. Nothing may show for 11,300 cycles. A run follows after one cycle at 0, and ``test_mode`` falls at t+11,269 with ``bist_start`` still 1, for 30 cycles. When it rises again in cycle r, ``bist_done`` must be 1 in r+1 alone and 0 for the next 11,300 cycles. The same with ``test_mode`` falling at t+11,268, where r+1 must show 0. A last run after one cycle at 0 must complete. 67,818 cycles.
+     - Cycles (``test_mode`` first 1 again, ``bist_start`` still 1)
+   * - ``+test=scan_start``
+     - A shift of ones for 1,024 cycles with ``bist_start`` 0, then a shift of zeros for 1,024 cycles with the rise of ``bist_start`` after 512 of them. ``bist_start`` stays 1 for 11,300 cycles after ``scan_en`` falls, and a run after one cycle at 0 must complete. 25,220 cycles.
+     - Cycles (``bist_start`` rises while ``scan_en`` is 1)
+
+The bench tracks what the controller holds while ``test_mode`` is 0. For a run that was on when ``test_mode`` fell in cycle f, ``bist_done`` in r+1 is expected 1 when f+1 is t+11,270 or later, and each ``bist_fail`` bit is expected as it was seen by cycle f. After a reset in functional mode, and after a cycle with ``test_mode`` 1 in which the outputs were already 0, both are expected 0. Otherwise r+1 must only be known. Every run then expects 0 from r+2. The other runs raise ``test_mode`` in the same way and keep passing with this stricter check.
+
+In ``scan_start`` the bench takes the chains from ``scan_out`` at the end of the shift of ones. With all 19 bits 0 (the RTL and the synthesised netlists) ``scan_en`` has no effect in test mode, so the rise is cycle t and the run must end at exactly t+11,270. With all 19 bits 1 (the routed netlists of both levels) the zeros leave every chain at 0, so both outputs must be 0 from the first cycle with ``scan_en`` 0 for the whole 11,300 cycles, and only one run completes. With some bits 1 (routed partitions under the RTL top, whose start register has no chain) nothing is checked until ``bist_start`` has been 0 with ``scan_en`` 0, as after any other shift.
+
+Results
+^^^^^^^
+
+=============================================  ===========================================================
+Run                                            Result
+=============================================  ===========================================================
+``make bist-bench`` (RTL)                      7 passed, 0 failed
+``make bist-bench-4state`` (RTL)               7 passed, 0 failed
+``make bist-gates`` (routed netlists)          7 passed, 0 failed, ``scan_out`` all 1 after the ones
+routed partitions under the RTL top            ``bist``, ``restart``, ``scan_start``, ``mode_rise``: 4
+                                               passed, ``scan_out`` 1 on the 16 partition bits alone
+sign-off command, both self-test               design and bench passed, 8 runs each (11 of 11 bench items)
+configurations, design and bench
+sign-off command, both self-test               16 of 16 passed at each level, from three random starts and
+configurations, gate-level simulation          all ones; ``scan_out`` all 0 on the synthesised netlists,
+                                               and 1 on the routed level's own bits alone (the partition's
+                                               16, or the top's 3), so ``scan_start`` checked the RTL's
+                                               rule there and nothing after the shift here
+=============================================  ===========================================================
+
+In ``mode_rise`` the RTL showed ``bist_done`` 1 in cycle 22,620 alone, one cycle after ``test_mode`` rose, and 0 in cycle 45,219, and the routed netlists passed the same check. To see what a shift of other data leaves, ``scan_start`` was also run on the routed netlists with random data in place of the zeros, outside the bench's runs, and the outputs printed whenever they changed. ``scan_en`` fell in cycle 2,071 with ``bist_start`` 1 in all three:
+
+====  ==================================================================================
+Seed  Outputs while ``bist_start`` stayed 1
+====  ==================================================================================
+1     ``bist_done`` 1 from cycle 2,074 and ``bist_fail`` 1101 from 2,075, with no run
+2     0 from cycle 2,072
+3     0 from cycle 2,072, then ``bist_done`` 1 from cycle 13,340, 11,269 cycles after the shift,
+      from a run that went on from a loaded step
+====  ==================================================================================
+
+The interface therefore gives these outputs as not defined after a shift of any data but zeros.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+``make bist-edge-faults`` applies the sed scripts ``tests/cases/bist_held_start.sed`` and ``tests/cases/bist_scan_start.sed``, each to a copy of ``rtl/hsa_top.sv``, builds the bench as ``bist-bench`` does, with the RTL's assertions, and runs all seven runs. The run that the script's ``fails`` line names must fail, and the other six must pass.
+
+=====================  ====================================================  ============================================
+Fault                  Change to the top's start register                    Result
+=====================  ====================================================  ============================================
+``bist_held_start``    not cleared by ``test_mode``, so a ``bist_start``     ``mode_rise`` failed at cycle 22,621 (r+2),
+                       left at 1 keeps it set through functional mode and    ``bist_done`` 1 from the resumed run; the
+                       the stopped controller goes on when ``test_mode``     other six passed
+                       rises
+``bist_scan_start``    ``bist_start`` ignored while ``scan_en`` is 1         ``scan_start`` failed at t+11,270 with
+                                                                             ``bist_done`` 0; the other six passed
+=====================  ====================================================  ============================================
+
+Both faults pass the five runs that ``BIST_RUNS`` held before. Run with ``BIST_RUNS`` naming only ``bist`` and ``mode_fall``, the target gave ``0 caught, 2 missed`` and failed, as it must.
+
+The second fault makes the RTL do what the routed netlist does with a load of zeros, so it stands for a change of the RTL's rule rather than a failure in silicon. A start that ignores ``scan_en`` cannot be planted, since the top's start register has never read it.
+
+``make bist-gates-fault`` checks the load of zeros on the routed netlists. ``tests/cases/bist_armed_netlist.sed`` ties the D input of the top's arm register (``bist_armed$_DFF_PP0_``) to 1 in a copy of the routed top, so that any ``bist_start`` 1 in test mode starts a run, and the target requires ``scan_start`` to fail with ``bist_done`` 1. It failed at cycle 13,341, 11,270 cycles after ``scan_en`` fell. On the same netlist ``bist``, ``restart``, ``mode_fall`` and ``mode_reset`` passed, and ``functional`` and ``mode_rise`` failed, since the fault also starts a run when ``test_mode`` rises.
+
+Not checked by these runs:
+
+* ``bist_fail`` in r+1 after a run that flagged a station, since both runs use a clean memory. A bit whose flag rose in f+1 would be expected 0 there.
+* A rise of ``bist_start`` in the last cycle of a shift of fewer cycles than the chains are long, and any load other than zeros, which the interface leaves undefined.
+* A rise of ``bist_start`` in the same cycle as ``test_mode``, which the tracking treats as no start but no run drives.
+* The ECO'd configurations' extra bench, which was not run here, and the sign-off command's coverage and mutants checks with the new runs.
+* The load of zeros with chains at both levels, which only ``make bist-gates`` reaches. The sign-off command's gate-level simulation has chains at one level alone.
+
+Of the cases under Not checked by this bench above, the rise of ``test_mode`` with ``bist_start`` still 1 is now checked exactly, and the rise of ``bist_start`` while ``scan_en`` is 1 as far as the interface defines it.

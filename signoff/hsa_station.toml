@@ -116,4 +116,4 @@ top = "hsa_bist_tb"
 files = ["tb/bench_pkg.sv", "model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist", "+test=functional", "+test=mode_fall", "+test=mode_reset", "+test=restart",
-  "+test=faults +memory_faults=rotate"]
+  "+test=faults +memory_faults=rotate", "+test=scan_start", "+test=mode_rise"]

@@ -126,7 +126,7 @@ top = "hsa_bist_tb"
 files = ["tb/bench_pkg.sv", "model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist", "+test=functional", "+test=mode_fall", "+test=mode_reset", "+test=restart",
-  "+test=faults +memory_faults=rotate"]
+  "+test=faults +memory_faults=rotate", "+test=scan_start", "+test=mode_rise"]
 
 # memory faults planted in a copy by the faulty model of tests/cases/hsa_sram_fault.sv; the self-test
 # testbench, which the sign-off command runs only in coverage and mutants, must flag each one

@@ -1,10 +1,10 @@
 BIST := $(TB)/bist
 BIST_BENCH := tb/bench_pkg.sv model/hsa_model.sv tb/hsa_bist_tb.sv
-BIST_RUNS := +test=bist +test=functional +test=mode_fall +test=mode_reset +test=restart
+BIST_RUNS := +test=bist +test=functional +test=mode_fall +test=mode_reset +test=restart +test=scan_start +test=mode_rise
 BIST_FAULT_MODEL := tests/cases/hsa_sram_fault.sv
 BIST_FAULTS := $(sort $(wildcard tests/cases/faults/*.patch))
 
-.PHONY: bist-bench bist-bench-4state bist-gates bist-faults bist-bench-model
+.PHONY: bist-bench bist-bench-4state bist-gates bist-faults bist-bench-model bist-edge-faults bist-gates-fault
 
 $(BIST)/rtl/Vhsa_bist_tb: $(TB_RTL) $(BIST_BENCH) $(TB_SHARED)
 	$(call tb_build,$(@D),hsa_bist_tb,$(TB_RTL) $(BIST_BENCH))
@@ -64,3 +64,38 @@ $(BIST)/model/Vhsa_bist_tb: $(TB_RTL) $(BIST_BENCH) $(TB_SHARED) tb/hsa_memory_m
 
 bist-bench-model: $(BIST)/model/Vhsa_bist_tb
 	tb/runs.sh $(BIST)/model $(TB_PERIOD) "$(BIST_MODEL_RUNS) +test=bist" $<
+
+# Each script plants a fault of the top's start register in a copy of rtl/hsa_top.sv. The run that
+# its fails line names must fail, and every other run must pass.
+BIST_EDGE_FAULTS := bist_held_start bist_scan_start
+
+$(BIST)/edge/%/Vhsa_bist_tb: tests/cases/%.sed $(TB_RTL) $(BIST_BENCH) $(TB_SHARED)
+	@mkdir -p $(BIST)/edge
+	sed -f $< rtl/hsa_top.sv > $(BIST)/edge/$*.hsa_top.sv
+	@! cmp -s $(BIST)/edge/$*.hsa_top.sv rtl/hsa_top.sv || { echo "$*: nothing planted"; exit 1; }
+	$(call tb_build,$(@D),hsa_bist_tb,$(patsubst rtl/hsa_top.sv,$(BIST)/edge/$*.hsa_top.sv,$(TB_RTL)) $(BIST_BENCH))
+
+bist-edge-faults: $(foreach fault,$(BIST_EDGE_FAULTS),$(BIST)/edge/$(fault)/Vhsa_bist_tb)
+	@caught=0; missed=0; \
+	for fault in $(BIST_EDGE_FAULTS); do \
+	  dir=$(BIST)/edge/$$fault; \
+	  expected=$$(sed -n 's/^# fails: //p' tests/cases/$$fault.sed); \
+	  tb/runs.sh $$dir $(TB_PERIOD) "$(BIST_RUNS)" $$dir/Vhsa_bist_tb > $$dir/runs.txt || true; \
+	  failed=$$(sed -n 's/^FAIL  \([^ ]*\).*/\1/p' $$dir/runs.txt | tr '\n' ' ' | sed 's/ $$//'); \
+	  if [ -n "$$expected" ] && [ "$$failed" = "$$expected" ]; then \
+	    caught=$$((caught + 1)); echo "caught  $$fault: $$(grep -m 1 '^FAIL' $$dir/runs.txt | cut -c 7-)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "missed  $$fault: expected $$expected to fail, failed: $${failed:-none}"; \
+	  fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ]
+
+# The same on the routed top: scan_start must fail with a run after a load of zeros.
+bist-gates-fault: $(BIST_NETLISTS)
+	@mkdir -p $(BIST)/gates-fault
+	sed -f tests/cases/bist_armed_netlist.sed $(lastword $(BIST_NETLISTS)) > $(BIST)/gates-fault/hsa_top.v
+	@! cmp -s $(BIST)/gates-fault/hsa_top.v $(lastword $(BIST_NETLISTS)) || { echo "bist_armed_netlist: nothing planted"; exit 1; }
+	tb/runs.sh $(BIST)/gates-fault $(TB_PERIOD) +test=scan_start $(call SIM_RUN,+incdir+tb $(TB_MODELS) rtl/hsa_pkg.sv $(firstword $(BIST_NETLISTS)) $(BIST)/gates-fault/hsa_top.v $(BIST_BENCH),hsa_bist_tb) > $(BIST)/gates-fault/runs.txt || true
+	@cat $(BIST)/gates-fault/runs.txt
+	@grep -q '^FAIL  test=scan_start  BENCH FAIL .*bist_done 1' $(BIST)/gates-fault/runs.txt

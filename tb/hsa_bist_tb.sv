@@ -15,6 +15,7 @@ package hsa_bist_bench_pkg;
   localparam int QUIET_CYCLES = 262;
   localparam int CLEAR_CYCLES = 3;
   localparam int ADDRESSES = 256;
+  localparam int LOAD_CYCLES = 1024;
 
   typedef struct {
     bit         valid;
@@ -247,12 +248,26 @@ module hsa_bist_tb;
   logic [3:0]    loose_fail = '0;
   bit            start_before = 1'b0;
   bit            mode_before = 1'b0;
-  bit            suspended = 1'b0;
+  bit            scan_before = 1'b0;
   int            low_cycles = 0;
   int            fail_rise [STATIONS] = '{default: -1};
   logic [3:0]    fail_held = '0;
   int            runs_completed = 0;
   int            done_cycles_seen = 0;
+
+  // what the controller holds while test_mode is 0, shown once when it rises
+  bit            frozen_known = 1'b0;
+  bit            frozen_done = 1'b0;
+  logic [3:0]    frozen_fail = '0;
+  int            reentry_cycle = -1;
+
+  // Scan chains as a shift of ones shows them at scan_out. The RTL and the
+  // synthesised netlist have none, and scan_en then has no effect in test mode.
+  typedef enum {CHAINS_UNKNOWN, CHAINS_NONE, CHAINS_ALL, CHAINS_SOME} chains_t;
+  typedef enum {FILL_RANDOM, FILL_ONES, FILL_ZEROS} fill_t;
+  chains_t       chains = CHAINS_UNKNOWN;
+  fill_t         scan_fill = FILL_RANDOM;
+  int            zero_shift = 0;
   realtime       start_time = 0.0;
   realtime       done_time = 0.0;
 
@@ -370,6 +385,17 @@ module hsa_bist_tb;
     end
   endtask
 
+  // the first cycle after test_mode rose shows what the stopped controller held
+  task automatic check_reentry();
+    if (!frozen_known) begin
+      if ($isunknown({bist_done, bist_fail}))
+        fail($sformatf("cycle %0d: bist_done %b bist_fail %b unknown after test_mode rose", cycle, bist_done, bist_fail));
+    end else if (bist_done !== frozen_done || bist_fail !== frozen_fail) begin
+      fail($sformatf("cycle %0d: bist_done %b bist_fail %b, expected %b %b as held when test_mode fell",
+                     cycle, bist_done, bist_fail, frozen_done, frozen_fail));
+    end
+  endtask
+
   // outputs of this cycle, from the inputs of the cycles before
   task automatic check_bist();
     if (cycle < checks_from)
@@ -378,6 +404,8 @@ module hsa_bist_tb;
       expect_zero("test_mode 0 in the cycle before");
     else if (undefined)
       return;
+    else if (cycle == reentry_cycle)
+      check_reentry();
     else if (run_on)
       check_run();
     else if (cycle < loose_until)
@@ -390,29 +418,37 @@ module hsa_bist_tb;
   // bist_start 0 with test_mode 1 in the cycle before
   task automatic track_bist(logic start, logic mode, logic shift, logic reset_n);
     bit rising;
+    bit shifting;
+    shifting = shift && chains != CHAINS_NONE;
     rising = start === 1'b1 && !start_before && mode_before;
     if (!mode) begin
       // the run stops with its clock, and the outputs are 0 from the next cycle
-      if (run_on) begin
+      if (mode_before) begin
+        frozen_known = run_on || (!undefined && cycle >= loose_until);
+        frozen_done = run_on && cycle + 1 >= run_start + DONE_CYCLES;
+        for (int s = 0; s < STATIONS; s++)
+          frozen_fail[s] = run_on && fail_rise[s] >= 0;
         run_on = 0;
-        suspended = 1;
-        loose_any = 0;
-        loose_fail = bist_fail;
       end
-      if (!reset_n)
-        suspended = 0;
-    end else if (shift) begin
+      if (!reset_n) begin
+        frozen_known = 1;
+        frozen_done = 0;
+        frozen_fail = '0;
+      end
+    end else if (shifting) begin
       undefined = 1;
       run_on = 0;
     end else begin
       if (!mode_before) begin
-        if (start === 1'b1 && start_before && suspended)
-          fail($sformatf("cycle %0d: test_mode rises with bist_start still 1 after a run stopped with it, which this bench does not model", cycle));
-        loose_until = cycle + CLEAR_CYCLES;
-        loose_done = 0;
+        reentry_cycle = cycle + 1;
+        loose_until = cycle + 1;
+      end
+      // chains loaded with zeros hold no run and no result
+      if (scan_before && chains == CHAINS_ALL && zero_shift >= LOAD_CYCLES) begin
+        undefined = 0;
+        loose_until = cycle;
       end
       if (start !== 1'b1) begin
-        suspended = 0;
         if (undefined) begin
           undefined = 0;
           loose_any = 1;
@@ -434,12 +470,17 @@ module hsa_bist_tb;
         fail_rise = '{default: -1};
         fail_held = '0;
         run_flagged = 0;
-        $display("cycle %0d: bist_start rises after %0d cycles at 0", cycle, low_cycles);
+        if (shift)
+          $display("cycle %0d: bist_start rises after %0d cycles at 0, with scan_en 1", cycle, low_cycles);
+        else
+          $display("cycle %0d: bist_start rises after %0d cycles at 0", cycle, low_cycles);
       end
     end
     start_before = start === 1'b1;
     low_cycles = start === 1'b1 ? 0 : low_cycles + 1;
     mode_before = mode;
+    scan_before = shift && mode;
+    zero_shift = scan_before && scan_in == '0 ? zero_shift + 1 : 0;
   endtask
 
   // east link against the model, outside test mode
@@ -477,7 +518,11 @@ module hsa_bist_tb;
     rst_n = next_rst_n;
     test_mode = next_mode;
     scan_en = next_scan;
-    scan_in = next_scan ? SCAN_CHAINS'(traffic.random_word()) : '0;
+    scan_in = '0;
+    if (next_scan && scan_fill == FILL_ONES)
+      scan_in = '1;
+    else if (next_scan && scan_fill == FILL_RANDOM)
+      scan_in = SCAN_CHAINS'(traffic.random_word());
     bist_start = next_start;
 
     if (next_scan)
@@ -698,6 +743,90 @@ module hsa_bist_tb;
     send_traffic(400);
   endtask
 
+  // bist_start rises while scan_en is 1. A shift of ones first tells whether
+  // the chains exist. Then zeros are shifted for a whole chain's length with
+  // the rise in its middle, and bist_start stays 1 for a run's length after
+  // scan_en falls. Without chains the rise starts a run as with scan_en 0,
+  // with every chain loaded with zeros nothing starts and both outputs stay
+  // 0, and with chains in some units alone nothing is checked. A start after
+  // one cycle at 0 must then run to its end.
+  task automatic test_scan_start();
+    int t;
+    int low;
+    logic [SCAN_CHAINS-1:0] seen;
+    enter_test_mode();
+
+    // chains
+    seen = '0;
+    scan_fill = FILL_ONES;
+    next_scan = 1;
+    repeat (LOAD_CYCLES) begin
+      step();
+      for (int i = 0; i < SCAN_CHAINS; i++)
+        seen[i] = seen[i] | (scan_out[i] === 1'b1);
+    end
+    next_scan = 0;
+    step();
+    if (seen == '0)
+      chains = CHAINS_NONE;
+    else if (seen == '1)
+      chains = CHAINS_ALL;
+    else
+      chains = CHAINS_SOME;
+    $display("scan_out after a shift of ones: %b", seen);
+    fall(CLEAR_CYCLES + 1);
+
+    // the rise in a shift of zeros
+    scan_fill = FILL_ZEROS;
+    next_scan = 1;
+    cycles(LOAD_CYCLES / 2);
+    rise(t);
+    cycles(LOAD_CYCLES / 2 - 1);
+    next_scan = 0;
+    low = cycle;
+    run_until(low, DONE_CYCLES + 30);
+
+    fall(1);
+    full_run(20);
+    scan_fill = FILL_RANDOM;
+
+    // after the shifts the state is arbitrary, so rst_n is low before test_mode falls
+    next_rst_n = 0;
+    step();
+    next_mode = 0;
+    cycles(2);
+    functional_reset(4);
+    send_traffic(400);
+  endtask
+
+  // test_mode rises while bist_start is 1: after a reset, after a run that
+  // stopped with test_mode one cycle before its bist_done would show, and
+  // after one that stopped a cycle earlier. Each time no run may start for a
+  // run's length; a start after one cycle at 0 follows, and the last runs to
+  // its end.
+  task automatic test_mode_rise();
+    int t;
+    next_start = 1;
+    cycles(5);
+    next_mode = 1;
+    cycles(DONE_CYCLES + 30);
+
+    for (int early = 1; early <= 2; early++) begin
+      fall(1);
+      rise(t);
+      run_until(t, DONE_CYCLES - early);
+      next_mode = 0;
+      cycles(30);
+      next_mode = 1;
+      cycles(DONE_CYCLES + 30);
+    end
+
+    fall(1);
+    full_run(20);
+    next_mode = 0;
+    cycles(4);
+  endtask
+
   // The memory model plants a read fault of address 17 in bank n mod 4 of every station, on port A
   // in runs 0 to 3 and on port B in runs 4 to 7. Each run must flag every station at the first
   // read of that address on that port, and is stopped there.
@@ -727,6 +856,8 @@ module hsa_bist_tb;
     case (name)
       "bist": return 2;
       "restart": return 1;
+      "scan_start": return chains == CHAINS_NONE ? 2 : 1;
+      "mode_rise": return 1;
       default: return 0;
     endcase
   endfunction
@@ -747,7 +878,7 @@ module hsa_bist_tb;
     model = new();
     traffic = new(seed);
     $display("run %s seed %0d, clock %.3f ns", test_name, seed, period_ns);
-    start_clock(3 * DONE_CYCLES);
+    start_clock(test_name == "mode_rise" ? 7 * DONE_CYCLES : 3 * DONE_CYCLES);
     started = 1;
 
     functional_reset(4);
@@ -758,6 +889,8 @@ module hsa_bist_tb;
       "mode_fall":  test_mode_fall();
       "mode_reset": test_mode_reset();
       "restart":    test_restart();
+      "scan_start": test_scan_start();
+      "mode_rise":  test_mode_rise();
       "faults":     if (rotating) test_faults(); else fail("the faults run needs +memory_faults=rotate");
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
