@@ -117,7 +117,11 @@ A candidate competes only with the live owner of a hit. A candidate that lost a 
 Decision
 --------
 
-The owned-hit count of candidate X at its decision is the number of hits it owns after every candidate accepted before cycle a\ :sub:`X` + 48 has been processed. X survives when this count is at least the threshold it was accepted with. With threshold 0 every accepted candidate survives, with no valid hit too. With a threshold above 8 none survives.
+The owned-hit count of candidate X at its decision is the number of hits it owns after every candidate accepted before cycle a\ :sub:`X` + 48 has been processed. X survives when its quality is not 0 and this count is at least the threshold it was accepted with. With threshold 0 every accepted candidate of quality 1 to 15 survives, with no valid hit too. With a threshold above 8 none survives.
+
+From release 1.4 a candidate of quality 0 (link word bits [119:116] all 0) never survives, whatever it owns and whatever the threshold, 0 included. It still takes part in sharing exactly as before. It claims hits, keeps them against later candidates of equal quality, loses them to better ones and then gives them up as any displaced candidate does. Only its own survivor record is never sent. In the partition, ``surv_valid`` stays 0 and ``surv_data`` stays all zeros in the cycle of its decision. Every other candidate is decided as in release 1.3, and the latency stays 69 cycles.
+
+A user of the east link sees no record of a quality-0 candidate. Because a crossing has at most eight survivors, no other survivor gains or loses a frame position, and a frame that in release 1.3 held only quality-0 survivors is now all zeros. The configuration packet is unchanged, and the station mask still acts at the top, so a survivor is sent only when its quality is not 0 and its station is not masked. Release 1.3 sent quality-0 survivors in the last positions of the frame, by the order below.
 
 Survivor record
 ---------------
@@ -361,3 +365,5 @@ Figure                         Meaning
 ``FIGURE end_to_end_cycles``   cycles from the first cycle of a survivor's crossing to beat 0
                                of the frame that carries it (69)
 =============================  ================================================================
+
+The throughput is counted from the candidates seen on the east link, and the workload run requires every accepted candidate to leave there, so it is also a check that none was lost. From release 1.4 the workload's candidates therefore draw their quality from 1 to 15, since a quality-0 candidate no longer leaves. The figure keeps its meaning, and quality 0 is tested in runs of its own.

@@ -869,3 +869,91 @@ Not checked by these runs:
 * The load of zeros with chains at both levels, which only ``make bist-gates`` reaches. The sign-off command's gate-level simulation has chains at one level alone.
 
 Of the cases under Not checked by this bench above, the rise of ``test_mode`` with ``bist_start`` still 1 is now checked exactly, and the rise of ``bist_start`` while ``scan_en`` is 1 as far as the interface defines it.
+
+Release 1.4 bench
+-----------------
+
+Release 1.4 keeps the base and the mask patches of release 1.2, and adds the partition's quality rule (Ettringite-HSA interface, Decision) as four more patches in ``eco/``, applied in this order after the mask's: the RTL change, then the reference model, the testbench and the run lists of both design descriptions (the top's and the partition's, whose bench is the same top bench). The testbench and the model were written from the interface document, apart from the RTL patch.
+
+The patched model decides a candidate as a survivor only when its quality is not 0 and its owned-hit count reaches its threshold. Sharing is unchanged, so a quality-0 candidate still claims, keeps and loses hits and is displaced as before.
+
+Changes to the earlier scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload draws the quality of its candidates from 1 to 15, with one draw in three still forced to 6 to 8, so every accepted candidate survives at threshold 0 and leaves on the east link. The throughput figure counts the survivor records of the window's candidates seen on the east link and must equal the number sent, so it also checks that none was lost. It stays at 240.50 M candidates/s, 10.02 M/s a slot against the goal of 10.0 M/s.
+
+Every other scenario keeps its traffic. A directed candidate of quality 0 that the scenario stated as a survivor is now stated as dropped, masked or not, and the random candidates of ``mask_all`` and ``mask_toggle`` are stated the same way from their drawn quality, so those runs check the rule at threshold 0 with the mask at random. In ``config`` the empty candidate at cycle 314 is raised to quality 1, so that it still shows threshold 0 in effect, beside the same word of quality 0 two cycles earlier.
+
+Quality scenarios
+~~~~~~~~~~~~~~~~~
+
+Each candidate of these scenarios is stated as dropped or as a survivor with its owned-hit count, and the bench checks the statement against the east link apart from the model. Frames stated in full are compared bit for bit with the record the bench builds itself (valid, station, phase, count and the candidate's parameters, in the order of the interface), and a run fails unless it saw every stated frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Scenario
+     - Stimulus and expectation
+     - Run
+   * - ``quality_owner``
+     - At every threshold from 0 to 8, each link sends a quality-0 candidate in phase 0 with exactly the hits the threshold asks (links 0 and 2) or all eight (links 1 and 3), and in phase 2 a candidate of quality 1, 2, 4 or 8 with the threshold's hits. The quality-0 candidates must be dropped, threshold 0 included, and the frame must hold the four others alone. Then nine crossings of eight quality-0 candidates with eight hits each at threshold 0, in which one candidate at a time is raised to quality 1. The frame must hold that one record at position 0, and the ninth, with none raised, must be all zeros.
+     - ``smoke:quality_owner``
+   * - ``quality_share``
+     - Threshold 2 on every link. A quality-0 owner of four hits loses two to a candidate of quality 1 and two to one of quality 2, and a quality-0 challenger in between ties with it and loses (both winners survive with 2). A quality-1 owner of three hits keeps them against two quality-0 challengers (3), and a quality-1 candidate after its window takes two of them while a challenger is still live (2). A quality-0 candidate is accepted, so candidates one cycle after it are discarded. A quality-0 owner of all eight layers is displaced at a+47 by a quality-1 competitor on the link's pattern of layers with the link at full rate, and the occupant of its slot at a+49 takes what the competitor left and loses the rest (counts 4 and 4, 4 and 4, 8 and dropped, 2 and 6).
+     - ``window:quality_share``
+   * - ``quality_mask``
+     - Every fourth crossing, each link sends a quality-0 candidate with four hits in phase 0 and, in phase 2, a candidate that takes two of them and holds 1 to 4 hits, with qualities 0, 1, 2, 4, 8 and 15 in turn across the links. Stations 1 and 3 are masked from cycle 150 to 330, the threshold is 0 and then 2 from cycle 246, and every sixth crossing has quality 0 alone. Each frame is stated in full, with the records of masked stations and of quality 0 left out, so the crossings of quality 0 alone are all zeros.
+     - ``mask_stations:mask_boundary:mask_pair:mask_config:quality_mask``
+
+The last raised crossing of ``quality_owner``, with none raised, and at least the six crossings of quality 0 alone in ``quality_mask`` are stated as all-zero frames. Every scenario above also runs against the reference model in every cycle, as the others do. Qualities 1, 2, 4 and 8 survive in ``quality_owner`` beside quality-0 candidates with the same hits and threshold, so the rule is checked on both sides of its edge and with each quality bit alone.
+
+The twelve runs of the patched bench took 7 s together in the simulator on the patched RTL, none over 1.1 s, and 29 to 36 s with the build.
+
+Faults of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -C build/eco/src BUILD=build bench-fault`` plants these faults together with those of release 1.2.
+
+=====================  ===================================  =========================================================  ==============================
+Fault                  Planted in                           Change                                                     Runs failed (of 12)
+=====================  ===================================  =========================================================  ==============================
+quality_ignored        reference model                      a candidate of quality 0 survives as in release 1.3        11, all but ``workload``
+quality_edge           reference model                      a candidate of quality 1 never survives either             12
+rtl_quality_bit0       ``hsa_slots``                        ``quality_live`` is the OR of quality bits [3:1]           12
+rtl_quality_bit1       ``hsa_slots``                        the OR of quality bits 0, 2 and 3                          12
+rtl_quality_bit2       ``hsa_slots``                        the OR of quality bits 0, 1 and 3                          12
+rtl_quality_bit3       ``hsa_slots``                        the OR of quality bits [2:0]                               12
+rtl_quality_inverted   ``hsa_slots``                        ``quality_live`` inverted                                  12
+rtl_quality_ignored    ``hsa_slots``                        ``quality_live`` left out of ``survives``                  11, all but ``workload``
+stated_frame_mask      ``hsa_top_tb``                       the frames of ``quality_mask`` stated with the masked      1, that of ``quality_mask``
+                                                            records in them
+stated_frame_cycle     ``hsa_top_tb``                       every stated frame keyed one cycle late                    2, the runs with stated frames
+=====================  ===================================  =========================================================  ==============================
+
+The first eight each fail ``smoke:quality_owner`` first. The last two change the bench alone, while the model and the design agree, and show that the stated frames are compared and that a stated frame which never arrives fails its run.
+
+The sign-off command's faults check plants ``quality_three_bits.patch`` (as rtl_quality_bit3), ``quality_upper_bits.patch`` (as rtl_quality_bit0) and ``quality_inverted.patch`` of ``tests/cases/quality`` in ``build/eco/src/rtl/hsa_slots.sv`` of a copy. Applied by hand to a copy of the patched tree, each failed all twelve runs of the patched bench, first ``smoke:quality_owner``.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ===========================================================
+Target                                 Result on the patched RTL
+=====================================  ===========================================================
+``bench`` (patched copy)               12 passed, 0 failed, throughput 240.50 M/s, end-to-end 69
+                                       cycles in every run, 29 to 36 s with the build
+``bench-4state`` (patched copy)        12 passed, 0 failed, 35 s
+``bench-fault`` (patched copy)         49 caught, 1 missed (rtl_mask_gate, as in release 1.2)
+``bist-bench`` (patched copy)          7 passed, 0 failed, with the patched model
+=====================================  ===========================================================
+
+Before these patches, the bench of release 1.2 failed 11 of its 12 runs on the patched RTL (all but ``smoke``), each at its first frame that differed from the model of release 1.2.
+
+Not checked by the release 1.4 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* How a quality-0 candidate shares hits, beyond its acceptance. To every candidate whose outcome is seen, a live owner of quality 0 is the same as no owner, because any better candidate takes the hit from it, and a quality-0 challenger never displaces anyone. The counts of quality-0 candidates never leave the block. A partition that dropped the claims of quality-0 candidates, or let one take a hit from another of quality 0, would therefore pass every run. The bench states the counts of the better candidates beside them, so a retraction of a displaced quality-0 candidate that reached another slot, or a count that the next occupant of its slot took over, would show, but no planted fault tried either. The two-cycle rule after a quality-0 candidate is checked. The partition's count registers are not probed, because the sign-off bench must not reach inside the design.
+* The quality-0 candidates of the random, ``hotspot`` and ``window`` scenarios are checked against the model only, and the workload holds none.
+* The frames of ``quality_share`` are compared with the model, and only its outcomes are stated.
+* ``surv_valid`` and ``surv_data`` at the partition's pins in the cycle of a quality-0 decision. Only the top-level ports are compared.

@@ -1,6 +1,10 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The station mask's patches of release 1.2, in the order it applied them, then the partition's
+# quality change of release 1.4, whose hunks need the mask's context in the bench and model.
+ECO_MASK_PATCHES := eco/checks.patch eco/design.patch eco/model.patch eco/rtl.patch eco/tb.patch eco/tb_rtl_faults.patch
+ECO_QUALITY_PATCHES := eco/quality_rtl.patch eco/quality_model.patch eco/quality_tb.patch eco/quality_design.patch
+ECO_PATCHES := $(ECO_MASK_PATCHES) $(ECO_QUALITY_PATCHES)
 ECO_COPIED := Makefile design.json designs rtl tb model tools checks flow constraints
 
 .PHONY: eco-src eco-bench
@@ -13,6 +17,7 @@ $(ECO)/design.json: $(ECO)/src.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/design.py $(ECO_SRC)/designs/hsa_station.json $(ECO_SRC) $(ECO)/hsa_station.json
 	python3 eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 eco-src: $(ECO)/design.json
 
