@@ -25,7 +25,7 @@ SIGNOFF ?= signoff
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make signoff-rtl   sign-off of design, bench and mutants on the RTL"
-	@echo "make signoff       both levels and the ECO from a clean checkout to GDS, then sign-off, the self-test workload and checks"
+	@echo "make signoff       both levels and both ECOs from a clean checkout to GDS, then sign-off, the self-test workload and checks"
 	@echo "make bench         testbench runs in the simulator"
 	@echo "make latency       lookup and end-to-end latency per bank"
 	@echo "make lockstep      release 1.0 and the current RTL side by side on random traffic"
@@ -51,6 +51,7 @@ signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_station_bist.toml --only bench,gatesim,power,ir
 	$(SIGNOFF) run signoff/hsa_top.toml
 	$(SIGNOFF) run signoff/hsa_top_bist.toml --only bench,gatesim,power,ir
-	$(MAKE) eco-gds eco-synth
+	$(MAKE) eco-station-gds eco-station-views eco-station-synth eco-gds eco-synth
+	$(SIGNOFF) run signoff/hsa_station_eco.toml
 	$(SIGNOFF) run signoff/hsa_top_eco.toml
-	$(MAKE) checks latency eco-checks lockstep bist-gates diagnosis
+	$(MAKE) checks latency eco-checks lockstep bist-gates diagnosis eco-station-equiv eco-station-fails

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. F1 and F2 come from the review of release 1.1, E1 to E5 from the review of the plan of release 1.2 (spare cells and the station mask), which worked cases through the change, and H1 to H3 from the review of the plan of release 1.3 (the memory self-test). Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
+The architecture of Ettringite-HSA was reviewed before design work began, and the specification was reviewed again once it was written. The reviewers had no part in the design. They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case. Findings R1 to R9 come from the first review and R10 to R12 from the second. F1 and F2 come from the review of release 1.1, E1 to E5 from the review of the plan of release 1.2 (spare cells and the station mask), which worked cases through the change, H1 to H3 from the review of the plan of release 1.3 (the memory self-test), and J1 to J4 from the review of the plan of release 1.4 (quality-0 candidates never survive, a metal-only ECO of the partition). Every fix is part of the Ettringite-HSA specification or the Ettringite-HSA interface, cited by section. A testbench run is named by its ``+test`` value, as listed in the Ettringite-HSA verification (Runs), and ``make bench`` runs them.
 
 .. list-table::
    :header-rows: 1
@@ -122,5 +122,25 @@ The architecture of Ettringite-HSA was reviewed before design work began, and th
      - low
      - The function's evidence is the locked testbench and model, unchanged, and the lockstep simulation against release 1.0's RTL on the east link. Equivalence stays within the release, each netlist against its own RTL.
      - the interface testbench on the RTL and both netlists in the sign-off runs, ``make lockstep`` (2.4 million cycles, no difference, the self-test outputs 0 in every cycle), and the sign-off command's equivalence and RTL checks of each level
+   * - J1
+     - Synthesis kept no ``survives`` net. The count compare reaches ``surv_valid`` and record bits 36 to 46 through one inverted net, and bits 0 to 35 (quality among them) through inverted and buffered copies, with ``decision_valid`` folded in elsewhere. A cut at ``surv_valid``'s input sends a quality-0 candidate with threshold 0 as ``surv_valid`` 0 with its parameters still on ``surv_data[35:0]``, against the rule that an invalid record is zero, and the planned AND has the wrong polarity there.
+     - high
+     - The ECO gates the compare net at its driver, ahead of every copy, with the sense found on the way to ``surv_valid``. The script finds the compare by query (the net nearest the survivor register whose fanout cone is exactly the 48 D pins of ``surv_valid`` and the record, with one sense each, and with the decision count behind it), checks that cone before it changes anything, and takes the quality bits from the slot multiplexer's outputs at the record's quality bits (specification, Quality-0 rule (release 1.4)).
+     - equivalence of the ECO'd partition with the patched RTL resynthesised (``make eco-station-equiv``), and ``make eco-station-fails``: the script stops on a cut at ``surv_valid``'s input (cone check, 1 of 48 pins), and that cut made without the check fails equivalence
+   * - J2
+     - The workload run sets threshold 0, requires every candidate to leave on the east link and counts the throughput from them. It draws quality from 0 to 15, so about 1 in 24 candidates has quality 0. After the change those are not sent, the run fails on its count, and the figure would fall to about 230.5 M candidates/s, 9.6 a slot against the goal of 10.0.
+     - high
+     - In the patched testbench the workload draws quality from 1 to 15, which keeps the figure's meaning and the goal. Quality 0 is tested in runs of its own (interface, Bench figures).
+     - the patched testbench's ``workload`` run in the sign-off of ``hsa_station_eco`` and ``hsa_top_eco`` (throughput goal)
+   * - J3
+     - The frame builder reads a partition's record only through its arrival register, which loads only with a valid survivor. A fault that gates ``surv_valid`` alone leaves a dropped candidate's record on ``surv_data``, nothing at the top reads it, and every run passes.
+     - medium
+     - The rule is held by assertions on the partition's pins in the RTL (a record is zero without ``surv_valid``, and a valid record has a quality other than 0) and by equivalence of the netlist with the patched RTL. The faults that the testbench must catch are those that the ports can show.
+     - the assertions in every run of the patched testbench, the cut at ``surv_valid`` alone refused by equivalence (``make eco-station-fails``), and the planted faults of the OR over fewer bits and of the inverted term (sign-off faults check of ``hsa_station_eco``)
+   * - J4
+     - The ECO make file applied every ``eco/*.patch`` in name order, so a new bench patch whose name sorts before ``tb.patch`` would be applied to the unpatched bench, its hunks would lose their context, and every ECO target would stop.
+     - low
+     - The patches are applied in a stated order: the station mask's patches first, as release 1.2 applied them, then the quality change's RTL, model, testbench and run-list patches (``eco/eco.mk``).
+     - ``make signoff`` and CI, which build the patched copy from a clean checkout
 
 The reviews also recomputed the following and found them sound: the SRAM orientations against the Metal2 pins on the lower edge, the lookup latencies of 5 and 6 cycles in every bank, at most eight survivors a crossing in a 384-bit frame, the latest survivor at the frame builder nine cycles before its frame leaves, the aspect ratios of both outlines, the pin count on the partition's west edge, the grid's layer directions over the SRAMs' Metal4 supply pins, the 1.5% and 1.5% split of the IR-drop limit, chains of 1,000 flops at 40 ns, and the names of ports, clock and modes.

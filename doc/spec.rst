@@ -399,6 +399,29 @@ The controller and the compare registers take a clock gate of their own whose en
 
 The timing mode ``bist`` holds ``test_mode`` at 1 and ``scan_en`` at 0 by case analysis, at the functional period, so the SRAMs are tested at speed. The functional paths are timed in it as in ``func``, and the reset behind ``test_mode`` is held. The ``bist_start`` pin has the budget of the link inputs (Partition port budgets). ``bist_done`` and ``bist_fail`` first had that of the survivor outputs, 3.5 ns, but the results of ``u_station3`` travel 3.7 mm to the top's registers beside the north edge, and flat timing in ``shift`` found them 0.31 ns late in place, so they have 5.0 ns like ``scan_out``. At the top, ``bist_start`` enters on the north edge above the west strip and the results leave on the north edge above the east strip, on an edge that had no pin, so that no pin of release 1.2 moved.
 
+Quality-0 rule (release 1.4)
+----------------------------
+
+Release 1.4 drops every candidate of quality 0 at its decision (Ettringite-HSA interface, Decision). In the RTL, ``survives`` in ``hsa_slots`` takes the OR of the four quality bits of the decision's slot data as a third term, beside ``decision_valid`` and the count compare, so that ``surv_valid`` and every record bit follow it together. Sharing, retraction and the latency are untouched. Two assertions in ``hsa_station`` hold the rule on the partition's pins: a record is zero without ``surv_valid``, and a valid record has a quality other than 0.
+
+The change is made in metal on the routed partition of release 1.3 (station-9) with the partition's own spare cells, and is then carried to the top without a change to the top's layout. Synthesis kept no ``survives`` net. The count compare is one net, ``decision_valid`` is folded in after it, and the compare reaches the record through inverted and buffered copies. The ECO therefore gates the compare net at its driver, ahead of every copy, with the sense found on the way to ``surv_valid``, and takes the quality bits from the slot multiplexer's outputs, which feed the record's quality bits through one gate each. The record register's own inputs cannot serve, since they depend on the compare.
+
+``eco/quality.tcl`` finds the compare by query. Of the nets behind ``surv_valid``'s D pin, it keeps those whose combinational fanout reaches exactly the 48 D pins of ``surv_valid`` and the record, each with one sense, and takes the one with no such net downstream, which must have the decision count behind it. It checks that cone before anything changes, and stops on any other cut. The quality bits are the inputs of the record's bits 20 to 23 D gates that lie off the compare's cone.
+
+=================================  ======================================================================
+Item (station-9)                   Found
+=================================  ======================================================================
+count compare                      net ``_04628_``, output of ``_12738_`` (``sg13g2_a21o_1``), fanout 6,
+                                   true sense at ``surv_valid``; decision count, retraction, slot and
+                                   slot data behind it
+quality bits                       ``_05070_``, ``_05087_``, ``_05104_``, ``_05121_``, inverted, fanout 1
+spare group                        ``g51``, 132 um on average from the quality bits' pins
+=================================  ======================================================================
+
+The gating sends the compare on where q0 or q1 is set, and otherwise the compare ANDed with q2 OR q3, so that a late quality bit meets at most three gates, and a ``buf_8`` drives the compare's six loads from the group. From inverted bits qn this takes a ``nand2_1`` (q0 OR q1), an ``and2_1`` (qn2 AND qn3), an ``inv_1`` and a ``nor2_1`` (the compare AND q2 OR q3), the ``mux2_1`` and the ``buf_8``: six cells of one group. The quality bits come from the slot multiplexer late, about 5.5 ns into the cycle at the slow corner, against 4.3 ns for the compare, so the new paths set the partition's worst setup slack. For an inverted compare the script takes an ``or2_1`` in place of the inverter and the NOR, which this netlist does not need.
+
+The ECO'd partition is signed off as ``hsa_station_eco``: the partition's limits and its self-test limits, a frozen check against the base's layout (cells, places, pins, outline, clock tree, TopMetal1 and TopVia1), no cell added, removed, moved or resized, and the power goal of 14.8 mW. Its abstract must equal the base's, and its timing views are written again from the ECO'd database, one corner a session. The ECO'd top is release 1.3's base top with the station mask's ECO on it and the ECO'd partition's views and layout in all four places.
+
 Protocol decisions
 ------------------
 

@@ -1,10 +1,7 @@
 # Mask and survivor-valid paths of the ECO'd top, at the slow corner from the extracted parasitics
 # and at the fast corner for hold.
-set previous final
 set stage mask_report
-source flow/open.tcl
-read_spef -corner slow $build/final_slow.spef
-read_spef -corner fast $build/final_fast.spef
+source eco/open_final.tcl
 
 foreach gate [lsort [lmap cell [get_cells spare_e*_and2_1_*] {get_full_name $cell}]] {
   set mask [get_pins $gate/B]

@@ -6,20 +6,21 @@ comma := ,
 
 handoff: handoff-station handoff-top handoff-check handoff-check-fails
 
-# each level from its own build folder, views and constraints
-handoff-station: $(STATION)/final.gds $(STATION)/views/hsa_station.lef $(VIEW_CORNERS:%=$(STATION)/views/hsa_station_%.lib)
+# each level from its own build folder, views and constraints: the partition after its quality-0 ECO
+handoff-station: $(STATION_ECO)/final.gds $(STATION_ECO_VIEWS)
 handoff-station: private HANDOFF_DESIGN := hsa_station
-handoff-station: private HANDOFF_FROM := $(STATION)
+handoff-station: private HANDOFF_FROM := $(STATION_ECO)
 handoff-station: private HANDOFF_SDC := $(STATION_SDC)
 handoff-station: private HANDOFF_LEVEL := station
-# the top after the station mask ECO
+handoff-station: private HANDOFF_NOTE := The partition after the quality-0 ECO of release 1.4, made in metal on its base layout.
+# the top after the station mask ECO, with the ECO'd partition
 handoff-top: $(ECO_TOP)/final.gds $(ECO_TOP)/views/hsa_top.lef $(VIEW_CORNERS:%=$(ECO_TOP)/views/hsa_top_%.lib)
 handoff-top: private HANDOFF_DESIGN := hsa_top
 handoff-top: private HANDOFF_FROM := $(ECO_TOP)
 handoff-top: private HANDOFF_SDC := $(TOP_SDC)
 handoff-top: private HANDOFF_LEVEL := top
-handoff-top: private HANDOFF_ENV := $(TOP_ENV)
-handoff-top: private HANDOFF_NOTE := The top after the station mask ECO. The partition hsa_station, placed four times, is handed over in ../hsa_station.
+handoff-top: private HANDOFF_ENV := $(ECO_TOP_ENV)
+handoff-top: private HANDOFF_NOTE := The top after the station mask ECO. The partition hsa_station after its quality-0 ECO, placed four times, is handed over in ../hsa_station.
 
 FINAL_REPORTS := final.setup final.hold final.limits final.skew final_shift.setup final_shift.hold final_shift.limits \
   final_bist.setup final_bist.hold final_bist.limits

@@ -36,12 +36,13 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 # self-test testbench's faults run
 model = ["tb/hsa_memory_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
+# the partition after its own ECO of release 1.4, in all four places
 [[macro]]
 name = "hsa_station"
-lef = "build/hsa_station/views/hsa_station.lef"
-gds = "build/hsa_station/final.gds"
-lib = { slow = "build/hsa_station/views/hsa_station_slow.lib", typical = "build/hsa_station/views/hsa_station_typ.lib", fast = "build/hsa_station/views/hsa_station_fast.lib" }
-report = "build/signoff/hsa_station/report.json"
+lef = "build/hsa_station_eco/views/hsa_station.lef"
+gds = "build/hsa_station_eco/final.gds"
+lib = { slow = "build/hsa_station_eco/views/hsa_station_slow.lib", typical = "build/hsa_station_eco/views/hsa_station_typ.lib", fast = "build/hsa_station_eco/views/hsa_station_fast.lib" }
+report = "build/signoff/hsa_station_eco/report.json"
 
 # shift-mode and scan budgets; the link and east budgets of func are the specification's
 [[timing.port]]
@@ -141,4 +142,20 @@ top = "hsa_bist_tb"
 files = ["tb/bench_pkg.sv", "build/eco/src/model/hsa_model.sv", "tb/hsa_bist_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist", "+test=functional", "+test=mode_fall", "+test=mode_reset", "+test=restart",
-  "+test=faults +memory_faults=rotate"]
+  "+test=faults +memory_faults=rotate", "+test=scan_start", "+test=mode_rise"]
+
+# faults of the quality-0 term planted in the patched copy, which the patched bench must fail
+[[fault]]
+name = "quality_three_bits"
+patch = "tests/cases/quality/quality_three_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "quality_upper_bits"
+patch = "tests/cases/quality/quality_upper_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "quality_inverted"
+patch = "tests/cases/quality/quality_inverted.patch"
+fails = "bench"
