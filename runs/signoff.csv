@@ -14,6 +14,21 @@ hsa_station,setup_slack_ns,1.39493
 hsa_station,synth_cells,12077
 hsa_station,timed_endpoints,29991
 hsa_station,wire_length_um,994583
+hsa_station_eco,bench_end_to_end_cycles,69
+hsa_station_eco,bench_slots,24
+hsa_station_eco,bench_throughput_mcps,240.5
+hsa_station_eco,cell_area_um2,395741
+hsa_station_eco,core_area_um2,1.16258e+06
+hsa_station_eco,die_area_um2,1.192e+06
+hsa_station_eco,excepted_endpoints,0
+hsa_station_eco,exceptions,6
+hsa_station_eco,hold_slack_ns,0.046508
+hsa_station_eco,period_ns,8.316
+hsa_station_eco,power_mw,13.6481
+hsa_station_eco,setup_slack_ns,1.31167
+hsa_station_eco,synth_cells,12072
+hsa_station_eco,timed_endpoints,29991
+hsa_station_eco,wire_length_um,995205
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
