@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the top from its layout after the station mask ECO: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of each mode (``func``, ``shift`` and ``bist``) written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
+Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the partition from its layout after the quality-0 ECO of release 1.4 and those of the top from its layout after the station mask ECO, with that partition in all four places: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of each mode (``func``, ``shift`` and ``bist``) written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
 
-The figures below belong to the layouts of release 1.3, run station-9 of the partition and run top-12-eco of the top. Release 1.3 adds the memory self-test and is a new base on all layers (runs station-9 and top-12), with the station mask of release 1.2 made again in metal on the routed top-12 (run top-12-eco). A figure from another run names it.
+The figures below belong to the layouts of release 1.4, run station-9-eco of the partition and run top-12-eco2 of the top. Release 1.3 added the memory self-test as a new base on all layers (runs station-9 and top-12). Release 1.4 makes the quality-0 rule in metal on the routed station-9 (run station-9-eco), and top-12-eco2 is top-12 with the station mask of release 1.2 made again in metal and the views of station-9-eco. The partition's views were written again from its ECO'd database, and its abstract is equal to station-9's byte for byte, so the top's layout, pins and budgets are those of release 1.3. A figure from another run names it.
 
 Pins and routing
 ----------------
@@ -73,18 +73,18 @@ Clock, reset and modes
 
 ``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and in the memory self-test, and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in every mode, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9 (``build/hsa_station/views/hsa_station_<corner>.lib``) and top-12-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). The ECO left every cell and wire of the clock tree in place. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.52 ns longer at the slow corner. The figures were read from the views that ``make handoff`` wrote in the release run of commit 0ce01ec (``runs/release_run.txt``).
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9-eco (``build/hsa_station_eco/views/hsa_station_<corner>.lib``) and top-12-eco2 (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). Both ECOs left every cell and wire of the clock tree in place, and the figures are within 1 ps of release 1.3's. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.52 ns longer at the slow corner. The figures were read from the views of the release run of commit 92e962a (``runs/release_run.txt``).
 
-===========  ==========  =======  =========  =========  =========  =========
-Level        Run         Corner   Min, rise  Min, fall  Max, rise  Max, fall
-===========  ==========  =======  =========  =========  =========  =========
-hsa_station  station-9   slow     1.112      1.105      1.331      1.279
-hsa_station  station-9   typical  0.708      0.709      0.855      0.826
-hsa_station  station-9   fast     0.464      0.465      0.569      0.552
-hsa_top      top-12-eco  slow     1.573      1.560      1.834      1.749
-hsa_top      top-12-eco  typical  1.009      0.999      1.178      1.140
-hsa_top      top-12-eco  fast     0.666      0.649      0.779      0.765
-===========  ==========  =======  =========  =========  =========  =========
+===========  =============  =======  =========  =========  =========  =========
+Level        Run            Corner   Min, rise  Min, fall  Max, rise  Max, fall
+===========  =============  =======  =========  =========  =========  =========
+hsa_station  station-9-eco  slow     1.112      1.105      1.331      1.280
+hsa_station  station-9-eco  typical  0.708      0.709      0.855      0.826
+hsa_station  station-9-eco  fast     0.464      0.465      0.569      0.552
+hsa_top      top-12-eco2    slow     1.573      1.560      1.834      1.750
+hsa_top      top-12-eco2    typical  1.009      0.999      1.178      1.140
+hsa_top      top-12-eco2    fast     0.666      0.649      0.779      0.765
+===========  =============  =======  =========  =========  =========  =========
 
 The budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees ``hsa_top`` as one sink group with the latency of its view. The partition's figures are needed only where the partition is timed on its own.
 
@@ -134,7 +134,7 @@ A failing read sets the flag of its bank and port, and the flag holds while ``bi
 4. A flag that reads 1 names the failing bank and port, and every other flag reads 0.
 5. Set ``rst_n`` low, then ``bist_start`` and ``test_mode`` to 0, and reset the block before functional use.
 
-The table was generated from ``build/hsa_station/scan_chains.tsv`` of the partition's layout station-9 (release 1.3) by ``checks/scan_flags.py build/hsa_station/scan_chains.tsv 4 --table``. The flags are scan-stitched by placement, so a partition that is placed again moves them, and the table must then be generated again from the new order file. In station-9 all eight lie in the partition's chain 3 of 983 flops, at top ``scan_out`` bits 6, 10, 14 and 18 for stations 0 to 3, and every flag has been read after 265 shift clocks.
+The table was generated from ``build/hsa_station/scan_chains.tsv`` of the partition's layout station-9 (release 1.3) by ``checks/scan_flags.py build/hsa_station/scan_chains.tsv 4 --table``. The flags are scan-stitched by placement, so a partition that is placed again moves them, and the table must then be generated again from the new order file. The ECO of release 1.4 moved no flop, so station-9-eco keeps these positions, and ``make eco-diagnosis`` read every flag there. In station-9 all eight lie in the partition's chain 3 of 983 flops, at top ``scan_out`` bits 6, 10, 14 and 18 for stations 0 to 3, and every flag has been read after 265 shift clocks.
 
 ====  ====  ==========  =====  ====================  ========  ============
 Bank  Port  Flag        Chain  Top ``scan_out`` bit  Position  Shift clocks
@@ -231,7 +231,7 @@ bist   fast    2.008 ``scan_in[3]``          1.286 ``scan_out[2]``         0.050
                u_station0                    u_station1                    u_station3                    u_station0
 =====  ======  ============================  ============================  ============================  ============================
 
-The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.050 ns in every mode, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 1.395 ns for setup (``func`` and ``bist``, slow) and 0.033 ns for hold (fast), both inside the partition. The typical corner was not timed flat. The ECO'd top-12-eco is timed flat the same way by ``make eco-checks``, and gave the same worst slacks and the same thinnest margin in all three modes (``runs/flat_timing_top.txt``, second part, from the release run of commit 0ce01ec).
+The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.050 ns in every mode, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 1.395 ns for setup (``func`` and ``bist``, slow) and 0.033 ns for hold (fast), both inside the partition. The typical corner was not timed flat. The table above is that of the base layouts, top-12 with station-9. The ECO'd top-12-eco2 with four copies of station-9-eco is timed flat the same way by ``make eco-checks`` (``runs/flat_timing_top.txt``, second part, from the release run of commit 92e962a). Its worst setup slack is 1.312 ns, on the quality gating inside the partition, its worst hold slack 0.033 ns, and its thinnest margin the same 0.050 ns. Its margins differ from the table's only in these cells: input late in ``func`` at the slow corner 0.187 ns (``rst_n``, ``u_station3``), output late in ``shift`` and ``bist`` at the slow corner 0.425 ns (``surv_valid``, ``u_station3``), output early at the slow corner 0.181 ns (``surv_data[26]``, ``u_station1``) in every mode, and output early in ``shift`` and ``bist`` at the fast corner 0.116 ns (``bist_fail``, ``u_station0``).
 
 Hand-off constraints
 --------------------
@@ -240,18 +240,18 @@ Each level is handed over with one constraints file a mode, ``constraints/hsa_st
 
 The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_carry[3].g_data.data[0]$_DFF_PP0_/CLK`` in the partition and ``u_frame.g_entry[1].held[221]$_DFF_PP0_/CLK`` at the top, in every mode), so the files are written again with every new layout.
 
-``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.345 ns against 1.395 ns on station-9 in the release run).
+``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.260 ns against 1.310 ns on station-9-eco in the release run of release 1.4).
 
-The check was run by ``make handoff`` on station-9 and top-12-eco in the release run of commit 0ce01ec, from a clean checkout (``runs/release_run.txt``), and the hand-off READMEs name that commit. The reference pins above belong to those netlists.
+The check was run by ``make handoff`` on station-9-eco and top-12-eco2 in the release run of commit 92e962a, from a clean checkout (``runs/release_run.txt``), and the hand-off READMEs name that commit. The reference pins above belong to those netlists, and are the same as in release 1.3.
 
 ===========  =====  ======  =====  =====  ===============  =================
 Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
 ===========  =====  ======  =====  =====  ===============  =================
-hsa_station  func   slow    setup  40     1.395            1.3951
+hsa_station  func   slow    setup  40     1.310            1.3105
 hsa_station  func   fast    hold   40     0.033            0.0328
-hsa_station  shift  slow    setup  20     26.905           26.9055
+hsa_station  shift  slow    setup  20     26.905           26.9054
 hsa_station  shift  fast    hold   20     0.033            0.0328
-hsa_station  bist   slow    setup  20     1.395            1.3951
+hsa_station  bist   slow    setup  20     1.310            1.3105
 hsa_station  bist   fast    hold   20     0.033            0.0328
 hsa_top      func   slow    setup  40     1.695            1.6947
 hsa_top      func   fast    hold   40     0.061            0.0610
@@ -268,22 +268,22 @@ Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with th
 Power and IR drop
 -----------------
 
-Power and static drop in ``func`` are those of the whole sign-off runs of station-9 (``build/signoff/hsa_station/report.json``), top-12 (``build/signoff/hsa_top/report.json``) and top-12-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations (``build/signoff/hsa_station_bist``, ``build/signoff/hsa_top_bist``), over one whole self-test run. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-12-eco2 (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations (``build/signoff/hsa_station_bist``, ``build/signoff/hsa_top_bist``), over one whole self-test run, which run on the base layouts station-9 and top-12. The quality ECO's six gates see no activity in the self-test beyond the base's, and the ECO'd layouts were not run in ``bist`` for power. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              ``hsa_station``     ``hsa_station``     ``hsa_top``         ``hsa_top``
                                     ``func``            ``bist``            ``func``            ``bist``
 ==================================  ==================  ==================  ==================  ==================
-Run                                 station-9           station-9           top-12-eco          top-12
-Power (mW)                          13.61               8.78                67.38               41.56
+Run                                 station-9-eco       station-9           top-12-eco2         top-12
+Power (mW)                          13.65               8.78                67.53               41.56
 Goal (mW)                           14.8                --                  70.0                --
-Of which blocks inside (mW)         1.36, four SRAMs    4.42, four SRAMs    54.45, four         35.14, four
+Of which blocks inside (mW)         1.36, four SRAMs    4.42, four SRAMs    54.59, four         35.14, four
                                                                             partitions          partitions
 Worst static drop                   0.044%, 0.522 mV    0.040%, 0.474 mV    0.058%, 0.695 mV    0.057%, 0.684 mV
 Limit on each rail                  1.5%                1.5%                1.5%                1.5%
 ==================================  ==================  ==================  ==================  ==================
 
-The top counts each partition with the power of the partition's own run of the same mode. In ``bist`` the memories draw three times their functional power, since each is accessed in every cycle, while the lookup logic is idle, so both levels draw less than on the functional workload. The self-test adds 0.13 mW to the partition's functional power (13.48 mW at release 1.2), its controller and compare registers only leaking behind their clock gate. Added, the worst drops of the two levels come to 1.22 mV (0.10%) in ``func``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
+The top counts each partition with the power of the partition's own run of the same mode. In ``bist`` the memories draw three times their functional power, since each is accessed in every cycle, while the lookup logic is idle, so both levels draw less than on the functional workload. The self-test added 0.13 mW to the partition's functional power at release 1.3 (13.48 mW at release 1.2), its controller and compare registers only leaking behind their clock gate, and the quality ECO 0.04 mW (13.61 mW on station-9), 0.17 mW at the top. Added, the worst drops of the two levels come to 1.22 mV (0.10%) in ``func``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Strip straps
 ~~~~~~~~~~~~
@@ -337,4 +337,4 @@ The following are left to the chip's own flow.
 * Clock tree balancing. The port budgets count from the registers' mean clock arrival, so the chip's other sinks of ``clk`` must be balanced to the insertion delay of the block's view (Clock, reset and modes). The jitter of the clock at the pin must fit within the 250 ps of setup and 50 ps of hold uncertainty that the block was signed off with.
 * Antenna diodes at the pins. No input of ``hsa_top`` has a diode at its pin. Its abstract gives each of the 555 inputs a gate area and partial metal areas and no diffusion area, and each of the 148 outputs a diffusion area. Where the chip's wire to an input would break the kit's antenna rule with that gate area, the chip must place a diode beside the pin. The block's own nets pass the antenna check at both levels.
 * ``scan_en`` and ``test_mode`` held at 0 by the chip in normal operation, ``bist_start`` driven synchronously to ``clk`` or tied low, and a reset after test mode before functional use.
-* Later changes in metal. Both levels carry groups of spare cells for them (Ettringite-HSA specification, Spare cells): 24 groups in each partition on a 6 by 4 grid between the memory rows, and 26 at the top, beside each link's input register, beside each partition's survivor pins, along the channels and on a grid over both strips outside the frame builder's core. The station mask used 24 spare cells of the top, in each station's link group a flop, a mux and a ``buf_8``, a ``buf_8`` in a channel group, and in the pin group an AND gate and a diode. Every other spare cell is free, all of the partition's included. A change inside the partition needs a new sign-off of the partition and then of the top with its views.
+* Later changes in metal. Both levels carry groups of spare cells for them (Ettringite-HSA specification, Spare cells): 24 groups in each partition on a 6 by 4 grid between the memory rows, and 26 at the top, beside each link's input register, beside each partition's survivor pins, along the channels and on a grid over both strips outside the frame builder's core. The station mask used 24 spare cells of the top, in each station's link group a flop, a mux and a ``buf_8``, a ``buf_8`` in a channel group, and in the pin group an AND gate and a diode. The quality-0 rule of release 1.4 used six cells of the partition's group ``g51`` (a NAND, an AND, an inverter, a NOR, a mux and a ``buf_8``), the same in all four copies. Every other spare cell is free. A change inside the partition needs a new sign-off of the partition, its views written again and a new sign-off of the top with them, as release 1.4 did (``runs/eco_quality.rst``).

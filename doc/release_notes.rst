@@ -1,7 +1,7 @@
 Ettringite-HSA release notes
 ============================
 
-A release of Ettringite-HSA is one commit, from a clean checkout of which ``make signoff`` was run as one job and then ``make handoff``. The records of those runs are kept in ``runs/release_run.txt``, newest first. Release 1.3 is the current release. Its open items and known limits are listed in Ettringite-HSA, Status.
+A release of Ettringite-HSA is one commit, from a clean checkout of which ``make signoff`` was run as one job and then ``make handoff``. The records of those runs are kept in ``runs/release_run.txt``, newest first. Release 1.4, the current release, is described in Ettringite-HSA (Release 1.4), with its open items and known limits in Status. The releases below are kept as they were released.
 
 Release 1.3
 -----------
@@ -145,5 +145,7 @@ How to rebuild release 1.0 is given under Rebuilding older releases. The locked 
 
 Rebuilding older releases
 -------------------------
+
+To rebuild release 1.3, clone the project, check out its commit 0ce01ec in the clone, and run ``make signoff`` and then ``make handoff`` there, where the lock is found, as its release run did. The lock has not changed since. That commit was not run again for release 1.4, but release 1.4 keeps release 1.3's base RTL, bench and layout scripts, and its own release run built the same base layouts with the same sign-off figures (station-9: +1.3949 ns, 13.612 mW; top-12: +1.682 ns, 67.358 mW).
 
 To rebuild release 1.2, 1.1 or 1.0, clone the project, check out its commit (caaebe4, e8862a5 or 2ee517a) in the clone, and run ``make signoff`` and then ``make handoff`` there, **in a folder where the sign-off command finds no lock**. The lock now holds the limits of the ``bist`` mode, which those releases lack, so their lock check fails wherever the lock is found. The lock is not applicable to them, and their own records in ``runs/release_run.txt`` were made with the lock of their time.

@@ -301,7 +301,7 @@ The counts include the spare flops of release 1.2 (24 in the partition, 30 at th
 Spare cells
 -----------
 
-Both levels carry groups of spare cells for late changes in metal. A group is sized for the changes that a block of this kind meets after sign-off: a new configuration bit (a register and its load mux), a gate on a valid or enable (two-input gates and inverters), a repeater on a long net (buffers of two sizes), and an antenna diode for a new long net, so that no new cell is needed. The station mask of release 1.2 (Ettringite-HSA interface, Station mask) takes a flop and a mux beside each link's input register, an AND gate beside each partition's survivor pins, and two buffers on the 1,500 um mask net of each station.
+Both levels carry groups of spare cells for late changes in metal. A group is sized for the changes that a block of this kind meets after sign-off: a new configuration bit (a register and its load mux), a gate on a valid or enable (two-input gates and inverters), a repeater on a long net (buffers of two sizes), and an antenna diode for a new long net, so that no new cell is needed. The station mask of release 1.2 (Ettringite-HSA interface, Station mask) takes a flop and a mux beside each link's input register, an AND gate beside each partition's survivor pins, and two buffers on the 1,500 um mask net of each station. The quality-0 rule of release 1.4 takes six cells of one partition group, ``g51``: a NAND, an AND, an inverter, a NOR, the mux and the ``buf_8`` (Quality-0 rule (release 1.4)).
 
 ==============================  =====================================================================
 Group                           Cells

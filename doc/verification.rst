@@ -957,3 +957,8 @@ Not checked by the release 1.4 bench
 * The quality-0 candidates of the random, ``hotspot`` and ``window`` scenarios are checked against the model only, and the workload holds none.
 * The frames of ``quality_share`` are compared with the model, and only its outcomes are stated.
 * ``surv_valid`` and ``surv_data`` at the partition's pins in the cycle of a quality-0 decision. Only the top-level ports are compared.
+
+The ECO'd partition
+~~~~~~~~~~~~~~~~~~~
+
+The rule on the partition's pins, which the ports cannot show, is held in two other ways. The patched RTL asserts in ``hsa_station`` that ``surv_data`` is zero while ``surv_valid`` is 0 and that a valid record has a quality other than 0, in functional mode, and every run of the patched bench passed with these assertions on, in the simulator and in the sign-off command's bench check of ``hsa_station_eco`` and ``hsa_top_eco``. The routed netlist of the ECO'd partition was proved equal to the patched RTL resynthesised (``make eco-station-equiv``), and the sign-off command's own equivalence and RTL checks of ``hsa_station_eco`` proved its 51 outputs and 3,916 registers against the patched RTL. A cut at ``surv_valid``'s input alone, made by the ECO script with its cone check off, was refused by the same equivalence check (``make eco-station-fails``), so a record left on ``surv_data`` is a difference that the check finds. The sign-off command's gate-level simulation ran the patched bench on the ECO'd netlist from three random starts and from all ones.

@@ -105,5 +105,7 @@ Records of the runs that decided something:
 * Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
 * ``power_recovery.rst``: the power of release 1.0 by class, unit and register group, the levers with their estimates, the RTL and clock-tree changes of release 1.1 with what each saved, the survivor budget that flat timing then called for, and the release runs station-7 and top-9.
 * ``flat_timing_corners.rst``: flat timing with each level extracted at the corner's RC, before and after, on station-4 and top-6. Every budget holds in all four copies.
+* ``signoff_station_eco.txt``: the report lines of the whole sign-off run of the ECO'd partition, station-9-eco, with its frozen check against station-9, in the release run of commit 92e962a (release 1.4).
+* ``diagnosis.txt``: the lines of ``make diagnosis`` on station-9 and station-9-eco in the release run of commit 92e962a.
 * ``signoff_bist.txt``: the report lines of the self-test configurations of both levels (bench, gate-level simulation, power and drop in ``bist``) on station-9 and top-12, in the release run of commit 0ce01ec.
 * ``flat_timing_top.txt``, ``flat_timing_station.txt``, ``scan_sim_station.txt``, ``scan_sim_top.txt``, ``xcheck.txt`` and ``latency.txt``: the lines of the project's checks in the release run of commit 0ce01ec, with the bad inputs run after it on the same build. Flat timing of the top first decided the scan ports' budgets, after they were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.

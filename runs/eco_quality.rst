@@ -48,7 +48,7 @@ The first try gated the compare with a spare group beside the compare's driver, 
 Sign-off and timing
 -------------------
 
-``signoff/hsa_station_eco.toml`` holds the partition's limits and its self-test limits, with the patched RTL resynthesised as the reference, a frozen check against station-9's DEF and the goals below. Its whole run gave ``SIGNOFF PASS hsa_station_eco: 31 passed`` in ``func``, ``shift`` and ``bist``.
+``signoff/hsa_station_eco.toml`` holds the partition's limits and its self-test limits, with the patched RTL resynthesised as the reference, a frozen check against station-9's DEF and the goals below. Its whole run gave ``SIGNOFF PASS hsa_station_eco: 31 passed`` in ``func``, ``shift`` and ``bist``, and 32 with the record check in the release run of commit 92e962a (``runs/signoff_station_eco.txt``), which rebuilt every figure below from a clean checkout. The ECO'd top passed whole in the same run (``SIGNOFF PASS hsa_top_eco: 33 passed``, 67.53 mW, +1.681 / +0.030 ns, frozen against top-12, ``runs/signoff_top_eco.txt``).
 
 ==============================  ======================  ======================  ================================
 Figure                          station-9 (base)        station-9-eco           Goal or limit
