@@ -71,6 +71,8 @@ equivalence with the RTL        --                      51 outputs, 3,916       
 
 Paths through the gating at the extracted parasitics (``eco/quality_report.tcl``): setup +1.310 ns through the mux and the ``buf_8``, +1.567 ns through the AND and NOR, hold at least +0.559 ns, and at the register ``surv_valid`` +1.839 / +0.408 ns and the record +1.310 / +0.163 ns. The base's paths through the compare had +3.11 ns.
 
+Flat timing of top-12-eco2 with four copies of station-9-eco (``make eco-flat-timing``, both corners' RC, ``func``, ``shift`` and ``bist``) passed with every partition budget met in all four copies: worst setup +1.312 ns (was +1.395 ns on top-12 with station-9), worst hold +0.033 ns and thinnest budget margin 0.050 ns, both unchanged (``runs/flat_timing_top.txt``). The scan shift through all 19 chains, the self-test testbench on both routed netlists and the diagnosis check passed on the ECO'd layouts as well.
+
 The equivalence checker proved the ECO'd netlist equal to the patched RTL resynthesised (``make eco-station-equiv``, ``EQUIVALENT``, 10 s). The sign-off faults check planted the OR over bits [2:0], the OR over bits [3:1] and the inverted term in the patched copy, and the patched testbench failed on each (run ``smoke:quality_owner``).
 
 Views
