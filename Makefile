@@ -53,5 +53,7 @@ signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_top_bist.toml --only bench,gatesim,power,ir
 	$(MAKE) eco-station-gds eco-station-views eco-station-synth eco-gds eco-synth
 	$(SIGNOFF) run signoff/hsa_station_eco.toml
+	$(SIGNOFF) run signoff/hsa_station_eco_bist.toml --only bench,gatesim,power,ir
 	$(SIGNOFF) run signoff/hsa_top_eco.toml
+	$(SIGNOFF) run signoff/hsa_top_eco_bist.toml --only bench,gatesim,power,ir
 	$(MAKE) checks latency eco-checks lockstep bist-gates diagnosis eco-station-equiv eco-station-fails

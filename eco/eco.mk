@@ -18,6 +18,8 @@ $(ECO)/design.json: $(ECO)/src.sha256
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/design.py $(ECO_SRC)/designs/hsa_station.json $(ECO_SRC) $(ECO)/hsa_station.json
+	python3 eco/design.py $(ECO_SRC)/designs/hsa_station_bist.json $(ECO_SRC) $(ECO)/hsa_station_bist.json
+	python3 eco/design.py $(ECO_SRC)/designs/hsa_top_bist.json $(ECO_SRC) $(ECO)/hsa_top_bist.json
 	python3 eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 eco-src: $(ECO)/design.json
 
@@ -86,9 +88,9 @@ eco-views: $(ECO_TOP)/views/hsa_top.lef
 # files of the base stand.
 ECO_CHECKS := $(CHECKS)/eco
 
-.PHONY: eco-checks eco-scan-sim eco-flat-timing eco-xcheck eco-latency eco-bist-gates eco-diagnosis
+.PHONY: eco-checks eco-scan-sim eco-flat-timing eco-xcheck eco-xcheck-station eco-latency eco-bist-gates eco-diagnosis
 
-eco-checks: eco-scan-sim eco-flat-timing eco-xcheck eco-latency eco-bist-gates eco-diagnosis
+eco-checks: eco-scan-sim eco-flat-timing eco-xcheck eco-xcheck-station eco-latency eco-bist-gates eco-diagnosis
 
 eco-scan-sim: $(ECO_TOP)/final.def $(TOP_ORDER) $(STATION_ECO)/final.def $(STATION_ORDER)
 	@$(call scan_shift,$(ECO_CHECKS)/scan_station.log,,$(STATION_ECO)/final.v,$(STATION_ORDER)); \
@@ -125,6 +127,13 @@ eco-diagnosis: $(STATION_ECO)/final.def
 eco-xcheck: $(ECO)/design.json
 	$(MAKE) -C $(ECO_SRC) BUILD=build xcheck-top
 
+# the four-state reset check on the ECO'd partition's routed netlist
+eco-xcheck-station: $(STATION_ECO)/final.def
+	mkdir -p $(ECO_CHECKS)/xcheck_station
+	checks/xcheck_probes.py $(STATION_ECO)/final.v $(ECO_CHECKS)/xcheck_station/xcheck_probes.svh
+	@$(call xcheck_run,$(ECO_CHECKS)/xcheck_station.log,+incdir+$(ECO_CHECKS)/xcheck_station rtl/hsa_pkg.sv $(STATION_ECO)/final.v); \
+	$(call passed,$(ECO_CHECKS)/xcheck_station.log,^xcheck:|ERROR,^xcheck: no unknown)
+
 eco-latency: $(ECO)/design.json
 	$(MAKE) -C $(ECO_SRC) BUILD=build latency
 
@@ -139,6 +148,7 @@ eco-picture: runs/hsa_top_eco.png
 eco-signoff-rtl: $(ECO)/design.json
 	$(SIGNOFF) run signoff/hsa_top_eco.toml --out $(BUILD)/signoff/hsa_top_eco.rtl --only lock,design,bench
 	$(SIGNOFF) run signoff/hsa_station_eco.toml --out $(BUILD)/signoff/hsa_station_eco.rtl --only design,bench
+	$(SIGNOFF) run signoff/hsa_top_eco_bist.toml --out $(BUILD)/signoff/hsa_top_eco_bist.rtl --only design,bench
 .PHONY: eco-signoff-rtl
 
 # Release 1.4: the quality-0 rule in metal on the base's routed partition, then the same final
