@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Writes the runs/ excerpts of a release run: the sign-off verdict lines of each configuration from
-the log of make signoff, and the lines of the project's checks from the build folder's logs.
+the log of make signoff, the main figures of every configuration in signoff.csv from the reports of
+the same run, and the lines of the project's checks from the build folder's logs.
 
     flow/release_records.py SIGNOFF_LOG BUILD COMMIT RELEASE OUT_DIR
 
 Each file says which run it comes from. A log that is missing or holds no verdict stops the script.
 """
+import csv
+import json
 import re
 import sys
 from pathlib import Path
@@ -46,6 +49,35 @@ def write(name, header, body):
     print(f"release_records: wrote {out / name}")
 
 
+# The main figures of each configuration that the run judged, as the record check reads them: the
+# names of the sign-off command's --record, and the bench figures other than the extremes. The first
+# row names the run; its value is the number of figure rows.
+record_names = {"cell_area_um2", "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions",
+                "hold_slack_ns", "period_ns", "power_mw", "setup_slack_ns", "synth_cells",
+                "throughput_per_slot", "timed_endpoints", "wire_length_um"}
+runs_judged = [re.match(r"signoff \S+: (\S+) \(.*logs in (\S+)$", line) for line in log]
+runs_judged = [(match.group(1), Path(match.group(2))) for match in runs_judged if match]
+if not runs_judged:
+    fail(f"no sign-off run in {signoff_log}")
+rows = []
+for config, folder in sorted(runs_judged):
+    signoff_block(config)
+    report = folder / "report.json"
+    if not report.exists():
+        fail(f"{report} is missing")
+    figures = json.loads(report.read_text())["figures"]
+    names = [name for name in sorted(figures) if name in record_names
+             or (name.startswith("bench_") and not re.match(r"bench_(min|max)_", name))]
+    if "power_mw" not in names:
+        fail(f"{report} has no power figure")
+    rows += [(config, name, f"{figures[name]:.6g}") for name in names]
+with open(out / "signoff.csv", "w", newline="") as table:
+    writer = csv.writer(table, lineterminator="\n")
+    writer.writerow(["name", "figure", "value"])
+    writer.writerow([f"written by flow/release_records.py from the reports of {origin}", "rows", len(rows)])
+    writer.writerows(rows)
+print(f"release_records: wrote {out / 'signoff.csv'}, {len(rows)} figures of {len(runs_judged)} configurations")
+
 # sign-off runs
 signoff_files = {
     "signoff_station.txt": (["hsa_station"], "the partition's base station-9"),
@@ -56,9 +88,9 @@ signoff_files = {
     "signoff_top_eco.txt": (["hsa_top_eco"],
                             "the ECO'd top top-12-eco2 (eco/mask.tcl on top-12) with four copies of "
                             "station-9-eco, patched RTL and bench, frozen against top-12"),
-    "signoff_bist.txt": (["hsa_station_bist", "hsa_top_bist"],
-                         "the self-test configurations, --only bench,gatesim,power,ir, on station-9 "
-                         "and top-12"),
+    "signoff_bist.txt": (["hsa_station_bist", "hsa_top_bist", "hsa_station_eco_bist", "hsa_top_eco_bist"],
+                         "the self-test configurations, --only bench,gatesim,power,ir, on station-9, "
+                         "top-12, station-9-eco and top-12-eco2"),
 }
 for name, (configs, what) in signoff_files.items():
     body = []

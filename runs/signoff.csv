@@ -1,4 +1,5 @@
 name,figure,value
+written by flow/release_records.py from the reports of make signoff from a clean clone of commit 92e962a (release 1.4),rows,70
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
@@ -14,6 +15,10 @@ hsa_station,setup_slack_ns,1.39493
 hsa_station,synth_cells,12077
 hsa_station,timed_endpoints,29991
 hsa_station,wire_length_um,994583
+hsa_station_bist,bench_bist_cycles,11270
+hsa_station_bist,bench_bist_done_ns,93873.1
+hsa_station_bist,bench_bist_start_ns,151.8
+hsa_station_bist,power_mw,8.78368
 hsa_station_eco,bench_end_to_end_cycles,69
 hsa_station_eco,bench_slots,24
 hsa_station_eco,bench_throughput_mcps,240.5
@@ -45,6 +50,10 @@ hsa_top,synth_cells,6434
 hsa_top,throughput_per_slot,10.0208
 hsa_top,timed_endpoints,17769
 hsa_top,wire_length_um,1.04593e+06
+hsa_top_bist,bench_bist_cycles,11270
+hsa_top_bist,bench_bist_done_ns,93873.1
+hsa_top_bist,bench_bist_start_ns,151.8
+hsa_top_bist,power_mw,41.5611
 hsa_top_eco,bench_end_to_end_cycles,69
 hsa_top_eco,bench_slots,24
 hsa_top_eco,bench_throughput_mcps,240.5
@@ -55,7 +64,7 @@ hsa_top_eco,excepted_endpoints,0
 hsa_top_eco,exceptions,6
 hsa_top_eco,hold_slack_ns,0.029607
 hsa_top_eco,period_ns,8.316
-hsa_top_eco,power_mw,67.3794
+hsa_top_eco,power_mw,67.5296
 hsa_top_eco,setup_slack_ns,1.68125
 hsa_top_eco,synth_cells,6464
 hsa_top_eco,throughput_per_slot,10.0208
