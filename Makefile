@@ -56,4 +56,5 @@ signoff: station-gds station-views top-gds
 	$(SIGNOFF) run signoff/hsa_station_eco_bist.toml --only bench,gatesim,power,ir
 	$(SIGNOFF) run signoff/hsa_top_eco.toml
 	$(SIGNOFF) run signoff/hsa_top_eco_bist.toml --only bench,gatesim,power,ir
-	$(MAKE) checks latency eco-checks lockstep bist-gates diagnosis eco-station-equiv eco-station-fails
+	$(MAKE) checks latency eco-checks lockstep bist-gates diagnosis eco-station-equiv eco-station-fails \
+	  eco-station-inverted eco-station-inverted-fails

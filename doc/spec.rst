@@ -418,7 +418,7 @@ quality bits                       ``_05070_``, ``_05087_``, ``_05104_``, ``_051
 spare group                        ``g51``, 132 um on average from the quality bits' pins
 =================================  ======================================================================
 
-The gating sends the compare on where q0 or q1 is set, and otherwise the compare ANDed with q2 OR q3, so that a late quality bit meets at most three gates, and a ``buf_8`` drives the compare's six loads from the group. From inverted bits qn this takes a ``nand2_1`` (q0 OR q1), an ``and2_1`` (qn2 AND qn3), an ``inv_1`` and a ``nor2_1`` (the compare AND q2 OR q3), the ``mux2_1`` and the ``buf_8``: six cells of one group. The quality bits come from the slot multiplexer late, about 5.5 ns into the cycle at the slow corner, against 4.3 ns for the compare, so the new paths set the partition's worst setup slack. For an inverted compare the script takes an ``or2_1`` in place of the inverter and the NOR, which this netlist does not need.
+The gating sends the compare on where q0 or q1 is set, and otherwise the compare ANDed with q2 OR q3, so that a late quality bit meets at most three gates, and a ``buf_8`` drives the compare's six loads from the group. From inverted bits qn this takes a ``nand2_1`` (q0 OR q1), an ``and2_1`` (qn2 AND qn3), an ``inv_1`` and a ``nor2_1`` (the compare AND q2 OR q3), the ``mux2_1`` and the ``buf_8``: six cells of one group. The quality bits come from the slot multiplexer late, about 5.5 ns into the cycle at the slow corner, against 4.3 ns for the compare, so the new paths set the partition's worst setup slack. For an inverted compare the script takes an ``or2_1`` in place of the inverter and the NOR, which station-9 does not need. That branch runs on a case of station-9 whose compare is turned round by an inverter after its driver and one before each load (``make eco-station-inverted``), and the gated netlist is equivalent to the patched RTL.
 
 The ECO'd partition is signed off as ``hsa_station_eco``: the partition's limits and its self-test limits, a frozen check against the base's layout (cells, places, pins, outline, clock tree, TopMetal1 and TopVia1), no cell added, removed, moved or resized, and the power goal of 14.8 mW. Its abstract must equal the base's, and its timing views are written again from the ECO'd database, one corner a session. The ECO'd top is release 1.3's base top with the station mask's ECO on it and the ECO'd partition's views and layout in all four places.
 

@@ -231,6 +231,41 @@ eco-station-fails: $(STATION_ECO)/route.odb $(ECO_STATION_SYNTH)/synth.v
 
 .PHONY: eco-station-equiv eco-station-fails
 
+# The script's other branch, on a case of the routed partition whose compare has the inverted sense
+# at surv_valid: equal to the base RTL before the ECO and to the patched RTL after it.
+INVERTED := $(STATION_ECO)/inverted
+INVERTED_CASE := $(INVERTED)/case
+eco-station-inverted: $(STATION_ECO)/route.odb $(ECO_STATION_SYNTH)/synth.v
+	rm -rf $(INVERTED) && mkdir -p $(INVERTED)
+	cp $(STATION)/final.odb $(INVERTED)/base.odb
+	$(call run_level,$(INVERTED),station,tests/cases/inverted_compare.tcl,case,QUALITY_ECO_LOG=$(STATION_ECO)/logs/eco.log)
+	grep -h '^case' $(INVERTED)/logs/case.log
+	$(EQUIV_CHECK) hsa_station $(INVERTED_CASE)/base.v $(STATION)/stages $(INVERTED)/equiv_case $(STATION_RTL) \
+	  > $(INVERTED)/logs/equiv_case.log 2>&1 || { status=$$?; tail -n 30 $(INVERTED)/logs/equiv_case.log; \
+	  echo "the inverted case is not equivalent to the base RTL (exit $$status)"; exit 1; }
+	tail -n 1 $(INVERTED)/logs/equiv_case.log
+	$(call run_level,$(INVERTED_CASE),station,eco/quality.tcl,eco,ECO_NETLIST_ONLY=1)
+	grep -h '^eco' $(INVERTED_CASE)/logs/eco.log
+	grep -q '^eco: cut .*, inverted survival at surv_valid$$' $(INVERTED_CASE)/logs/eco.log \
+	  || { echo "the ECO did not find inverted survival on the case"; exit 1; }
+	grep -q '^eco: .* spares used: .*spare_g[0-9]*_or2_' $(INVERTED_CASE)/logs/eco.log \
+	  || { echo "the ECO used no or2 spare on the case"; exit 1; }
+	$(EQUIV_CHECK) hsa_station $(INVERTED_CASE)/eco.v $(ECO_STATION_SYNTH)/stages $(INVERTED)/equiv $(eco_station_files) \
+	  > $(INVERTED)/logs/equiv.log 2>&1 || { status=$$?; tail -n 30 $(INVERTED)/logs/equiv.log; \
+	  echo "the ECO on the inverted case is not equivalent to the patched RTL (exit $$status)"; exit 1; }
+	tail -n 1 $(INVERTED)/logs/equiv.log
+	@echo "eco: the inverted compare, gated with an or2 spare, equals the patched RTL"
+
+# With one load left without its inverter the case differs from the RTL, and the target must stop
+# at its first equivalence. CASE_UNINVERTED_LOAD reaches the case script through make's environment.
+eco-station-inverted-fails: $(STATION_ECO)/route.odb $(ECO_STATION_SYNTH)/synth.v
+	status=0; $(MAKE) --no-print-directory eco-station-inverted INVERTED=$(STATION_ECO)/inverted_fails CASE_UNINVERTED_LOAD=1 \
+	  > $(STATION_ECO)/inverted_fails.log 2>&1 || status=$$?; \
+	$(call failed,$(STATION_ECO)/inverted_fails.log,^the inverted case is not equivalent to the base RTL \(exit 1\))
+	grep -h '^case: .* without its inverter' $(STATION_ECO)/inverted_fails.log
+
+.PHONY: eco-station-inverted eco-station-inverted-fails
+
 # the nets of the quality ECO over the partition's cells around them
 runs/hsa_station_eco.png: $(STATION_ECO)/final.def eco/quality_picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \

@@ -391,6 +391,15 @@ estimate_parasitics -placement
 set path [find_timing_paths -through [get_nets [plain_name $cut]] -path_delay max -scene slow]
 puts [format "eco: slack through the cut %.3f ns at the slow corner, placement estimate" [get_property $path slack]]
 
+# ECO_NETLIST_ONLY ends the run here with the gated netlist, for a case whose own new nets were
+# never routed.
+if {[info exists ::env(ECO_NETLIST_ONLY)] && $::env(ECO_NETLIST_ONLY)} {
+  stage_checks {placement power_grid clocked timed}
+  write_verilog $build/eco.v
+  puts "eco: netlist written, not routed"
+  exit
+}
+
 # every net that changed is routed anew
 set nets {}
 foreach net $touched {
