@@ -268,13 +268,13 @@ Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with th
 Power and IR drop
 -----------------
 
-Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-12-eco2 (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations (``build/signoff/hsa_station_bist``, ``build/signoff/hsa_top_bist``), over one whole self-test run, which run on the base layouts station-9 and top-12. The quality ECO's six gates see no activity in the self-test beyond the base's, and the ECO'd layouts were not run in ``bist`` for power. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-12-eco2 (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations of the same layouts (``build/signoff/hsa_station_eco_bist``, ``build/signoff/hsa_top_eco_bist``), over one whole self-test run. The bases' own self-test configurations give the same figures to three places, since the quality ECO's six gates are idle in the self-test. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              ``hsa_station``     ``hsa_station``     ``hsa_top``         ``hsa_top``
                                     ``func``            ``bist``            ``func``            ``bist``
 ==================================  ==================  ==================  ==================  ==================
-Run                                 station-9-eco       station-9           top-12-eco2         top-12
+Run                                 station-9-eco       station-9-eco       top-12-eco2         top-12-eco2
 Power (mW)                          13.65               8.78                67.53               41.56
 Goal (mW)                           14.8                --                  70.0                --
 Of which blocks inside (mW)         1.36, four SRAMs    4.42, four SRAMs    54.59, four         35.14, four

@@ -1,7 +1,34 @@
 Ettringite-HSA release notes
 ============================
 
-A release of Ettringite-HSA is one commit, from a clean checkout of which ``make signoff`` was run as one job and then ``make handoff``. The records of those runs are kept in ``runs/release_run.txt``, newest first. Release 1.4, the current release, is described in Ettringite-HSA (Release 1.4), with its open items and known limits in Status. The releases below are kept as they were released.
+A release of Ettringite-HSA is one commit, from a clean checkout of which ``make signoff`` was run as one job and then ``make handoff``. The records of those runs are kept in ``runs/release_run.txt``, newest first. The current release is described in Ettringite-HSA, with its open items and known limits in Status. The releases below are kept as they were released.
+
+Release 1.4
+-----------
+
+Release 1.4 makes a candidate of quality 0 take part in sharing without ever surviving, because the track finder has no use for it (Ettringite-HSA interface, Decision). Nothing else changes at the ports: the configuration packet, the latency of 69 cycles and the station mask stay as they were. The change is made inside the hardened partition, as a metal-only ECO on release 1.3's routed partition with six of its own spare cells (run station-9-eco), and carried up to the top without a change to the top's layout (run top-12-eco2, release 1.3's base top with the station mask's ECO and the ECO'd partition in all four places). ``eco/quality.tcl`` finds the count compare of the survivor decision by its fanout cone, checks that cone before any change and gates the compare at its driver with the OR of the quality bits. The picture of the ECO's nets and the record of its cut, spares, sign-off and timing are in ``runs/eco_quality.rst``.
+
+==================================  =====================  =====================  =====================  ==========================
+Figure                              Release 1.3            ECO'd partition        ECO'd top              Goal or limit
+                                    (station-9,            (station-9-eco)        (top-12-eco2)
+                                    top-12-eco)
+==================================  =====================  =====================  =====================  ==========================
+power, ``func``                     13.61, 67.38 mW        13.65 mW               67.53 mW               at most 14.8 and 70.0 mW
+setup slack (slow)                  +1.395, +1.681 ns      +1.312 ns              +1.681 ns              0 or better
+hold slack (fast)                   +0.047, +0.030 ns      +0.047 ns              +0.030 ns              0 or better
+static drop, ``func``               0.044%, 0.058%         0.044%                 0.058%                 1.5%
+cells added, removed, moved,        --                     none                   none                   none
+resized
+spare cells used                    24 at the top          6 in each partition    24 at the top, as      --
+                                                                                  in release 1.3
+nets rerouted                       52 at the top          13                     52                     --
+abstract                            --                     equal to station-9's   unchanged              --
+flat timing, worst setup and        +1.395, +0.033 ns      --                     +1.312, +0.033 ns      met at both corners' RC
+hold
+thinnest budget margin in place     0.050 ns               --                     0.050 ns               0 or better
+==================================  =====================  =====================  =====================  ==========================
+
+Release 1.4 is commit 92e962a. ``make signoff``, run as one job from a clean checkout of that commit placed beside the project's own, rebuilt both bases to GDS with the timing of station-9 and top-12, applied both ECOs, and gave ``SIGNOFF PASS`` for ``hsa_station`` (30 checks passed), ``hsa_top`` (32), ``hsa_station_eco`` (32) and ``hsa_top_eco`` (33), in ``func``, ``shift`` and ``bist``, with the frozen checks of both ECOs. The self-test configurations passed on the bases station-9 and top-12 (8.78 and 41.56 mW). The project's checks passed on the bases and on the ECO'd partition and top, the diagnosis check by scan unload included, and ``make handoff`` then wrote the views of release 1.4 and passed its check (``runs/release_run.txt``). The run took 57 minutes on 15 cores. The four-state reset check of station-9-eco's routed netlist was run by hand after that run and passed. The record check of that run compared ``hsa_top_eco`` with release 1.3's figures in ``runs/signoff.csv``, within its 2%.
 
 Release 1.3
 -----------
@@ -145,6 +172,8 @@ How to rebuild release 1.0 is given under Rebuilding older releases. The locked 
 
 Rebuilding older releases
 -------------------------
+
+To rebuild release 1.4, clone the project, check out its commit 92e962a in the clone, and run ``make signoff`` and then ``make handoff`` there, where the lock is found, as its release run did. Its ``make signoff`` runs the self-test configurations on the bases only and the four-state reset check on station-9's netlist only. Release 1.4.1 changes no RTL, bench or layout script over release 1.4, so its own release run builds the same layouts.
 
 To rebuild release 1.3, clone the project, check out its commit 0ce01ec in the clone, and run ``make signoff`` and then ``make handoff`` there, where the lock is found, as its release run did. The lock has not changed since. That commit was not run again for release 1.4, but release 1.4 keeps release 1.3's base RTL, bench and layout scripts, and its own release run built the same base layouts with the same sign-off figures (station-9: +1.3949 ns, 13.612 mW; top-12: +1.682 ns, 67.358 mW).
 

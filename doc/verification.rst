@@ -962,3 +962,5 @@ The ECO'd partition
 ~~~~~~~~~~~~~~~~~~~
 
 The rule on the partition's pins, which the ports cannot show, is held in two other ways. The patched RTL asserts in ``hsa_station`` that ``surv_data`` is zero while ``surv_valid`` is 0 and that a valid record has a quality other than 0, in functional mode, and every run of the patched bench passed with these assertions on, in the simulator and in the sign-off command's bench check of ``hsa_station_eco`` and ``hsa_top_eco``. The routed netlist of the ECO'd partition was proved equal to the patched RTL resynthesised (``make eco-station-equiv``), and the sign-off command's own equivalence and RTL checks of ``hsa_station_eco`` proved its 51 outputs and 3,916 registers against the patched RTL. A cut at ``surv_valid``'s input alone, made by the ECO script with its cone check off, was refused by the same equivalence check (``make eco-station-fails``), so a record left on ``surv_data`` is a difference that the check finds. The sign-off command's gate-level simulation ran the patched bench on the ECO'd netlist from three random starts and from all ones.
+
+From release 1.4.1 the self-test testbench runs on the shipped layouts as the design's bench of ``signoff/hsa_station_eco_bist.toml`` and ``signoff/hsa_top_eco_bist.toml`` (bench, gate-level simulation, power and drop, with the patched reference model), and the four-state reset check runs on station-9-eco's routed netlist (``make eco-xcheck-station``). The ECO script's gating for an inverted compare is proved equivalent to the patched RTL on a case of station-9 (``make eco-station-inverted``, ``runs/eco_quality.rst``).

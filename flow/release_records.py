@@ -135,12 +135,13 @@ write("scan_sim_top.txt",
 
 xcheck = r"^xcheck:|ERROR"
 write("xcheck.txt",
-      f"Four-state reset check, make xcheck and make eco-xcheck, in {origin}: reset held and released, the "
-      "links idle with unknown data and then carrying candidates, the memories unknown; every control output "
-      "and valid register tested for unknown bits in each of 200 cycles. RTL of the base top, routed "
-      "station-9, then the patched RTL of release 1.4.",
+      f"Four-state reset check, make xcheck, make eco-xcheck and make eco-xcheck-station, in {origin}: reset "
+      "held and released, the links idle with unknown data and then carrying candidates, the memories unknown; "
+      "every control output and valid register tested for unknown bits in each of 200 cycles. RTL of the base "
+      "top, routed station-9, the patched RTL of release 1.4, then routed station-9-eco.",
       lines_of("checks/xcheck_top.log", xcheck) + [""] + lines_of("checks/xcheck_station.log", xcheck) + ["", "patched RTL"]
-      + lines_of("eco/src/build/checks/xcheck_top.log", xcheck))
+      + lines_of("eco/src/build/checks/xcheck_top.log", xcheck) + ["", "station-9-eco"]
+      + lines_of("checks/eco/xcheck_station.log", xcheck))
 
 latency = r"^LATENCY|^pass|^FAIL"
 write("latency.txt",

@@ -75,6 +75,22 @@ Flat timing of top-12-eco2 with four copies of station-9-eco (``make eco-flat-ti
 
 The equivalence checker proved the ECO'd netlist equal to the patched RTL resynthesised (``make eco-station-equiv``, ``EQUIVALENT``, 10 s). The sign-off faults check planted the OR over bits [2:0], the OR over bits [3:1] and the inverted term in the patched copy, and the patched testbench failed on each (run ``smoke:quality_owner``).
 
+Inverted compare
+----------------
+
+Station-9's compare has the true sense at ``surv_valid``, so the script's gating for an inverted compare (an ``or2_1`` in place of the inverter and the NOR) does not run on it. ``make eco-station-inverted`` runs it on a case of station-9 that ``tests/cases/inverted_compare.tcl`` writes: an inverter after the compare's driver and one before each of its six loads, placed beside the pins they serve, with every other cell held in place. The case is equivalent to the base RTL, the script then finds the inverted net as the compare, and its netlist, written before routing, is equivalent to the patched RTL. The case is not routed or signed off, and its slack is a placement estimate.
+
+::
+
+  case: _04628_ inverted after _12738_ onto inverted_compare_n and again before 6 of its 6 loads, 7 inverters placed
+  eco: count compare inverted_compare_n at inverted_compare (sg13g2_inv_1), fanout 6
+  eco: cut inverted_compare_n, inverted survival at surv_valid
+  eco: 5 spares used: spare_g51_and2_1_6 spare_g51_buf_8_2 spare_g51_mux2_1_3 spare_g51_nand2_1_4 spare_g51_or2_1_7
+  eco: slack through the cut 0.672 ns at the slow corner, placement estimate
+  Verdict: EQUIVALENT (exit 0)
+
+A case with one load left on the inverted net without its inverter stops at the first equivalence (``make eco-station-inverted-fails``, not equivalent, exit 1). With the OR swapped for a NOR in a copy of the script, the equivalence of the gated netlist with the patched RTL failed at ``surv_data[12]``. Station-9-eco itself was made again by the script after the netlist-only mode was added, and its DEF and netlist are byte for byte those of release 1.4.
+
 Views
 -----
 
