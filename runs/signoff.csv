@@ -1,5 +1,5 @@
 name,figure,value
-written by flow/release_records.py from the reports of make signoff from a clean clone of commit 92e962a (release 1.4),rows,70
+written by flow/release_records.py from the reports of make signoff from a clean clone of commit 851b7f2 (release 1.4.1),rows,78
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
@@ -34,6 +34,10 @@ hsa_station_eco,setup_slack_ns,1.31167
 hsa_station_eco,synth_cells,12072
 hsa_station_eco,timed_endpoints,29991
 hsa_station_eco,wire_length_um,995205
+hsa_station_eco_bist,bench_bist_cycles,11270
+hsa_station_eco_bist,bench_bist_done_ns,93873.1
+hsa_station_eco_bist,bench_bist_start_ns,151.8
+hsa_station_eco_bist,power_mw,8.78421
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
@@ -70,3 +74,7 @@ hsa_top_eco,synth_cells,6464
 hsa_top_eco,throughput_per_slot,10.0208
 hsa_top_eco,timed_endpoints,17781
 hsa_top_eco,wire_length_um,1.05695e+06
+hsa_top_eco_bist,bench_bist_cycles,11270
+hsa_top_eco_bist,bench_bist_done_ns,93873.1
+hsa_top_eco_bist,bench_bist_start_ns,151.8
+hsa_top_eco_bist,power_mw,41.5642
