@@ -285,58 +285,65 @@ Cycles
 
 Cycle t is the first cycle in which ``bist_start`` is 1 at the top port, with ``test_mode`` 1 and ``scan_en`` 0, after at least one cycle in which it was 0 with ``test_mode`` 1. A ``bist_start`` that is already 1 when ``test_mode`` rises starts nothing until it has been 0 in test mode.
 
-==============================================  ==================================================================
-Event                                           Effect
-==============================================  ==================================================================
-cycle t                                         ``bist_start`` rises. ``bist_done`` and ``bist_fail`` are 0 in cycles
-                                                t and t+1, unless ``bist_start`` was 0 for fewer than three cycles
-                                                before t: then they may still show the previous run's result.
-cycle t+1                                       ``bist_start`` at the partitions' pins.
-cycle t+2+k                                     Access k at the SRAMs' BIST pins, for k = 0 to 11,263.
-read k fails                                    ``bist_fail[s]`` is 1 from cycle t+7+k, for the station s whose
-                                                compare register found the mismatch, and stays 1 until
-                                                ``bist_start`` falls.
-cycles t+2 to t+11,269                          ``bist_done`` is 0. ``bist_fail`` is 0 from t+2 to t+262, since the
-                                                first read is access 256.
-cycle t+11,270                                  ``bist_done`` is 1, and ``bist_fail`` holds the result of the whole
-                                                run. Both hold while ``bist_start`` stays 1.
-``bist_start`` first 0 in cycle u               The run stops if it is still on. ``bist_done`` and ``bist_fail``
-                                                are 0 from cycle u+3, and the fail flags are cleared.
-``bist_start`` falls and rises again            The first run stops, and a new run starts from access 0; there is
-during a run                                    no other way to start a run while one is on.
-``test_mode`` falls during a run                The SRAMs take their functional inputs and clock in the same cycle.
-                                                The controller's clock stops, and ``bist_done`` and ``bist_fail``
-                                                are 0 from the next cycle. A reset follows before functional use.
-``test_mode`` first 1 again in cycle r,         No run goes on or starts, whether ``bist_start`` is 0 or 1. The
-after it fell in cycle f                        top's start register fell with ``test_mode``, so the controller is
-                                                cleared in cycle r. ``bist_done`` and ``bist_fail`` are 0 in cycle
-                                                r, show in cycle r+1 alone what they would have shown in cycle
-                                                f+1 had ``test_mode`` stayed 1, and are 0 from cycle r+2. For a
-                                                run that was on, ``bist_done`` is thus 1 in cycle r+1 when f is
-                                                t+11,269 or later. A reset while ``test_mode`` is 0 clears the
-                                                controller, and both outputs then stay 0.
-``bist_start`` still 1 when ``test_mode``       Nothing starts, however long ``bist_start`` stays 1. A new run
-rises again                                     needs ``bist_start`` 0 for at least one cycle in test mode, then
-                                                1, and that rise is cycle t.
-``rst_n`` low during a run                      No effect while ``test_mode`` is 1.
-``scan_en`` 1 during a run                      The controller's state is shifted out and replaced, so the run's
-                                                result is not defined; ``bist_start`` low for one cycle with
-                                                ``scan_en`` 0 clears the controller for a new run.
-``bist_start`` rises while ``scan_en`` is 1     The top does not take the rise as a start, because its start
-                                                register shifts with its chain. While ``bist_start`` stays 1
-                                                after ``scan_en`` falls, what follows depends on the values the
-                                                shift loaded. A run can go on from a loaded step and raise
-                                                ``bist_done`` later, and ``bist_done`` and ``bist_fail`` can show
-                                                a result that no run gave. With every chain loaded with zeros (at
-                                                least 1,000 cycles of shift, the longest chain) nothing starts, and
-                                                both outputs are 0 from the first cycle with ``scan_en`` 0. In
-                                                every case a run needs ``bist_start`` 0 for at least one cycle
-                                                with ``scan_en`` 0, then 1. With u the first such cycle at 0, the
-                                                outputs are 0 from cycle u+3.
-``bist_start`` rises while ``scan_en`` is 1,    The RTL has no scan chains, and there ``scan_en`` has no effect
-in RTL simulation                               in test mode. The rise is taken as cycle t, as with ``scan_en``
-                                                0, and the run completes at t+11,270.
-==============================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - cycle t
+     - ``bist_start`` rises. ``bist_done`` and ``bist_fail`` are 0 in cycles t and t+1, unless
+       ``bist_start`` was 0 for fewer than three cycles before t: then they show what the rows for cycles u
+       and r give, which may be the previous run's result.
+   * - cycle t+1
+     - ``bist_start`` at the partitions' pins.
+   * - cycle t+2+k
+     - Access k at the SRAMs' BIST pins, for k = 0 to 11,263.
+   * - read k fails
+     - ``bist_fail[s]`` is 1 from cycle t+7+k, for the station s whose compare register found the mismatch,
+       and stays 1 until ``bist_start`` falls.
+   * - cycles t+2 to t+11,269
+     - ``bist_done`` is 0. ``bist_fail`` is 0 from t+2 to t+262, since the first read is access 256.
+   * - cycle t+11,270
+     - ``bist_done`` is 1, and ``bist_fail`` holds the result of the whole run. Both hold while
+       ``bist_start`` stays 1.
+   * - ``bist_start`` first 0 in cycle u
+     - The run stops if it is still on. In cycles u to u+2 ``bist_done`` and ``bist_fail`` show what they
+       would show with ``bist_start`` still 1. They are 0 from cycle u+3, and the fail flags are cleared.
+   * - ``bist_start`` falls and rises again during a run
+     - The first run stops, and a new run starts from access 0; there is no other way to start a run while
+       one is on.
+   * - ``test_mode`` first 0 in cycle f, during a run
+     - The SRAMs take their functional inputs and clock in cycle f. The controller's clock stops, and
+       ``bist_done`` and ``bist_fail`` are 0 from cycle f+1. In cycle f they still show the run's state, or
+       0 when the block is in reset in cycle f (``rst_n`` low in f, or first high in f). A reset follows
+       before functional use.
+   * - ``test_mode`` first 1 again in cycle r, after it fell in cycle f
+     - No run goes on or starts, whether ``bist_start`` is 0 or 1. The top's start register fell with
+       ``test_mode``, so the controller is cleared in cycle r. ``bist_done`` and ``bist_fail`` are 0 in
+       cycle r, show in cycle r+1 alone what they would have shown in cycle f+1 had ``test_mode`` stayed 1,
+       and are 0 from cycle r+2, also when a run starts in cycle r+1. For a run that was on, ``bist_done``
+       is thus 1 in cycle r+1 when f is t+11,269 or later. A reset while ``test_mode`` is 0 clears the
+       controller, and both outputs then stay 0.
+   * - ``bist_start`` still 1 when ``test_mode`` rises again
+     - Nothing starts, however long ``bist_start`` stays 1. A new run needs ``bist_start`` 0 for at least
+       one cycle in test mode, then 1, and that rise is cycle t.
+   * - ``rst_n`` low during a run
+     - No effect while ``test_mode`` is 1.
+   * - ``scan_en`` 1 during a run
+     - The controller's state is shifted out and replaced, so the run's result is not defined;
+       ``bist_start`` low for one cycle with ``scan_en`` 0 clears the controller for a new run.
+   * - ``bist_start`` rises while ``scan_en`` is 1
+     - The top does not take the rise as a start, because its start register shifts with its chain. While
+       ``bist_start`` stays 1 after ``scan_en`` falls, what follows depends on the values the shift loaded.
+       A run can go on from a loaded step and raise ``bist_done`` later, and ``bist_done`` and
+       ``bist_fail`` can show a result that no run gave. With every chain loaded with zeros (at least 1,000
+       cycles of shift, the longest chain) nothing starts, and both outputs are 0 from the first cycle with
+       ``scan_en`` 0. In every case a run needs ``bist_start`` 0 for at least one cycle with ``scan_en`` 0,
+       then 1. With u the first such cycle at 0, the outputs are 0 from cycle u+3.
+   * - ``bist_start`` rises while ``scan_en`` is 1, in RTL simulation
+     - The RTL has no scan chains, and there ``scan_en`` has no effect in test mode. The rise is taken as
+       cycle t, as with ``scan_en`` 0, and the run completes at t+11,270.
 
 A run thus takes 11,264 cycles of access and 11,270 cycles from the rise of ``bist_start`` to ``bist_done``, 93.7 us at 120.24 MHz. At the partition's pins every event is one cycle earlier than at the top ports (the top registers ``bist_start`` and both outputs).
 

@@ -620,13 +620,16 @@ Cycle t is the first cycle with ``bist_start`` 1, ``test_mode`` 1 and ``scan_en`
 Cycles                                            Checked
 ================================================  ===============================================================
 after a cycle with ``test_mode`` 0                ``bist_done`` and ``bist_fail`` 0
-t and t+1                                         0, or the values shown before where ``bist_start`` was 0 for
-                                                  fewer than three cycles
+t and t+1                                         0, or, where ``bist_start`` was 0 for fewer than three cycles, what
+                                                  is accepted in u+1 and u+2 of the run before; with t = r+1,
+                                                  as in Self-test edge cases
 t+2 to t+262                                      0
 t+263 to t+11,269                                 ``bist_done`` 0, and a ``bist_fail`` bit that rises is a memory
                                                   fault and must stay 1
 t+11,270 on, ``bist_start`` still 1               ``bist_done`` 1, ``bist_fail`` unchanged
-u to u+2                                          0 or the values shown before
+u                                                 as in the rows above
+u+1 and u+2                                       ``bist_done`` 0, or 1 where u+2 is t+11,270 or later; each
+                                                  ``bist_fail`` bit 0, or 1 where it rose by cycle u
 u+3 on                                            0 until the next run
 after ``scan_en`` 1 in test mode                  nothing until a cycle with ``bist_start`` 0 and ``scan_en`` 0,
                                                   then as from u
@@ -742,6 +745,7 @@ Not checked by this bench
 * Release 1.3 left out a rise of ``test_mode`` with ``bist_start`` still 1 and a rise of ``bist_start`` while ``scan_en`` is 1, which the bench refused. Both are now runs of their own (Self-test edge cases below).
 * The bank and port flags inside the partitions, which only a scan unload shows (Diagnosis by scan unload below, on the partition alone).
 * A lost or disturbed port-A write while port B reads. The two-port element writes on port B alone.
+* The exact values in cycles u+1 and u+2, which the interface gives as with ``bist_start`` still 1. The bench accepts 0 in both, and ``bist_done`` 1 in u+1 where u+1 is t+11,269. It refuses a ``bist_fail`` bit that first rises in u+1 or u+2, which the interface allows when a read fails in the last cycles before ``bist_start`` falls. Every run passed, so no run ended one of its self-test runs that way.
 * Power in the self-test, which the sign-off command measures on a workload run.
 
 Diagnosis by scan unload
