@@ -109,7 +109,10 @@ After reset every station has threshold 4, is enabled and is not masked. The SRA
 Mode           ``scan_en``  ``test_mode``  Use
 =============  ===========  =============  ==================================================
 ``func``       0            0              normal operation
-``shift``      1            1              scan shift at 25 MHz, internal reset held inactive
+``shift``      1            1              scan shift at 25 MHz, internal reset held inactive;
+                                           ``rst_n`` must be high, since it clears the top's
+                                           reset register, a flop on one of the top's chains,
+                                           directly
 ``bist``       0            1              memory self-test at 120.24 MHz, internal reset held
                                            inactive
 =============  ===========  =============  ==================================================
@@ -119,7 +122,7 @@ Mode           ``scan_en``  ``test_mode``  Use
 Memory self-test
 ----------------
 
-A tester runs the self-test as the Ettringite-HSA interface gives it (Memory self-test, Running the test): ``rst_n`` low at power-up, then ``test_mode`` 1, ``scan_en`` 0 and ``bist_start`` 0 for at least one cycle, a rise of ``bist_start``, and ``bist_done`` 11,270 cycles later with ``bist_fail[s]`` telling whether station s failed. ``bist_start`` is registered at the top and needs no synchronizer, but it must be driven synchronously to ``clk``, and the chip must hold it or ``test_mode`` at 0 in functional mode. After test mode, a reset follows before functional use, and after a scan shift in test mode ``rst_n`` must already be low when ``test_mode`` falls.
+A tester runs the self-test as the Ettringite-HSA interface gives it (Memory self-test, Running the test): ``rst_n`` low at power-up, then ``test_mode`` 1, ``scan_en`` 0 and ``bist_start`` 0 for at least one cycle, a rise of ``bist_start``, and ``bist_done`` 11,270 cycles later with ``bist_fail[s]`` telling whether station s failed. ``bist_start`` is registered at the top and needs no synchronizer, but it must be driven synchronously to ``clk``, and the chip must hold it or ``test_mode`` at 0 in functional mode. ``rst_n`` may rise once ``test_mode`` is 1, since in test mode it changes nothing but the top's reset register, and it must be high in every cycle of a scan shift (Clock, reset and modes). After test mode, a reset follows before functional use, and after a scan shift in test mode ``rst_n`` must already be low when ``test_mode`` falls.
 
 For diagnosis, each bank's two fail flags (``g_bank[b].u_bank.u_sram.fail_a`` and ``fail_b`` in each partition) are scan flops, whose places in the chains ``build/hsa_station/scan_chains.tsv`` gives. Each memory's four clock pins are on one leaf of the partition's tree, within 0.3 ps at the slow corner (``runs/mbist.rst``), since the memories' timing views take read data from ``A_CLK`` and ``B_CLK`` while the BIST inputs are checked at ``A_BIST_CLK`` and ``B_BIST_CLK``.
 
@@ -129,10 +132,10 @@ Reading the fail flags
 A failing read sets the flag of its bank and port, and the flag holds while ``bist_start`` stays 1. After a run that set ``bist_fail[s]``, the failing memories of station s are found as follows:
 
 1. Wait for ``bist_done`` and leave ``bist_start`` and ``test_mode`` at 1.
-2. Set ``scan_en`` to 1 and shift with the clock of the ``shift`` mode (25 MHz or slower). What is shifted in does not matter.
+2. With ``rst_n`` high, set ``scan_en`` to 1 and shift with the clock of the ``shift`` mode (25 MHz or slower). What is shifted in does not matter. The flags lie on the partitions' chains, which a low ``rst_n`` would not disturb, but the top's chains 0 to 2 need it high.
 3. Read each flag at its top ``scan_out`` bit after the number of shift clocks that the table gives. Before the first shift clock ``scan_out`` shows the last flop of its chain, so the flop at position p of a chain of L flops is at ``scan_out`` after L - 1 - p shift clocks.
 4. A flag that reads 1 names the failing bank and port, and every other flag reads 0.
-5. Set ``rst_n`` low, then ``bist_start`` and ``test_mode`` to 0, and reset the block before functional use.
+5. Set ``scan_en`` to 0 and ``rst_n`` low, then ``bist_start`` and ``test_mode`` to 0, and reset the block before functional use.
 
 The table was generated from ``build/hsa_station/scan_chains.tsv`` of the partition's layout station-9 (release 1.3) by ``checks/scan_flags.py build/hsa_station/scan_chains.tsv 4 --table``. The flags are scan-stitched by placement, so a partition that is placed again moves them, and the table must then be generated again from the new order file. The ECO of release 1.4 moved no flop, so station-9-eco keeps these positions, and ``make eco-diagnosis`` read every flag there. In station-9 all eight lie in the partition's chain 3 of 983 flops, at top ``scan_out`` bits 6, 10, 14 and 18 for stations 0 to 3, and every flag has been read after 265 shift clocks.
 

@@ -234,7 +234,7 @@ A hit whose owner's window has closed       The next candidate takes it without 
 Scan and test
 -------------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` high the internal reset is held inactive. With ``scan_en`` high every scan flop shifts from its chain input, and clock gates are open. Chains 0 to 2 of ``scan_in`` and ``scan_out`` belong to the top, and chains 3+4s to 6+4s to station s, brought to the top ports unchanged. The SRAMs are not on the chains; the memory self-test below tests them.
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` high the internal reset is held inactive. It resets every register of both levels but the top's reset register, which ``rst_n`` clears directly (Reset) and which is a scan flop on one of the top's chains 0 to 2. ``rst_n`` must therefore be high in every cycle in which ``scan_en`` is 1. A low ``rst_n`` holds that flop at 0, and its chain then unloads 0 from that flop on, whatever was shifted in. The partitions' chains do not pass through it. With ``scan_en`` high every scan flop shifts from its chain input, and clock gates are open. Chains 0 to 2 of ``scan_in`` and ``scan_out`` belong to the top, and chains 3+4s to 6+4s to station s, brought to the top ports unchanged. The SRAMs are not on the chains; the memory self-test below tests them.
 
 Memory self-test
 ----------------
@@ -256,7 +256,7 @@ Condition                                  Self-test
                                            their chains, so a run that is on is lost (below).
 =========================================  =====================================================================
 
-With ``test_mode`` high the internal reset is held inactive (Scan and test), so ``rst_n`` does not stop or clear a run. Between runs the controller is cleared by ``bist_start`` being low. Each macro's ``A_BIST_EN`` and ``B_BIST_EN`` is the AND of ``test_mode`` and the controller's enable, so that a fall of ``test_mode`` returns every macro to its functional inputs and clock in the same cycle, whatever the controller holds. Functional use after test mode needs a reset, as after power-up: ``test_mode`` low, then ``rst_n`` low for at least one cycle. After a scan shift in test mode the registers hold arbitrary values, so ``rst_n`` is taken low before ``test_mode`` falls, and the block is then in reset from the first functional cycle. The west ports are to be idle in test mode, and the east link's contents are not defined then.
+With ``test_mode`` high the internal reset is held inactive (Scan and test), so ``rst_n`` does not stop or clear a run. Between runs the controller is cleared by ``bist_start`` being low. Each macro's ``A_BIST_EN`` and ``B_BIST_EN`` is the AND of ``test_mode`` and the controller's enable, so that a fall of ``test_mode`` returns every macro to its functional inputs and clock in the same cycle, whatever the controller holds. Functional use after test mode needs a reset, as after power-up: ``test_mode`` low, then ``rst_n`` low for at least one cycle. After a scan shift in test mode the registers hold arbitrary values, so ``rst_n`` is taken low after ``scan_en`` falls and before ``test_mode`` falls, and the block is then in reset from the first functional cycle. The west ports are to be idle in test mode, and the east link's contents are not defined then.
 
 Test sequence
 ~~~~~~~~~~~~~
@@ -350,7 +350,7 @@ A run thus takes 11,264 cycles of access and 11,270 cycles from the rise of ``bi
 Running the test
 ~~~~~~~~~~~~~~~~
 
-A tester powers up the block with ``rst_n`` low, then sets ``test_mode`` 1, ``scan_en`` 0 and ``bist_start`` 0 for at least one cycle, raises ``bist_start``, and waits for ``bist_done`` (11,270 cycles), with the clock at the functional period or slower. ``bist_fail[s]`` then tells whether any SRAM of station s failed. For diagnosis it leaves ``bist_start`` at 1 and unloads the scan chains: each bank's two sticky flags (``g_bank[b].u_bank.u_sram.fail_a`` and ``fail_b`` in each partition, for port A and port B of bank b) are scan flops, so the unloaded chains name the bank and port; the cycle in which ``bist_fail[s]`` rose names the access, and so the element and address, of the first failing read. It then sets ``bist_start`` and ``test_mode`` to 0 and resets the block before functional use.
+A tester powers up the block with ``rst_n`` low, then sets ``test_mode`` 1, ``scan_en`` 0 and ``bist_start`` 0 for at least one cycle and raises ``rst_n``, which in test mode changes nothing but the top's reset register (Scan and test). It then raises ``bist_start`` and waits for ``bist_done`` (11,270 cycles), with the clock at the functional period or slower. ``bist_fail[s]`` then tells whether any SRAM of station s failed. For diagnosis it leaves ``bist_start`` at 1 and, with ``rst_n`` high, unloads the scan chains: each bank's two sticky flags (``g_bank[b].u_bank.u_sram.fail_a`` and ``fail_b`` in each partition, for port A and port B of bank b) are scan flops, so the unloaded chains name the bank and port; the cycle in which ``bist_fail[s]`` rose names the access, and so the element and address, of the first failing read. The flags lie on the partitions' chains, which a low ``rst_n`` would not disturb; the top's chains 0 to 2 need ``rst_n`` high. It then sets ``scan_en`` to 0, takes ``rst_n`` low, sets ``bist_start`` and ``test_mode`` to 0, and resets the block before functional use.
 
 Faults
 ~~~~~~

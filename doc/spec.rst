@@ -294,7 +294,7 @@ top         3       2,248, 748 to 750 a       ``scan_in`` and ``scan_out`` bits 
 all                                           19 = 3 + 4 x 4 at the top ports
 ==========  ======  ========================  =============================================
 
-The partitions' chains are brought to the top ports unchanged (bits 3+4s to 6+4s for station s). In ``shift``, case analysis holds ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds the internal reset inactive so that the shift is not disturbed. The clock gates take ``scan_en`` as their test enable and are open during shift. The SRAMs are not on the chains.
+The partitions' chains are brought to the top ports unchanged (bits 3+4s to 6+4s for station s). In ``shift``, case analysis holds ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds the internal reset inactive, so that the shift does not clear the registers on it. ``rst_n`` must be high in every cycle of the shift, since it clears the top's reset register, a scan flop on one of the top's chains, directly (Ettringite-HSA interface, Scan and test). The clock gates take ``scan_en`` as their test enable and are open during shift. The SRAMs are not on the chains.
 
 The counts include the spare flops of release 1.2 (24 in the partition, 30 at the top) and the self-test's flops of release 1.3 (77 in the partition, 7 at the top). Release 1.2 had 966 and 747 a chain, release 1.1 960 and 737.
 

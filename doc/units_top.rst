@@ -10,7 +10,7 @@ Cycle numbers below follow the Ettringite-HSA interface. A word is at the west p
 Reset register
 --------------
 
-``rst_n`` clears one register at once and sets it on the clock, so that the reset is asserted without waiting for an edge and released in step with the clock. Its output, ORed with ``test_mode``, is the internal reset. That net is the asynchronous active-low reset of every other top register and the ``rst_n`` of the four partitions. The block leaves reset in the cycle after the one in which ``rst_n`` is first read high, and that cycle is cycle 0. A word in the cycle in which ``rst_n`` is first high meets input registers that are still held in reset, so it is ignored. ``test_mode`` holds the internal reset inactive so that scan shift is not cleared.
+``rst_n`` clears one register at once and sets it on the clock, so that the reset is asserted without waiting for an edge and released in step with the clock. Its output, ORed with ``test_mode``, is the internal reset. That net is the asynchronous active-low reset of every other top register and the ``rst_n`` of the four partitions. The block leaves reset in the cycle after the one in which ``rst_n`` is first read high, and that cycle is cycle 0. A word in the cycle in which ``rst_n`` is first high meets input registers that are still held in reset, so it is ignored. ``test_mode`` holds the internal reset inactive, so that scan shift does not clear the registers on it. The reset register itself is a scan flop on one of the top's chains and is cleared by ``rst_n`` directly, so ``rst_n`` must be high while ``scan_en`` is 1 (Ettringite-HSA interface, Scan and test).
 
 Every clock gate (``hsa_clock_gate``) is held open while its reset input is low, so the registers behind it take their reset state on the clock too. A simulator that starts with the reset already low sees no edge on it, and would otherwise leave gated registers at their random start values.
 
