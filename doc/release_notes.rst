@@ -161,7 +161,7 @@ The savings come from clock gates on registers that held their value most cycles
 
 Release 1.1 is commit e8862a5. ``make signoff``, run as one job from a clean checkout of that commit placed beside the project's own, rebuilt both levels to GDS with the timing of runs station-7 and top-9 in 48.7 minutes, gave ``SIGNOFF PASS`` for ``hsa_station`` (30 checks passed) and ``hsa_top`` (31 passed) with both power goals met (13.26 and 65.09 mW), and the project's checks passed: flat timing in both modes at both corners, the scan shift of both routed levels, the four-state reset check and the latency measurement. ``make handoff`` from the same checkout then wrote the hand-off views, and its check of the hand-off constraints passed (``runs/release_run.txt``).
 
-Three mutants in changed code survive the unchanged bench and are listed in ``signoff/pending`` under the project's own keys. No stimulus at the ports can show them (Ettringite-HSA, Status).
+Three mutants in changed code survived the unchanged bench and were listed in ``signoff/pending`` under the project's own keys, since no stimulus at the ports can show them. The survivors of the current release are listed in the README (Status).
 
 Release 1.0
 -----------

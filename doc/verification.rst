@@ -284,7 +284,7 @@ control logic     19 of 20 (bar 14)       none
 
 Numbers 90 and 91, which survived the previous bench, make a bank of station 2 set its even-layer claim record on an odd-layer win. Rebuilt with the previous bench and model, the mutated design passed all twelve runs with either. The rules case that had been added for them challenged an owner's layers one by one, in whatever slot the owner had, and never reused the slot. The present bench fails ``rules`` with both, in the slot reuse stream, and ``reset`` with 90. The ``reuse`` fault above is the same kind of fault in the odd-layer record of one slot, and only the slot reuse stream catches it. Numbers 5 and 95, ``test_mode`` stuck at 0 in a partition's internal reset, are no longer drawn. The same fault in the top's internal reset is caught by the ``reset`` run (the ``test_mode`` fault above). In a partition it cannot be shown at the ports, because the partition's ``rst_n`` is the top's internal reset, which already holds ``test_mode``, so ``rst_n | test_mode`` equals ``rst_n`` in the block as placed. A planted copy passed every run.
 
-Three mutants survive. No stimulus at the top's ports can show them, because each changes the design only in states that cannot be reached from reset. The command's proof starts from zeros with the SRAM's read data left free, and it did not settle them in its time.
+Three mutants survived. No stimulus at the top's ports can show them, because each changes the design only in states that cannot be reached from reset. The command's proof starts from zeros with the SRAM's read data left free, and it did not settle them in its time.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ Three mutants survive. No stimulus at the top's ports can show them, because eac
      - Why no run reaches it
    * - 15
      - ``entry_owner == slot`` stuck at 1 in a bank's liveness (``owner_live``)
-     - The term is redundant whenever a record matches. A slot's record is set to wire w of a parity only at the edge at which the slot wins that entry and the entry takes the slot as owner. The owner changes only when another slot wins the entry, and that slot sees the record match and the owner live (through the bypass where needed), so the old owner is displaced and its record cleared at the same edge. Records are otherwise only cleared. So a matching record always belongs to the entry's owner, and dropping the owner compare changes no result. The SRAM's power-up contents cannot break this, because no record names an entry that has not been written since reset.
+     - The owner compare of Surviving mutants below, where the argument is given: a matching record always belongs to the entry's owner.
    * - 29
      - ``u_slots.g_slot[5].data`` never reset
      - The slot's parameters and threshold are read only for a valid decision, at q+53 of the slot's candidate, and that candidate wrote them at the edge that ends q+5. A reset empties the window delay line, so no decision reaches a slot that has not been written since the reset.
@@ -319,7 +319,7 @@ control logic     18 of 20 (bar 14)       1 proved equivalent
 
 Number 20 inverts ``!compare_parity`` in the even-layer record clear of slot 18 in bank 0, so that an owner displaced on the odd layer loses its even-layer record as well, and one displaced on the even layer keeps it. It passed all twelve runs of the bench before the other-layer stream, and ``rules`` now fails on it in that stream. The same fault was planted by hand in one slot of one bank of one station at a time, for every slot, bank and station, and also with the odd-layer clear inverted instead (768 copies, built without assertions). ``rules`` failed on every one. The ``clear_even`` and ``clear_odd`` faults above plant the two in slot 18 of every bank of every station.
 
-Six mutants survive. None of them can be shown at the top's ports, for the reasons below. Every input of the top is synchronous to ``clk``, and ``test_mode`` can hold the internal reset off only in whole cycles, so an internal reset always spans at least one rising edge. In the mutation check a register that is never reset is loaded from its input on every edge, also in reset.
+Six mutants survived. None of them can be shown at the top's ports, for the reasons below. Every input of the top is synchronous to ``clk``, and ``test_mode`` can hold the internal reset off only in whole cycles, so an internal reset always spans at least one rising edge. In the mutation check a register that is never reset is loaded from its input on every edge, also in reset.
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +336,13 @@ Six mutants survive. None of them can be shown at the top's ports, for the reaso
      - The window delay line keeps shifting slot numbers during a reset, so a reset of n edges leaves slot numbers from before it in stages n+1 to 52, where the design holds zeros. ``stage_valid`` is reset in both, and a stage's valid bit and slot number move together, so a stage that is valid after the reset holds the slot of its own candidate in both. Every use of a stage's slot is qualified by that stage's valid bit: the slot release, both close taps, the slot write, the count updates, and the decision, which reaches the survivor record only through ``decision_valid``.
    * - 25
      - ``entry_owner == slot`` stuck at 1 in bank 3's ``owner_live``
-     - The change of number 15 of the top's draw, and the argument given there holds: a held record always names an entry whose owner is the record's slot.
+     - The change of number 15 of the top's draw (the owner compare of Surviving mutants below).
    * - 27
      - bit 6 of bank 2's ``request_address`` inverted at the register output
      - Every reader of the address sees the same inverted bit: the SRAM's read port, and through ``lookup_address`` and ``compare_address`` its write port, both bypass compares, the compared wire and the wire stored in a claim record. Every comparison is between two such values, so the bank works as the design with wire w of each layer kept in SRAM row w XOR 64 and its records holding w XOR 64. Its results carry no address. They could differ only if the design's results depended on the SRAM's contents at reset, and they do not, because an entry is only read as live through a held record, and a record is only set together with a write of its entry. The reset value seen (64) only travels down the pipeline with the valid bits low.
    * - 92
      - ``request_valid`` of bank 3 never reset
-     - Its input ``access_valid`` comes from ``odd_valid`` of the request crossbar and from ``p0_valid``, both reset, so the register is 0 from the first edge of every reset, as in the design. The only difference is at that edge, when a lookup that was in flight as the reset was asserted still enables an SRAM read. The read is of row 0, because ``request_address`` is already reset, and it changes no entry. Its data reach the compare only through ``stored_owner`` and ``stored_quality``, which are reset at the same time and reloaded on every edge, and a compare with ``compare_valid`` high always uses the read of its own lookup. So a reset while a lookup is in flight shows nothing at the ports.
+     - The unreset ``request_valid`` of Surviving mutants below, where the argument is given: its input is reset, so it is 0 from the first edge of every reset.
    * - 102
      - ``requester_wins`` stuck at 1 in bank 0's odd-layer record set
      - ``compare_parity`` is 1 only with ``compare_valid``, because the parity bit travels with the valid bit from ``access_parity``, which is ``odd_valid``. So the requester's odd-layer record is also set when it loses, naming an entry that another slot owns. The owner compare in ``owner_live`` makes such a record give no result. It could matter only if the entry's owner became the record's slot, which takes a win of that slot on that entry, or if it replaced another odd-layer record of the same slot in that bank. Neither can happen, because a slot's occupant makes exactly one odd-layer access in each bank, and with q the cycle in which it was in P0, its odd-layer close at q+51 clears the record before the next occupant's first odd-layer compare at q+52.
@@ -383,36 +383,7 @@ all modules       28 of 30 (bar 26), 2 proved equivalent     27 of 30 (bar 26), 
 control logic     18 of 20 (bar 14), 2 proved equivalent     19 of 20 (bar 14), 1 set aside by rule
 ================  =========================================  =========================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 36 50
-
-   * - Number
-     - Change
-     - Why no run reaches it
-   * - partition 23
-     - ``u_slots.g_count[21].value`` never reset, in the count's new gated register
-     - A slot's count is first read at its candidate's decision, and the candidate's tap-4 update loads it from zero before that. No retraction reaches a slot before that update, because a retraction needs a record of the slot, and its first record is set one edge before the update.
-   * - partition 27, top 16
-     - ``entry_owner == slot`` stuck at 1 in a bank's ``owner_live``
-     - Number 15 of the top's draw at release 1.0: a held record always names an entry whose owner is the record's slot.
-   * - partition 93
-     - ``request_valid`` of bank 3 never reset, in the bank's new block of stage valids
-     - Number 92 of the partition's draw at release 1.0: its input is reset, so it is 0 from the first edge of every reset.
-   * - partition 102
-     - ``requester_wins`` stuck at 1 in bank 0's odd-layer record set
-     - Number 102 of the partition's draw at release 1.0.
-   * - top 11
-     - ``u_link0.word`` never reset
-     - Its clock gate is open during reset, so the word takes the link's data, and it is read only with ``word_valid``, which is reset.
-   * - top 27
-     - ``u_station1.u_slots.g_slot[5].data`` never reset
-     - Number 29 of the top's draw at release 1.0.
-   * - top 91
-     - the enable of ``u_station3.g_bank[1].u_bank.u_compare_gate`` stuck at 1
-     - The gate then opens every cycle, so the compare fields load on every edge as at release 1.0, which changes no output. The command's proof did not end within the top's run.
-
-Partition 23 and 93 and top 91 are in new or moved code, and stand in ``signoff/pending`` under the project's own keys, because the bench is not changed in this release.
+The survivors were the changes argued at release 1.0 and four in new or moved code: the count of slot 21 without its reset (partition 23), ``request_valid`` of bank 3 without its reset (partition 93), ``u_link0.word`` without its reset (top 11) and the enable of one bank's compare gate stuck at 1 (top 91). The survivors of the current release are listed with their reasons in Surviving mutants below.
 
 Lockstep with release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,7 +545,7 @@ The last of them, rtl_mask_gate, passes every run and stays in the list as a mis
 Mutants of the ECO's sign-off run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run of the ECO'd top draws its mutants from the patched RTL and runs them against the patched bench. Of 30 mutants drawn over all modules, 27 were caught (bar 26) and 3 survived, and two more, one proved equivalent and one set aside by rule, were redrawn. Of 20 in control logic, 19 were caught (bar 14) and 1 survived, and one more was set aside and redrawn. The survivors are top 11, 16, 27 and 91, the same changes as in the base top's run and argued in Release 1.1 above. Two drawn mutants fall in the code of the patch: ``packet_valid`` inverted as the condition of the configuration registers' load (number 7, caught by ``smoke``) and ``packet_valid[1]`` stuck at 0 in the load of ``u_config.mask`` (number 92, caught by the run of ``mask_config``).
+The sign-off run of the ECO'd top draws its mutants from the patched RTL and runs them against the patched bench. Of 30 mutants drawn over all modules, 27 were caught (bar 26) and 3 survived, and two more, one proved equivalent and one set aside by rule, were redrawn. Of 20 in control logic, 19 were caught (bar 14) and 1 survived, and one more was set aside and redrawn. The survivors were top 11, 16, 27 and 91, the same changes as in the base top's run of release 1.2. Two drawn mutants fall in the code of the patch: ``packet_valid`` inverted as the condition of the configuration registers' load (number 7, caught by ``smoke``) and ``packet_valid[1]`` stuck at 0 in the load of ``u_config.mask`` (number 92, caught by the run of ``mask_config``).
 
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -709,7 +680,7 @@ The sign-off command runs an ``[[extra_bench]]`` in its coverage and mutants che
 
 For faults, every check first elaborates the RTL alone, so a patch whose model only a bench lists fails as 'the RTL does not elaborate' and is no catch. ``fails = "bench"`` caught stuck_station2 only because the ``rules`` run of the design's bench saw bit 0 in functional traffic, and missed stuck_station1 and lost_write_row. ``fails = "bench:run/test=bist"`` names no item, and a run that fails in coverage counts as an error there, not as a catch. A fault with ``command = "make bist-bench BIST_RUNS=+test=bist"`` and a ``says`` text with the station and cycle of the first flag was caught. The top's sign-off configuration holds these eleven entries.
 
-With this bench as an extra bench without the ``faults`` run, the mutants check of the top caught 25 of 30 mutants over all modules (bar 26). Three survivors were in the self-test: the set term of ``fail_b`` stuck at 0 (station 3, bank 1), ``miss_b`` stuck at 0 (station 0, bank 0), and the port-B march not issuing its reads (station 3). Each acts only on a mismatch, which a clean memory never gives, so the ``faults`` run on the project's memory model was added, which makes every bank and port fail in turn. With it the sign-off runs of release 1.3 caught 28 of 30 over all modules and 19 of 20 in control logic at each level and on the ECO'd top. The survivors are mutants that no port stimulus reaches: at the top ``u_link0.word`` without its reset (a link word is read only with its valid bit, which is reset), the owner compare of ``owner_live`` in ``hsa_bank`` stuck at 1 (a slot's claim record holds a wire only while the entry's owner is that slot, since any other winner displaces it and clears the record) and the compare clock gate's enable stuck at 1 (``mutant-top-91`` of the pending list); in the partition the count of slot 21 without its reset and ``request_valid`` of bank 3 without its reset (``mutant-station-23`` and ``mutant-station-93``) and the same owner compare in bank 3. The design's own bench alone reaches 66.7% at the top and 76.7% in the partition, which is what would bind at a release with the ``--release`` bars, since an extra bench does not count there.
+With this bench as an extra bench without the ``faults`` run, the mutants check of the top caught 25 of 30 mutants over all modules (bar 26). Three survivors were in the self-test: the set term of ``fail_b`` stuck at 0 (station 3, bank 1), ``miss_b`` stuck at 0 (station 0, bank 0), and the port-B march not issuing its reads (station 3). Each acts only on a mismatch, which a clean memory never gives, so the ``faults`` run on the project's memory model was added, which makes every bank and port fail in turn. With it the sign-off runs of release 1.3 caught 28 of 30 over all modules and 19 of 20 in control logic at each level and on the ECO'd top. Their survivors are mutants that no port stimulus reaches; those of the current release are listed in Surviving mutants below. The design's own bench alone reaches 66.7% at the top and 76.7% in the partition, which is what would bind at a release with the ``--release`` bars, since an extra bench does not count there.
 
 Since the sign-off command runs this bench on the RTL alone, ``make bist-gates`` runs it on the routed netlists of both levels, in the four-state simulator with the kit's cell models, which the two-state simulator cannot run. There the scan scenario shifts the chains. The first version of the bench compared the east link after the shift, and failed on the routed netlist in the first cycle after ``test_mode`` fell, with ``east_frame`` out of phase, so it now waits for a reset. The runs were also made on the synthesised netlists, which have no chains yet, with ``BIST_NETLISTS`` naming them.
 
@@ -968,3 +939,35 @@ The ECO'd partition
 The rule on the partition's pins, which the ports cannot show, is held in two other ways. The patched RTL asserts in ``hsa_station`` that ``surv_data`` is zero while ``surv_valid`` is 0 and that a valid record has a quality other than 0, in functional mode, and every run of the patched bench passed with these assertions on, in the simulator and in the sign-off command's bench check of ``hsa_station_eco`` and ``hsa_top_eco``. The routed netlist of the ECO'd partition was proved equal to the patched RTL resynthesised (``make eco-station-equiv``), and the sign-off command's own equivalence and RTL checks of ``hsa_station_eco`` proved its 51 outputs and 3,916 registers against the patched RTL. A cut at ``surv_valid``'s input alone, made by the ECO script with its cone check off, was refused by the same equivalence check (``make eco-station-fails``), so a record left on ``surv_data`` is a difference that the check finds. The sign-off command's gate-level simulation ran the patched bench on the ECO'd netlist from three random starts and from all ones.
 
 From release 1.4.1 the self-test testbench runs on the shipped layouts as the design's bench of ``signoff/hsa_station_eco_bist.toml`` and ``signoff/hsa_top_eco_bist.toml`` (bench, gate-level simulation, power and drop, with the patched reference model), and the four-state reset check runs on station-9-eco's routed netlist (``make eco-xcheck-station``). The ECO script's gating for an inverted compare is proved equivalent to the patched RTL on a case of station-9 (``make eco-station-inverted``, ``runs/eco_quality.rst``).
+
+Surviving mutants
+-----------------
+
+The mutation checks of the release run of release 1.4.1 (commit 851b7f2) left six survivors in the bases' runs, three in the partition's and three in the top's (``runs/signoff_station.txt``, ``runs/signoff_top.txt``). The ECO'd top's run left the same three as the top's base, and the ECO'd partition's run the same as the partition's base but the slot count (``runs/signoff_station_eco.txt``, ``runs/signoff_top_eco.txt``). The bars of both levels were met with them. A draw numbers its mutants afresh in every run, because it follows each expression's text, so the survivors are listed by file, signal and fault, with the run's number in brackets. The same list stands in ``signoff/pending`` under keys of the project's own, and in the README (Status).
+
+No stimulus at the top's ports can show any of the six, for the reasons below, which were argued from the RTL of this release. The sign-off command's proof starts from zeros with the SRAMs' read data left free, and it did not settle them in its time. None of the six was planted by hand and run on this release. Every input of the top is synchronous to ``clk``, and ``test_mode`` can hold the internal reset off only in whole cycles, so an internal reset always spans at least one rising edge. In the mutation check a register that is never reset is loaded from its input on every edge, also in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - File
+     - Signal and fault (run's number)
+     - Why no stimulus at the ports shows it
+   * - ``rtl/hsa_slots.sv``
+     - ``u_slots.g_count[21].value``, the owned-hit count of slot 21, never reset (partition 27)
+     - A slot's count is first read at its candidate's decision, and the candidate's tap-4 update loads it from zero before that (``count_base`` is 0 on the first update). No retraction reaches a slot before that update, because a retraction needs a record of the slot, and its first record is set one edge before the update.
+   * - ``rtl/hsa_bank.sv``
+     - ``entry_owner == SLOT_BITS'(slot)`` stuck at 1 in ``owner_live``, in bank 3 of the partition (partition 31) and in bank 0 of ``u_station0`` (top 17)
+     - The term is redundant whenever a record matches. A slot's claim record is set to wire w of a parity only at the edge at which the slot wins that entry, and the entry is written with the slot as owner at the same edge. The owner changes only when another slot wins the entry, and that slot's compare sees the record match and the owner live (through the write-back bypass where the write is still in flight), so the old owner is displaced and its record cleared at the same edge. Records are otherwise only cleared, by a displacement or by the slot's close. So a matching record always belongs to the entry's owner, and dropping the owner compare changes no result. The SRAMs' contents after reset cannot break this, because reset clears every record, and no record names an entry that has not been written since.
+   * - ``rtl/hsa_bank.sv``
+     - ``request_valid`` of bank 3 never reset (partition 93)
+     - Its input ``access_valid`` comes from ``p0_valid`` and ``odd_valid`` of the request crossbar, both reset, so the register is 0 from the first edge of every reset, as in the design. The only difference is at that edge, when a lookup that was in flight as the reset was asserted still enables an SRAM read. The read is of row 0, because ``request_address`` is already reset, and it changes no entry. Its data reach the compare only through ``stored_owner`` and ``stored_quality``, which are held in reset and are next loaded by a lookup of its own.
+   * - ``rtl/hsa_link_input.sv``
+     - ``u_link0.word``, link 0's input register, never reset (top 13)
+     - The word is read only through ``cand_valid`` and ``packet_valid``, which both need ``word_valid``, and the partition's input register and the configuration registers take its fields only then. ``word_valid`` is reset, and it is 1 only after an edge with ``link_valid`` 1 out of reset, and the word's clock gate is enabled by ``link_valid``, so the word was loaded from the link at that same edge in the mutant as in the design.
+   * - ``rtl/hsa_clock_gate.sv``
+     - ``enable`` stuck at 1 in ``enable | ~reset_n`` of ``u_station3.g_bank[1].u_bank.u_compare_gate`` (top 93)
+     - The gate then opens on every edge, so the compare stage loads the lookup's fields on every edge, as release 1.0 did before the gate was added. The design loads them only at the edge that ends a cycle with ``lookup_valid`` 1. Those fields (address, slot, quality, the bypass selects and the SRAM's read data) count only in a cycle with ``compare_valid`` 1, which follows a cycle with ``lookup_valid`` 1, so the design loaded them at the same edge: the write, the displacement and the record updates all go through ``requester_wins``, which needs ``compare_valid``. The result stage also loads at an edge with ``result_valid`` 1 and ``compare_valid`` 0, and there takes a different owner and address in the mutant, but ``result_valid`` is 0 after that edge, so no bypass selects these values, nor the prior registers that take them at the next edge, before a valid compare has replaced them.
+
+At release 1.0 the owner compare and the unreset ``request_valid`` were planted by hand in every bank of every station, built without assertions, and each passed all twelve runs from zeros, from all ones and from random starts (Mutants of the partition above). The others rest on the arguments above alone.
