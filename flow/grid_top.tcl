@@ -30,7 +30,66 @@ foreach {left right} [list $core_x [expr {$partition_x - $partition_halo}] \
     -offset [expr {$left + $strip_inset + $strap_width / 2 - $core_x}]
 }
 
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 56.0 -offset 20.0
+# TopMetal2: VSS and VDD straps in turn, 28 um apart, the supply pins of the block
+set top_width 6.0
+set top_pitch 56.0
+set top_offsets {VSS 20.0 VDD 48.0}
+foreach {net offset} $top_offsets {
+  add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -pitch $top_pitch -offset $offset -nets $net
+}
+
+# channels: the channel's TopMetal1 straps of a net whose TopMetal2 strap does not lie wholly over
+# the channel's rows take no via from the pattern above. Such a net gets a TopMetal2 strap of its own
+# over the rows, as far from the pattern's straps as the rows allow, and at least the kit's space
+# beside a wide line (TopMetal2 wider than 5.0 um over a run of more than 50 um: 5.0 um; IHP SG13G2
+# layout rules, TopMetal2). A strap that the grid generator adds there on its own goes on the
+# TopMetal2 tracks and need not keep this space.
+set wide_space 5.0
+set half [expr {$top_width / 2}]
+foreach bottom [lrange $bottoms 0 2] {
+  set low [expr {$bottom - $channel + $partition_halo + $half}]
+  set high [expr {$bottom - $partition_halo - $half}]
+  # the pattern's strap centres near the channel, by net
+  set centres {}
+  foreach {net offset} $top_offsets {
+    set first [expr {int(floor(($low - $core_y - $offset) / $top_pitch)) - 1}]
+    for {set k $first} {$k <= $first + 3} {incr k} {
+      lappend centres [list $net [expr {$core_y + $offset + $k * $top_pitch}]]
+    }
+  }
+  foreach {net offset} $top_offsets {
+    set served 0
+    foreach centre $centres {
+      lassign $centre other y
+      if {$other eq $net && $y >= $low - 1e-6 && $y <= $high + 1e-6} {
+        set served 1
+      }
+    }
+    if {$served} {
+      continue
+    }
+    # the centre in [low, high] with the widest space to every other strap, on the 0.01 um grid
+    set best {}
+    for {set y $low} {$y <= $high + 1e-6} {set y [expr {$y + 0.01}]} {
+      set space 1e9
+      foreach centre $centres {
+        set space [expr {min($space, abs($y - [lindex $centre 1]) - $top_width)}]
+      }
+      if {$best eq {} || $space > [lindex $best 1] + 1e-9} {
+        set best [list [expr {round($y * 100) / 100.0}] $space]
+      }
+    }
+    lassign $best y space
+    if {$best eq {} || $space < $wide_space - 1e-6} {
+      error "channel under [format %.2f $bottom] um: no place for a $net strap $wide_space um from its neighbours"
+    }
+    add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -pitch $top_pitch -nets $net \
+      -offset [expr {$y - $core_y}] -number_of_straps 1
+    lappend centres [list $net $y]
+    puts [format "grid: channel under %.2f um, %s strap at y = %.2f um, %.2f um from its neighbours" $bottom $net $y $space]
+  }
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
