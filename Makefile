@@ -43,7 +43,7 @@ signoff-early: station-place top-synth
 	$(SIGNOFF) run signoff/hsa_station.toml --early $(BUILD)/hsa_station/place.def
 	$(SIGNOFF) run signoff/hsa_top.toml --early $(BUILD)/hsa_top/synth.v
 
-ci: signoff-rtl xcheck-top xcheck-fails station-ci station-equiv signoff-early eco-signoff-rtl
+ci: signoff-rtl xcheck-top xcheck-fails wide-space-fails station-ci station-equiv signoff-early eco-signoff-rtl
 
 # both levels from a clean checkout to GDS, the sign-off runs, then the project's own checks
 signoff: station-gds station-views top-gds

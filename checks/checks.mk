@@ -5,10 +5,10 @@ STA ?= sta -no_splash -exit -threads $(THREADS)
 COPIES := u_station0 u_station1 u_station2 u_station3
 
 .PHONY: checks checks-fails scan-sim scan-sim-station scan-sim-top scan-sim-fails xcheck xcheck-top xcheck-station \
-  xcheck-fails flat-timing flat-timing-station flat-timing-top flat-timing-fails
+  xcheck-fails flat-timing flat-timing-station flat-timing-top flat-timing-fails wide-space wide-space-fails
 
-checks: scan-sim xcheck flat-timing
-checks-fails: scan-sim-fails xcheck-fails flat-timing-fails
+checks: scan-sim xcheck flat-timing wide-space
+checks-fails: scan-sim-fails xcheck-fails flat-timing-fails wide-space-fails
 
 # $(call passed,LOG,LINES,VERDICT): the run's own lines; it passes on exit 0 with its verdict line
 passed = grep -E '$(2)' $(1) || true; \
@@ -43,6 +43,22 @@ scan-sim-fails: $(STATION)/final.v $(STATION_ORDER)
 	tests/cases/skipped_flop.py $< $(STATION_ORDER) 1 500 $(CHECKS)/skipped_flop/final.v
 	@$(call scan_shift,$(CHECKS)/skipped_flop/scan.log,,$(CHECKS)/skipped_flop/final.v,$(STATION_ORDER)); \
 	$(call failed,$(CHECKS)/skipped_flop/scan.log,^scan: chain 1 .* errors [1-9])
+
+# Space beside wide TopMetal2 lines in the top's GDS, the partitions' layouts merged: the kit's rule
+# TM2.bR, which the sign-off DRC did not report on top-12's GDS.
+# $(call wide_space,LOG,GDS)
+wide_space = mkdir -p $(dir $(1)); status=0; $(KLAYOUT) -zz -r checks/wide_space.py -rd gds=$(2) > $(1) 2>&1 || status=$$?
+
+wide-space: $(TOP)/final.gds
+	@$(call wide_space,$(CHECKS)/wide_space_top.log,$<); \
+	$(call passed,$(CHECKS)/wide_space_top.log,^wide space:,^wide space: pass$$)
+
+# the case's two planted pairs, and its four pairs at the edge of the rule passed
+wide-space-fails:
+	mkdir -p $(CHECKS)/wide_space_case
+	$(KLAYOUT) -zz -r tests/cases/wide_space_case.py -rd gds=$(CHECKS)/wide_space_case/case.gds
+	@$(call wide_space,$(CHECKS)/wide_space_case/check.log,$(CHECKS)/wide_space_case/case.gds); \
+	$(call failed,$(CHECKS)/wide_space_case/check.log,^wide space: fail: 2 violations)
 
 # four-state reset, with the memories unknown
 # $(call xcheck_run,LOG,SOURCES)

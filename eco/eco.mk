@@ -88,9 +88,15 @@ eco-views: $(ECO_TOP)/views/hsa_top.lef
 # files of the base stand.
 ECO_CHECKS := $(CHECKS)/eco
 
-.PHONY: eco-checks eco-scan-sim eco-flat-timing eco-xcheck eco-xcheck-station eco-latency eco-bist-gates eco-diagnosis
+.PHONY: eco-checks eco-scan-sim eco-flat-timing eco-xcheck eco-xcheck-station eco-latency eco-bist-gates eco-diagnosis \
+  eco-wide-space
 
-eco-checks: eco-scan-sim eco-flat-timing eco-xcheck eco-xcheck-station eco-latency eco-bist-gates eco-diagnosis
+eco-checks: eco-scan-sim eco-flat-timing eco-xcheck eco-xcheck-station eco-latency eco-bist-gates eco-diagnosis \
+  eco-wide-space
+
+eco-wide-space: $(ECO_TOP)/final.gds
+	@$(call wide_space,$(ECO_CHECKS)/wide_space_top.log,$<); \
+	$(call passed,$(ECO_CHECKS)/wide_space_top.log,^wide space:,^wide space: pass$$)
 
 eco-scan-sim: $(ECO_TOP)/final.def $(TOP_ORDER) $(STATION_ECO)/final.def $(STATION_ORDER)
 	@$(call scan_shift,$(ECO_CHECKS)/scan_station.log,,$(STATION_ECO)/final.v,$(STATION_ORDER)); \
