@@ -3,7 +3,7 @@ Integration notes
 
 Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the partition from its layout after the quality-0 ECO of release 1.4 and those of the top from its layout after the station mask ECO, with that partition in all four places: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of each mode (``func``, ``shift`` and ``bist``) written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
 
-The figures below belong to the layouts of release 1.4, run station-9-eco of the partition and run top-12-eco2 of the top. Release 1.3 added the memory self-test as a new base on all layers (runs station-9 and top-12). Release 1.4 makes the quality-0 rule in metal on the routed station-9 (run station-9-eco), and top-12-eco2 is top-12 with the station mask of release 1.2 made again in metal and the views of station-9-eco. The partition's views were written again from its ECO'd database, and its abstract is equal to station-9's byte for byte, so the top's layout, pins and budgets are those of release 1.3. A figure from another run names it.
+The figures below belong to the layouts of release 1.4, run station-9-eco of the partition and run top-12-eco2 of the top. Release 1.3 added the memory self-test as a new base on all layers (runs station-9 and top-12). Release 1.4 makes the quality-0 rule in metal on the routed station-9 (run station-9-eco), and top-12-eco2 is top-12 with the station mask of release 1.2 made again in metal and the views of station-9-eco. The partition's views were written again from its ECO'd database, and its abstract is equal to station-9's byte for byte, so the top's layout, pins and budgets are those of release 1.3. A figure from another run names it. The flow after release 1.4.1 builds the top as top-13 and top-13-eco, with the channel straps below; their figures are not yet in these notes, and top-13 misses two partition budgets in place (Ettringite-HSA, Top-13).
 
 Pins and routing
 ----------------
@@ -67,6 +67,8 @@ hsa_station  vertical TopMetal1 straps, 2.2 um wide at a pitch    Metal1 rails t
 ===========  ===================================================  ===================================================
 
 The chip grid joins the block's TopMetal2 straps at their east and west ends, which lie 5.28 um inside the die edge.
+
+In each channel the net whose pattern strap does not lie wholly over the channel's rows has a TopMetal2 strap of its own, drawn by ``flow/grid_top.tcl`` across the core's width at least 5.0 um from the pattern's straps (kit rule TM2.bR). In top-12 and top-12-eco2 these straps were the grid generator's, over x = 93.38 to 1,380.78 um, and the one at y = 2,779 to 2,785 um lies 4.44 um from its neighbour. In top-13 they lie at y = 907.20 to 913.20, 1,858.56 to 1,864.56 and 2,782.56 to 2,788.56 um.
 
 Clock, reset and modes
 ----------------------

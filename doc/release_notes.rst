@@ -173,6 +173,8 @@ How to rebuild release 1.0 is given under Rebuilding older releases. The locked 
 Rebuilding older releases
 -------------------------
 
+To rebuild release 1.4.1, clone the project, check out its commit 851b7f2 in the clone, and run ``make signoff`` and then ``make handoff`` there, where the lock is found, as its release run did. It builds the tops top-12 and top-12-eco2, whose channel strap breaks the kit's rule TM2.bR (Ettringite-HSA, Status), where the current flow builds top-13.
+
 To rebuild release 1.4, clone the project, check out its commit 92e962a in the clone, and run ``make signoff`` and then ``make handoff`` there, where the lock is found, as its release run did. Its ``make signoff`` runs the self-test configurations on the bases only and the four-state reset check on station-9's netlist only. Release 1.4.1 changes no RTL, bench or layout script over release 1.4, so its own release run builds the same layouts.
 
 To rebuild release 1.3, clone the project, check out its commit 0ce01ec in the clone, and run ``make signoff`` and then ``make handoff`` there, where the lock is found, as its release run did. The lock has not changed since. That commit was not run again for release 1.4, but release 1.4 keeps release 1.3's base RTL, bench and layout scripts, and its own release run built the same base layouts with the same sign-off figures (station-9: +1.3949 ns, 13.612 mW; top-12: +1.682 ns, 67.358 mW).

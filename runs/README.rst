@@ -75,6 +75,10 @@ top-12        2476c59  GDS            +1.695   0      +0.061    0 (1646)   0    
 top-12-eco    2476c59  ECO, GDS       +1.695   0      +0.061    --         0     81%
 station-9-eco 8d39ed1  ECO, GDS       +1.310   0      +0.033    --         0     54%
 top-12-eco2   8d39ed1  ECO, GDS       +1.695   0      +0.061    --         0     81%
+top-13        6dfc080  placement      -0.191   -0.19  +0.092    not run    --    80%
+top-13        6dfc080  global route   +1.308   0      +0.076    0 (1820)   --    --
+top-13        6dfc080  GDS            +1.424   0      +0.039    0 (1820)   0     --
+top-13-eco    6dfc080  ECO, GDS       +1.424   0      +0.043    --         0     --
 ============= ======== ============== ======== ====== ========= ========== ===== ==================
 
 Runs station-5 to station-7 and top-7 to top-9 are the power recovery of release 1.1 (``power_recovery.rst``). Station-4t is a trial of the 1.0 RTL with the new clock-tree settings, timed by the sign-off command's slack check alone. Where the first routes' overflow is not given, it was not kept; every run ended global routing at 0, since the flow stops otherwise. Station-5 and top-7 were built with the clock-tree settings of 1.0.
@@ -84,6 +88,8 @@ Runs station-8, top-10, top-11 and top-11-eco are release 1.2 (``eco_mask.rst``)
 Runs top-11r and top-11s are trials of top-11's netlist for the top's grid, taken to GDS and through the sign-off command's power and drop checks only: top-11r with the clock root moved over the west strip's one ``VDD`` strap, top-11s with the strip straps that release 1.3 keeps (integration notes, Strip straps). Runs station-9, top-12 and top-12-eco are release 1.3 (``mbist.rst``): the base with the memory self-test, the top's pins from a table and the strip straps, then the station mask made again as an ECO on top-12. The top's placement misses setup by 0.19 ns before the clock tree, and the repair after the tree closes it. Release 1.3's commit 0ce01ec rebuilds these three layouts unchanged, from flows that no later commit touched.
 
 Runs station-9-eco and top-12-eco2 are release 1.4 (``eco_quality.rst``): the quality-0 rule made in metal on station-9 with six of its spare cells, then top-12 with the station mask's ECO made again and the views of station-9-eco in all four places. Their rows give the finish stage's figures. The placement, tree and global route are station-9's and top-12's.
+
+Runs top-13 and top-13-eco rebuild the top with each channel's TopMetal2 strap drawn by the grid script at least 5.0 um from its neighbours (kit rule TM2.bR), which top-12's broke, and the station mask ECO made again on it. The new straps changed the placement. They were run in the project's build, not from a clean checkout, and are not released (Ettringite-HSA, Top-13).
 
 Records of the runs that decided something:
 
