@@ -7,7 +7,9 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $build/route.def
+# the routed stage's DEF: route, or the top's reset stage after it
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
+read_def $build/$from.def
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef

@@ -1,4 +1,5 @@
-set previous route
+# the routed stage: route, or the top's reset stage after it
+set previous [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
 set stage final
 source flow/open.tcl
 stage_checks {placement power_grid clocked timed routed route_violations antennas}

@@ -25,7 +25,7 @@ TOP_ENV := MACRO_LEFS="$(MACRO_LEFS) $(STATION)/views/hsa_station.lef" \
 TOP_SESSION := flow/kit.tcl flow/top.tcl flow/open.tcl flow/report.tcl $(PNR_HOOKS) $(TOP_SDC)
 top_stage = $(call run_level,$(TOP),top,$(1),$(2),$(TOP_ENV) $(3))
 
-.PHONY: top-floorplan top-place top-early top-cts top-groute top-route top-final top-gds top-views top-picture
+.PHONY: top-floorplan top-place top-early top-cts top-groute top-route top-reset top-final top-gds top-views top-picture
 
 # floorplan, scan flops and power grid
 $(TOP)/floorplan.sha256: $(TOP)/synth.v $(STATION)/views/hsa_station.lef FORCE
@@ -51,12 +51,15 @@ $(eval $(call layout_stage,top,$(TOP),groute,cts,flow/groute.tcl flow/block_diod
 # fill and detailed routing
 $(eval $(call layout_stage,top,$(TOP),route,groute,flow/route.tcl,$(TOP_SESSION),$(TOP_ENV)))
 
+# a repeater chain of its own from the reset tree's root to each partition's rst_n
+$(eval $(call layout_stage,top,$(TOP),reset,route,flow/reset.tcl,$(TOP_SESSION),$(TOP_ENV)))
+
 # extracted timing in both modes, and the final database, DEF and netlist
-$(TOP)/final.sha256: $(TOP)/route.odb FORCE
+$(TOP)/final.sha256: $(TOP)/reset.odb FORCE
 	@flow/stamp.sh $@ $< flow/extract.tcl flow/finish.tcl flow/mode_timing.tcl $(TOP_SESSION)
 $(TOP)/final.def: $(TOP)/final.sha256
-	$(call extract,$(TOP),$(TOP_ENV))
-	$(call top_stage,flow/finish.tcl,final)
+	$(call extract,$(TOP),$(TOP_ENV) FINAL_FROM=reset)
+	$(call top_stage,flow/finish.tcl,final,FINAL_FROM=reset)
 	$(call top_stage,flow/mode_timing.tcl,final_shift,TIMING_MODE=shift)
 	$(call top_stage,flow/mode_timing.tcl,final_bist,TIMING_MODE=bist)
 top-final: $(TOP)/final.def

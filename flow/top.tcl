@@ -73,3 +73,7 @@ set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.10 Metal5 0.15 TopMetal1 0
 set diode sg13g2_antennanp
 set diode_blocks {hsa_station}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# reset repeaters from the tree's root to each partition's rst_n, along the west strip
+set reset_repeater sg13g2_buf_8
+set reset_repeater_step 300.0
