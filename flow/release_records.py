@@ -84,13 +84,13 @@ signoff_files = {
     "signoff_station_eco.txt": (["hsa_station_eco"],
                                 "the ECO'd partition station-9-eco (eco/quality.tcl on station-9), "
                                 "patched RTL and bench, frozen against station-9"),
-    "signoff_top.txt": (["hsa_top"], "the top's base top-13 with four copies of station-9"),
+    "signoff_top.txt": (["hsa_top"], "the top's base top-14 with four copies of station-9"),
     "signoff_top_eco.txt": (["hsa_top_eco"],
-                            "the ECO'd top top-13-eco (eco/mask.tcl on top-13) with four copies of "
-                            "station-9-eco, patched RTL and bench, frozen against top-13"),
+                            "the ECO'd top top-14-eco (eco/mask.tcl on top-14) with four copies of "
+                            "station-9-eco, patched RTL and bench, frozen against top-14"),
     "signoff_bist.txt": (["hsa_station_bist", "hsa_top_bist", "hsa_station_eco_bist", "hsa_top_eco_bist"],
                          "the self-test configurations, --only bench,gatesim,power,ir, on station-9, "
-                         "top-13, station-9-eco and top-13-eco"),
+                         "top-14, station-9-eco and top-14-eco"),
 }
 for name, (configs, what) in signoff_files.items():
     body = []
@@ -115,10 +115,10 @@ write("flat_timing_station.txt",
       "station-9 first, then station-9-eco.",
       flat_body("checks/flat", "station") + ["station-9-eco", ""] + flat_body("checks/eco/flat", "station"))
 write("flat_timing_top.txt",
-      f"make flat-timing and make eco-flat-timing, in {origin}: top-13 with four copies of station-9, then "
-      "top-13-eco with four copies of station-9-eco, linked flat, each level's parasitics extracted at the "
+      f"make flat-timing and make eco-flat-timing, in {origin}: top-14 with four copies of station-9, then "
+      "top-14-eco with four copies of station-9-eco, linked flat, each level's parasitics extracted at the "
       "corner's RC (capacitance 1.12 and 0.88 times nominal), read_spef -path for each copy, one corner a session.",
-      flat_body("checks/flat", "top") + ["top-13-eco with station-9-eco", ""] + flat_body("checks/eco/flat", "top"))
+      flat_body("checks/flat", "top") + ["top-14-eco with station-9-eco", ""] + flat_body("checks/eco/flat", "top"))
 
 scan = r"^\s*scan:|ERROR"
 write("scan_sim_station.txt",
@@ -128,10 +128,10 @@ write("scan_sim_station.txt",
       "station-9-eco.",
       lines_of("checks/scan_station.log", scan) + ["", "station-9-eco"] + lines_of("checks/eco/scan_station.log", scan))
 write("scan_sim_top.txt",
-      f"Scan shift of the routed top, make scan-sim-top and make eco-scan-sim, in {origin}: top-13 with four "
-      "copies of station-9, then top-13-eco with four copies of station-9-eco. Chains 0 to 2 are the top's "
+      f"Scan shift of the routed top, make scan-sim-top and make eco-scan-sim, in {origin}: top-14 with four "
+      "copies of station-9, then top-14-eco with four copies of station-9-eco. Chains 0 to 2 are the top's "
       "own, 3 to 18 those of the four partitions.",
-      lines_of("checks/scan_top.log", scan) + ["", "top-13-eco"] + lines_of("checks/eco/scan_top.log", scan))
+      lines_of("checks/scan_top.log", scan) + ["", "top-14-eco"] + lines_of("checks/eco/scan_top.log", scan))
 
 xcheck = r"^xcheck:|ERROR"
 write("xcheck.txt",
@@ -161,5 +161,5 @@ write("diagnosis.txt",
 wide = r"^wide space:"
 write("wide_space.txt",
       f"make wide-space and make eco-wide-space, in {origin}: the space beside TopMetal2 lines wider than "
-      "5.0 um (kit rule TM2.bR) in the top's GDS with the partitions' layouts merged. top-13, then top-13-eco.",
-      lines_of("checks/wide_space_top.log", wide) + ["", "top-13-eco"] + lines_of("checks/eco/wide_space_top.log", wide))
+      "5.0 um (kit rule TM2.bR) in the top's GDS with the partitions' layouts merged. top-14, then top-14-eco.",
+      lines_of("checks/wide_space_top.log", wide) + ["", "top-14-eco"] + lines_of("checks/eco/wide_space_top.log", wide))

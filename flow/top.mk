@@ -80,7 +80,12 @@ top-views: $(TOP)/views/hsa_top.lef
 runs/hsa_top.png: $(TOP)/final.def flow/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
-top-picture: runs/hsa_top.png
+top-picture: runs/hsa_top.png runs/hsa_top_reset.png
+
+# the reset repeaters' nets alone over the top's cells
+runs/hsa_top_reset.png: $(TOP)/final.def flow/reset_picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/reset_picture.tcl > $(TOP)/logs/reset_picture.log 2>&1 || { tail -n 20 $(TOP)/logs/reset_picture.log; exit 1; }
 
 # placement trials of the routability aim, each from the committed flow to global route in a folder of its own
 ROUTABILITY_TRIALS := off mode aim90 aim85 aim85_from_0.2

@@ -1,5 +1,5 @@
 name,figure,value
-written by flow/release_records.py from the reports of make signoff from a clean clone of commit 851b7f2 (release 1.4.1); rows of hsa_top and hsa_top_eco renewed by the sign-off command's --record from whole runs on top-13 and top-13-eco (commit 6dfc080),rows,78
+written by flow/release_records.py from the reports of make signoff from a clean clone of commit 851b7f2 (release 1.4.1); rows of hsa_top and hsa_top_eco renewed by the sign-off command's --record from whole runs on top-14 and top-14-eco in the project's build (commit 4a271ee),rows,78
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
@@ -41,19 +41,19 @@ hsa_station_eco_bist,power_mw,8.78421
 hsa_top,bench_end_to_end_cycles,69
 hsa_top,bench_slots,24
 hsa_top,bench_throughput_mcps,240.5
-hsa_top,cell_area_um2,238545
+hsa_top,cell_area_um2,238898
 hsa_top,core_area_um2,6.19827e+06
 hsa_top,die_area_um2,6.26282e+06
 hsa_top,excepted_endpoints,0
 hsa_top,exceptions,6
 hsa_top,hold_slack_ns,0.041988
 hsa_top,period_ns,8.316
-hsa_top,power_mw,67.7785
-hsa_top,setup_slack_ns,1.40352
+hsa_top,power_mw,67.7809
+hsa_top,setup_slack_ns,1.92951
 hsa_top,synth_cells,6434
 hsa_top,throughput_per_slot,10.0208
 hsa_top,timed_endpoints,17769
-hsa_top,wire_length_um,1.04525e+06
+hsa_top,wire_length_um,1.04908e+06
 hsa_top_bist,bench_bist_cycles,11270
 hsa_top_bist,bench_bist_done_ns,93873.1
 hsa_top_bist,bench_bist_start_ns,151.8
@@ -61,19 +61,19 @@ hsa_top_bist,power_mw,41.5611
 hsa_top_eco,bench_end_to_end_cycles,69
 hsa_top_eco,bench_slots,24
 hsa_top_eco,bench_throughput_mcps,240.5
-hsa_top_eco,cell_area_um2,238545
+hsa_top_eco,cell_area_um2,238898
 hsa_top_eco,core_area_um2,6.19827e+06
 hsa_top_eco,die_area_um2,6.26282e+06
 hsa_top_eco,excepted_endpoints,0
 hsa_top_eco,exceptions,6
-hsa_top_eco,hold_slack_ns,0.047497
+hsa_top_eco,hold_slack_ns,0.042362
 hsa_top_eco,period_ns,8.316
-hsa_top_eco,power_mw,67.9465
-hsa_top_eco,setup_slack_ns,1.40316
+hsa_top_eco,power_mw,67.9508
+hsa_top_eco,setup_slack_ns,1.92901
 hsa_top_eco,synth_cells,6464
 hsa_top_eco,throughput_per_slot,10.0208
 hsa_top_eco,timed_endpoints,17781
-hsa_top_eco,wire_length_um,1.05626e+06
+hsa_top_eco,wire_length_um,1.06011e+06
 hsa_top_eco_bist,bench_bist_cycles,11270
 hsa_top_eco_bist,bench_bist_done_ns,93873.1
 hsa_top_eco_bist,bench_bist_start_ns,151.8
