@@ -3,14 +3,14 @@ Integration notes
 
 Ettringite-HSA is delivered as the hard block ``hsa_top`` (1,687.20 x 3,711.96 um), which contains four placed copies of the hardened partition ``hsa_station`` (1,330.56 x 895.86 um). ``make handoff`` collects the views of both levels into ``build/handoff/hsa_top`` and ``build/handoff/hsa_station``, those of the partition from its layout after the quality-0 ECO of release 1.4 and those of the top from its layout after the station mask ECO, with that partition in all four places: GDS, LEF abstract, Liberty timing views at the slow, typical and fast corners, the final netlist, SPEF at nominal, slow and fast RC, the constraints of each mode (``func``, ``shift`` and ``bist``) written to read alone, the pin order, the port budgets and the final timing reports. The partition's views are needed only to time or verify the block flat. The ports and their cycle-by-cycle behaviour are given in the Ettringite-HSA interface.
 
-The figures below belong to the layouts of release 1.4, run station-9-eco of the partition and run top-12-eco2 of the top. Release 1.3 added the memory self-test as a new base on all layers (runs station-9 and top-12). Release 1.4 makes the quality-0 rule in metal on the routed station-9 (run station-9-eco), and top-12-eco2 is top-12 with the station mask of release 1.2 made again in metal and the views of station-9-eco. The partition's views were written again from its ECO'd database, and its abstract is equal to station-9's byte for byte, so the top's layout, pins and budgets are those of release 1.3. A figure from another run names it. The flow after release 1.4.1 builds the top as top-13 and top-13-eco, with the channel straps below; their figures are not yet in these notes, and top-13 misses two partition budgets in place (Ettringite-HSA, Top-13).
+The figures below belong to the layouts of release 1.4.2, run station-9-eco of the partition and run top-14-eco of the top. Release 1.3 added the memory self-test as a new base on all layers (runs station-9 and top-12). Release 1.4 makes the quality-0 rule in metal on the routed station-9 (run station-9-eco), whose abstract is equal to station-9's byte for byte. Release 1.4.2 builds the top again as top-14, with the channel straps and the reset repeaters below, and top-14-eco is top-14 with the station mask of release 1.2 made again in metal and the views of station-9-eco. The pins and budgets are those of release 1.3. A figure from another run names it.
 
 Pins and routing
 ----------------
 
 Every signal pin lies on the west, east, south or north edge. Positions are pin centres in um along the edge from the south-west corner, so they are y on the west and east edges and x on the south and north edges. ``flow/pin_order.tcl`` writes the order of every edge from the final DEF into ``hsa_top.pins.tsv`` and ``hsa_station.pins.tsv``, which are handed over with the pin layer and direction.
 
-Both levels place their pins from a table, ``flow/station_pins.tsv`` with the partition's pins of release 1.1 and ``flow/top_pins.tsv`` with the top's pins of release 1.2, which ``flow/pin_table.tcl`` wrote from those floorplans (``make station-pin-table`` and ``make top-pin-table`` write them back unchanged from the floorplans of release 1.3). Every pin of release 1.2 lies at its position on the same layer in station-9, top-12 and top-12-eco. The self-test's pins were added: ``bist_start`` on the partition's west edge at 684.18 um, ``bist_done`` and ``bist_fail`` on its east edge at 524.58 and 528.78 um, and the top's six on its north edge, which had no pin. The ECO changed no port, pin or pin order, which the frozen check of its sign-off run confirms.
+Both levels place their pins from a table, ``flow/station_pins.tsv`` with the partition's pins of release 1.1 and ``flow/top_pins.tsv`` with the top's pins of release 1.2, which ``flow/pin_table.tcl`` wrote from those floorplans (``make station-pin-table`` and ``make top-pin-table`` write them back unchanged from the floorplans of release 1.3). Every pin of release 1.2 lies at its position on the same layer in station-9, top-12, top-12-eco and top-14. The self-test's pins were added: ``bist_start`` on the partition's west edge at 684.18 um, ``bist_done`` and ``bist_fail`` on its east edge at 524.58 and 528.78 um, and the top's six on its north edge, which had no pin. The ECO changed no port, pin or pin order, which the frozen check of its sign-off run confirms.
 
 =====  ===========================================================  =====================  ======
 Edge   Pins of ``hsa_top``                                          Position (um)          Layer
@@ -68,14 +68,14 @@ hsa_station  vertical TopMetal1 straps, 2.2 um wide at a pitch    Metal1 rails t
 
 The chip grid joins the block's TopMetal2 straps at their east and west ends, which lie 5.28 um inside the die edge.
 
-In each channel the net whose pattern strap does not lie wholly over the channel's rows has a TopMetal2 strap of its own, drawn by ``flow/grid_top.tcl`` across the core's width at least 5.0 um from the pattern's straps (kit rule TM2.bR). In top-12 and top-12-eco2 these straps were the grid generator's, over x = 93.38 to 1,380.78 um, and the one at y = 2,779 to 2,785 um lies 4.44 um from its neighbour. In top-13 they lie at y = 907.20 to 913.20, 1,858.56 to 1,864.56 and 2,782.56 to 2,788.56 um.
+In each channel the net whose pattern strap does not lie wholly over the channel's rows has a TopMetal2 strap of its own, drawn by ``flow/grid_top.tcl`` across the core's width at least 5.0 um from the pattern's straps (kit rule TM2.bR). In top-14 they lie at y = 907.20 to 913.20, 1,858.56 to 1,864.56 and 2,782.56 to 2,788.56 um, 7.36, 8.00 and 8.00 um from their neighbours. In the tops of releases 1.3 to 1.4.1 (top-12) these straps were the grid generator's, over x = 93.38 to 1,380.78 um, and the one at y = 2,779 to 2,785 um lies 4.44 um from its neighbour (Ettringite-HSA, Status).
 
 Clock, reset and modes
 ----------------------
 
 ``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and in the memory self-test, and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in every mode, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9-eco (``build/hsa_station_eco/views/hsa_station_<corner>.lib``) and top-12-eco2 (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). Both ECOs left every cell and wire of the clock tree in place, and the figures are within 1 ps of release 1.3's. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.49 to 0.52 ns longer at the slow corner. The figures were read from the views of the release run of commit 92e962a (``runs/release_run.txt``).
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9-eco (``build/hsa_station_eco/views/hsa_station_<corner>.lib``) and top-14-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). Both ECOs left every cell and wire of the clock tree in place, and the partition's figures are within 1 ps of release 1.3's. Top-14's tree was built anew on its placement, and its latest path is 0.12 ns longer at the slow corner than top-12's. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.48 to 0.50 ns longer at the slow corner. The figures were read from the views written in the project's build at commit 08e174a.
 
 ===========  =============  =======  =========  =========  =========  =========
 Level        Run            Corner   Min, rise  Min, fall  Max, rise  Max, fall
@@ -83,14 +83,16 @@ Level        Run            Corner   Min, rise  Min, fall  Max, rise  Max, fall
 hsa_station  station-9-eco  slow     1.112      1.105      1.331      1.280
 hsa_station  station-9-eco  typical  0.708      0.709      0.855      0.826
 hsa_station  station-9-eco  fast     0.464      0.465      0.569      0.552
-hsa_top      top-12-eco2    slow     1.573      1.560      1.834      1.750
-hsa_top      top-12-eco2    typical  1.009      0.999      1.178      1.140
-hsa_top      top-12-eco2    fast     0.666      0.649      0.779      0.765
+hsa_top      top-14-eco     slow     1.551      1.537      1.951      1.840
+hsa_top      top-14-eco     typical  0.994      0.996      1.247      1.204
+hsa_top      top-14-eco     fast     0.654      0.651      0.830      0.815
 ===========  =============  =======  =========  =========  =========  =========
 
 The budgets of the ports count from the registers' mean clock arrival, so the chip's clock tree sees ``hsa_top`` as one sink group with the latency of its view. The partition's figures are needed only where the partition is timed on its own.
 
 ``rst_n`` is active low and synchronous to ``clk``. It clears a reset register at the top at once and is released through it on the clock. The register's output, ORed with ``test_mode``, resets every register of both levels asynchronously, and it must be low for at least one clock edge. The cycles around a reset are given in the Ettringite-HSA interface (Reset) and the register in the Ettringite-HSA top-level units (Reset register).
+
+Inside the top the internal reset is a buffer tree to the top's registers, from which each partition's ``rst_n`` pin is taken off: a stage after detailed routing (``flow/reset.tcl``) drives each pin from the tree's root through a chain of its own, ``sg13g2_buf_8`` repeaters at most 300 um apart along the west strip, 6, 3, 1 and 5 of them for ``u_station0`` to ``u_station3``. The partitions are closed with ``rst_n`` arriving 3.0 ns after their registers' mean clock (Timing budgets at the ports), and the chains hold it well inside that in place.
 
 ============================  ===============================================================
 Cycle                         Block
@@ -166,7 +168,7 @@ The change is not compatible with a sender that sets unused packet bits, for exa
 Scan chains
 -----------
 
-The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` (top-12, whose chains the ECO kept) and ``build/hsa_station/scan_chains.tsv``.
+The block has 19 chains, each from bit c of ``scan_in`` to bit c of ``scan_out``. The partitions' chains are brought to the top ports unchanged, as in the Ettringite-HSA specification (Scan and clock gating). The order of every chain, counted from its ``scan_in`` pin, is written by the flow into ``build/hsa_top/scan_chains.tsv`` (top-14, whose chains the ECO kept) and ``build/hsa_station/scan_chains.tsv``.
 
 =================  ================  ===================  ==================
 Bits of the ports  Level             Chains in the level  Flops a chain
@@ -217,37 +219,37 @@ Ports of ``hsa_station``                               Direction  func, ns     s
 
 Minimum delays are 0 ns, except on ``surv_valid`` and ``surv_data``, whose minimum output delay is -0.15 ns in both modes, so the partition holds its survivors 0.15 ns past its mean clock arrival. This budget was added because flat timing with the smaller clock tree of release 1.1 found the top capturing survivors up to 0.02 ns after a copy's mean clock arrival, where the partition assumed -0.03 ns.
 
-In ``shift`` and ``bist`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. The results ``bist_done`` and ``bist_fail`` have 5.0 ns, because those of ``u_station3`` travel 3.7 mm to the top's result registers beside the north edge, and flat timing found them 0.31 ns late in place with the 3.5 ns of the survivors. Flat timing of the block (``make checks``, top-12 with station-9, each level extracted at the corner's RC, ``runs/flat_timing_top.txt``) holds every copy in place to these budgets in all three modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
+In ``shift`` and ``bist`` the partition's ``rst_n`` has no effect, because ``test_mode`` holds its internal reset inactive. The results ``bist_done`` and ``bist_fail`` have 5.0 ns, because those of ``u_station3`` travel 3.7 mm to the top's result registers beside the north edge, and flat timing found them 0.31 ns late in place with the 3.5 ns of the survivors. Flat timing of the block (``make eco-checks``, top-14-eco with four copies of station-9-eco, each level extracted at the corner's RC) holds every copy in place to these budgets in all three modes at both corners. The worst margins over the four copies are below in ns, with the port and the copy. A late margin is how much later an input may arrive, or how much earlier an output may be required, than the partition alone assumed. An early margin is the same for hold.
 
 =====  ======  ============================  ============================  ============================  ============================
 Mode   Corner  Input late                    Output late                   Input early                   Output early
 =====  ======  ============================  ============================  ============================  ============================
-func   slow    0.194 ``rst_n``               0.435 ``scan_out[3]``         0.148 ``scan_in[1]``          0.183 ``surv_data[26]``
-               u_station3                    u_station1                    u_station3                    u_station1
-func   fast    1.857 ``rst_n``               1.286 ``scan_out[2]``         0.050 ``scan_in[1]``          0.137 ``scan_out[2]``
-               u_station3                    u_station1                    u_station3                    u_station3
-shift  slow    0.532 ``scan_in[3]``          0.735 ``scan_out[3]``         0.148 ``scan_in[1]``          0.183 ``surv_data[26]``
+func   slow    0.940 ``scan_in[2]``          0.506 ``scan_out[3]``         0.112 ``scan_in[1]``          0.030 ``surv_data[26]``
                u_station0                    u_station1                    u_station3                    u_station1
-shift  fast    1.508 ``scan_in[3]``          1.586 ``scan_out[2]``         0.050 ``scan_in[1]``          0.117 ``bist_fail``
-               u_station0                    u_station1                    u_station3                    u_station0
-bist   slow    1.032 ``scan_in[3]``          0.435 ``scan_out[3]``         0.148 ``scan_in[1]``          0.183 ``surv_data[26]``
+func   fast    1.964 ``scan_in[3]``          1.292 ``scan_out[1]``         0.020 ``scan_in[1]``          0.113 ``surv_data[26]``
+               u_station0                    u_station0                    u_station3                    u_station1
+shift  slow    0.440 ``scan_in[2]``          0.642 ``surv_valid``          0.112 ``scan_in[1]``          0.030 ``surv_data[26]``
+               u_station0                    u_station3                    u_station3                    u_station1
+shift  fast    1.464 ``scan_in[3]``          1.592 ``scan_out[1]``         0.020 ``scan_in[1]``          0.113 ``surv_data[26]``
+               u_station0                    u_station0                    u_station3                    u_station1
+bist   slow    0.940 ``scan_in[2]``          0.506 ``scan_out[3]``         0.112 ``scan_in[1]``          0.030 ``surv_data[26]``
                u_station0                    u_station1                    u_station3                    u_station1
-bist   fast    2.008 ``scan_in[3]``          1.286 ``scan_out[2]``         0.050 ``scan_in[1]``          0.117 ``bist_fail``
-               u_station0                    u_station1                    u_station3                    u_station0
+bist   fast    1.964 ``scan_in[3]``          1.292 ``scan_out[1]``         0.020 ``scan_in[1]``          0.113 ``surv_data[26]``
+               u_station0                    u_station0                    u_station3                    u_station1
 =====  ======  ============================  ============================  ============================  ============================
 
-The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.050 ns in every mode, so a rebuilt partition or top must be timed flat again before the budgets are relied on. The flat design's worst slack was 1.395 ns for setup (``func`` and ``bist``, slow) and 0.033 ns for hold (fast), both inside the partition. The typical corner was not timed flat. The table above is that of the base layouts, top-12 with station-9. The ECO'd top-12-eco2 with four copies of station-9-eco is timed flat the same way by ``make eco-checks`` (``runs/flat_timing_top.txt``, second part, from the release run of commit 92e962a). Its worst setup slack is 1.312 ns, on the quality gating inside the partition, its worst hold slack 0.033 ns, and its thinnest margin the same 0.050 ns. Its margins differ from the table's only in these cells: input late in ``func`` at the slow corner 0.187 ns (``rst_n``, ``u_station3``), output late in ``shift`` and ``bist`` at the slow corner 0.425 ns (``surv_valid``, ``u_station3``), output early at the slow corner 0.181 ns (``surv_data[26]``, ``u_station1``) in every mode, and output early in ``shift`` and ``bist`` at the fast corner 0.116 ns (``bist_fail``, ``u_station0``).
+The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.020 ns in every mode, and the next the hold side of ``surv_data[26]`` of ``u_station1`` at the slow corner, 0.030 ns, so a rebuilt partition or top must be timed flat again before the budgets are relied on. ``rst_n`` reaches the four copies 1.767, 1.339, 0.956 and 1.514 ns after their mean clock in ``func`` at the slow corner (``u_station0`` to ``u_station3``, top-14 with station-9), through the reset repeaters, against the partition's 3.124 ns. The flat design's worst slack is 1.312 ns for setup (``func`` and ``bist``, slow), on the quality gating inside the partition, and 0.033 ns for hold (fast), inside the partition. The typical corner was not timed flat. The base top-14 with four copies of station-9 is timed flat the same way by ``make checks``. Its worst setup slack is 1.395 ns and its worst hold slack 0.033 ns, and its margins are within 0.002 ns of the table's, at times at another port, but one: output late in ``shift`` at the slow corner, 0.807 ns (``scan_out[3]``, ``u_station1``). These figures come from the flat timing runs in the project's build at commit 08e174a.
 
 Hand-off constraints
 --------------------
 
 Each level is handed over with one constraints file a mode, ``constraints/hsa_station_func.sdc``, ``constraints/hsa_station_shift.sdc`` and ``constraints/hsa_station_bist.sdc`` for the partition and ``constraints/hsa_top_func.sdc``, ``constraints/hsa_top_shift.sdc`` and ``constraints/hsa_top_bist.sdc`` for the block. Each reads alone, with the level's netlist, the kit's Liberty and the SPEF of the same corner (``_slow.spef`` with the slow Liberty, ``_fast.spef`` with the fast). The top also reads the partition's Liberty view from ``../hsa_station``. The nominal ``.spef`` is handed over as well, for timing at the typical corner.
 
-The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_carry[3].g_data.data[0]$_DFF_PP0_/CLK`` in the partition and ``u_frame.g_entry[1].held[221]$_DFF_PP0_/CLK`` at the top, in every mode), so the files are written again with every new layout.
+The project's constraints place the port delays at the registers' mean clock arrival, which a procedure of the sign-off tool works out from the layout when they are read. ``make handoff`` therefore opens the final database with those constraints, as the final timing does, and writes them out again (``flow/handoff_sdc.tcl``). Every port delay then names the chosen register's clock pin with ``-reference_pin``, and no file is sourced. Clock, uncertainty, derates, driving cells, loads, port delays and case analysis are all written. The project sets no timing exceptions and no transition or fanout limits, so none are written, and the Liberty limits apply. Two changes in form were checked to time the same. The derates are written once for cell and net delays together, and the library name is taken off the driving cells, because the writer names the slow library, which a session at the fast corner does not read. The reference pins belong to the netlist (``u_slots.g_carry[3].g_data.data[0]$_DFF_PP0_/CLK`` in the partition and ``u_frame.g_station[2].first_data[10]$_DFF_PP0_/CLK`` at the top, in every mode), so the files are written again with every new layout.
 
 ``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.260 ns against 1.310 ns on station-9-eco in the release run of release 1.4).
 
-The check was run by ``make handoff`` on station-9-eco and top-12-eco2 in the release run of commit 92e962a, from a clean checkout (``runs/release_run.txt``), and the hand-off READMEs name that commit. The reference pins above belong to those netlists, and are the same as in release 1.3.
+The check was run by ``make handoff`` on station-9-eco and top-14-eco in the project's build at commit 08e174a. The reference pins above belong to those netlists. The partition's is the same as in release 1.3, and the top's changed with top-14's placement.
 
 ===========  =====  ======  =====  =====  ===============  =================
 Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
@@ -258,12 +260,12 @@ hsa_station  shift  slow    setup  20     26.905           26.9054
 hsa_station  shift  fast    hold   20     0.033            0.0328
 hsa_station  bist   slow    setup  20     1.310            1.3105
 hsa_station  bist   fast    hold   20     0.033            0.0328
-hsa_top      func   slow    setup  40     1.695            1.6947
-hsa_top      func   fast    hold   40     0.061            0.0610
-hsa_top      shift  slow    setup  21     27.299           27.2993
-hsa_top      shift  fast    hold   21     0.061            0.0610
-hsa_top      bist   slow    setup  21     2.112            2.1115
-hsa_top      bist   fast    hold   21     0.061            0.0610
+hsa_top      func   slow    setup  40     1.954            1.9541
+hsa_top      func   fast    hold   40     0.039            0.0389
+hsa_top      shift  slow    setup  21     27.162           27.1616
+hsa_top      shift  fast    hold   21     0.039            0.0389
+hsa_top      bist   slow    setup  21     1.968            1.9685
+hsa_top      bist   fast    hold   21     0.039            0.0389
 ===========  =====  ======  =====  =====  ===============  =================
 
 Every path of every report agreed within 0.5 ps.
@@ -273,22 +275,22 @@ Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with th
 Power and IR drop
 -----------------
 
-Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-12-eco2 (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations of the same layouts (``build/signoff/hsa_station_eco_bist``, ``build/signoff/hsa_top_eco_bist``), over one whole self-test run. The bases' own self-test configurations give the same figures to three places, since the quality ECO's six gates are idle in the self-test. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-14-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations of the same layouts (``build/signoff/hsa_station_eco_bist``, ``build/signoff/hsa_top_eco_bist``), over one whole self-test run. The bases' own self-test configurations give the same figures within 0.01 mW, since the quality ECO's six gates are idle in the self-test and the mask's gates nearly so. The figures come from the runs in the project's build at commit 08e174a. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              ``hsa_station``     ``hsa_station``     ``hsa_top``         ``hsa_top``
                                     ``func``            ``bist``            ``func``            ``bist``
 ==================================  ==================  ==================  ==================  ==================
-Run                                 station-9-eco       station-9-eco       top-12-eco2         top-12-eco2
-Power (mW)                          13.65               8.78                67.53               41.56
+Run                                 station-9-eco       station-9-eco       top-14-eco          top-14-eco
+Power (mW)                          13.65               8.78                67.95               42.03
 Goal (mW)                           14.8                --                  70.0                --
 Of which blocks inside (mW)         1.36, four SRAMs    4.42, four SRAMs    54.59, four         35.14, four
                                                                             partitions          partitions
-Worst static drop                   0.044%, 0.522 mV    0.040%, 0.474 mV    0.058%, 0.695 mV    0.057%, 0.684 mV
+Worst static drop                   0.044%, 0.522 mV    0.040%, 0.474 mV    0.056%, 0.666 mV    0.049%, 0.593 mV
 Limit on each rail                  1.5%                1.5%                1.5%                1.5%
 ==================================  ==================  ==================  ==================  ==================
 
-The top counts each partition with the power of the partition's own run of the same mode. In ``bist`` the memories draw three times their functional power, since each is accessed in every cycle, while the lookup logic is idle, so both levels draw less than on the functional workload. The self-test added 0.13 mW to the partition's functional power at release 1.3 (13.48 mW at release 1.2), its controller and compare registers only leaking behind their clock gate, and the quality ECO 0.04 mW (13.61 mW on station-9), 0.17 mW at the top. Added, the worst drops of the two levels come to 1.22 mV (0.10%) in ``func``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
+The top counts each partition with the power of the partition's own run of the same mode. In ``bist`` the memories draw three times their functional power, since each is accessed in every cycle, while the lookup logic is idle, so both levels draw less than on the functional workload. The self-test added 0.13 mW to the partition's functional power at release 1.3 (13.48 mW at release 1.2), its controller and compare registers only leaking behind their clock gate, and the quality ECO 0.04 mW (13.61 mW on station-9), 0.17 mW at the top (67.78 mW on top-14). Added, the worst drops of the two levels come to 1.19 mV (0.10%) in ``func``. These figures hold the supply ideal at the top's pins, so the drop in the chip's own grid up to the TopMetal2 straps is not in them. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Strip straps
 ~~~~~~~~~~~~
@@ -297,7 +299,7 @@ From release 1.3 the strips have TopMetal1 straps of their own (``flow/grid_top.
 
 The strap plan was chosen over moving the clock root under the one strap. A trial on top-11's own placement with only the root moved over the strap (top-11r) lowered the worst ``VDD`` drop from 1.61 to 1.39 mV, because the rail's stack still carried 71.7 uA. The same netlist laid out again with the strip straps (top-11s) gave 0.908 mV on ``VDD`` and 0.829 mV on ``VSS`` (1.18 mV before), and the busiest west-strip stack fell from 70.0 to 32.4 uA. The straps took 2.3% of the global router's Metal2 and Metal4 resources, 0.3% of Metal3 and Metal5 and none of TopMetal1.
 
-In top-12 the worst ``VDD`` point (0.695 mV) is at ``u_link1.word[44]`` at (101.3, 2,067.7) um, on a west-strip rail 3.4 um from its via stack, which carries 36.8 uA. The worst ``VSS`` point (0.684 mV) is at the clock buffer ``clkbuf_4_0__f_clk`` in the channel between ``u_station3`` and ``u_station2`` at (449.0, 907.2) um, 23.4 um from its stack. The clock root ``clkbuf_0_clk`` stands at x = 105.36 um beside a strap pair, at 0.664 mV on ``VSS``. ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents, and gives the figures above.
+In top-14-eco the worst ``VDD`` point (0.666 mV) is on a west-strip rail at (98.4, 2,392.7) um, 6.3 um from its via stack, which carries 34.2 uA, with ``u_link1.word[63]`` the largest load on that stub. The worst ``VSS`` point (0.656 mV) is at (97.0, 2,396.5) um on the rail of the clock root ``clkbuf_0_clk``, which stands at x = 105.36 um beside a strap pair, 12.4 um from its stack (33.8 uA). ``flow/ir_rails.py`` lists the worst rails of a sign-off run with their via stacks and currents, and gives the figures above.
 
 Drop of release 1.1
 ~~~~~~~~~~~~~~~~~~~

@@ -3,6 +3,59 @@ Ettringite-HSA release notes
 
 A release of Ettringite-HSA is one commit, from a clean checkout of which ``make signoff`` was run as one job and then ``make handoff``. The records of those runs are kept in ``runs/release_run.txt``, newest first. The current release is described in Ettringite-HSA, with its open items and known limits in Status. The releases below are kept as they were released.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit 851b7f2. Its RTL and layouts are those of release 1.4 (Release 1.4 below), in which a candidate of quality 0 takes part in sharing but never survives. It runs the self-test configurations and the four-state reset check on the shipped layouts as well as on the bases, runs the ECO script's gating for an inverted compare on a case of the routed partition, and writes ``runs/signoff.csv`` from the release run.
+
+``make signoff``, run as one job from a clean checkout of that commit, rebuilt both bases to GDS, applied both ECOs and gave ``SIGNOFF PASS`` for ``hsa_station`` (30 checks passed), ``hsa_top`` (32), ``hsa_station_eco`` (32) and ``hsa_top_eco`` (33), with the frozen checks of both ECOs. The self-test configurations of all four layouts passed their bench, gate-level, power and drop checks. Every sign-off figure equals that of release 1.4's run. The project's checks passed on the bases and on the shipped layouts, the inverted-compare case of the ECO script included, and ``make handoff`` then wrote the views and passed its check. The run took 58 minutes on 15 cores, and CI passed on a clean clone of the same commit in 6.5 minutes (``runs/release_run.txt``).
+
+Figures are from that release run, and the last column names the layout each comes from. The shipped layouts are station-9-eco and top-12-eco2, and the bases station-9 and top-12 are signed off in the same run.
+
+==================================  ==========================  ===============================================  ============================
+Target                              Specification               Measured                                         Run
+==================================  ==========================  ===============================================  ============================
+Power on the workload, typical      partition at most 14.8 mW,  partition 13.65 mW, top 67.53 mW (bases 13.61    station-9-eco, top-12-eco2,
+corner (release 1.1 goals)          top at most 70.0 mW         and 67.36 mW)                                    ``release_run.txt``
+Clock, ``func`` and ``bist``        8.316 ns (120.24 MHz)       partition +1.312 ns, top +1.681 ns setup (slow)  same
+Hold, every mode                    0 ns or better (fast)       partition +0.047 ns, top +0.030 ns               same
+Scan shift, ``shift``               40 ns (25 MHz)              partition +26.90 ns, top +27.37 ns setup         same
+Flat timing across both levels      met at both corners' RC     setup +1.312 ns, hold +0.033 ns in ``func``,     top-12-eco2 with
+                                                                ``shift`` and ``bist``, every partition budget   station-9-eco,
+                                                                met in all four copies (thinnest margin          ``flat_timing_top.txt``
+                                                                0.050 ns)
+Memory self-test                    March C- on both ports and  11,264 accesses, ``bist_done`` at t+11,270,      self-test testbench,
+                                    the two-port elements,      every planted memory fault flagged at its        ``mbist.rst``
+                                    11,264 cycles               station, port and address
+Power and drop in ``bist``          1.5% drop at each level     partition 8.78 mW, 0.040%; top 41.56 mW, 0.057%  station-9-eco, top-12-eco2
+Metal-only ECOs                     frozen base layers, pins,   frozen checks passed at both levels, no cell     station-9-eco,
+                                    ports, outline, clock tree  added; the partition's abstract equal to the     top-12-eco2
+                                                                base's
+Link and reset input delay          3.7 ns                      in the top's SDC, met                            top-12-eco2
+East output delay                   3.3 ns                      in the top's SDC, met                            top-12-eco2
+Global routing overflow             none before detailed route  0 at both levels, frame builder's tightest       station-9, top-12
+                                                                area 99%
+End-to-end latency                  exactly 69 cycles           69 in every bench run, patched bench too         sign-off bench
+Lookup latency                      at most 8, same every bank  5 (even layers) and 6 (odd) in every bank        ``latency.txt``
+Throughput at 24 slots              240 M candidates/s          240.50 M/s (8.316 ns period)                     sign-off bench
+Candidate slots                     16 to 24                    24                                               sign-off bench
+Cells, partition                    about 10,700 (at freeze)    12,077 synthesized, 360 spare cells added in     station-9
+                                                                layout
+Cells, top                          about 5,400 (at freeze)     6,434 synthesized, 406 spare cells added in      top-12
+                                                                layout
+Partition outline                   die 1.13 to 1.25 mm2        1,330.56 x 895.86 um die, 1.192 mm2              station-9
+Top outline                         die 6.1 to 6.3 mm2,         1,687.20 x 3,711.96 um die, 6.263 mm2 (2.20:1),  top-12
+                                    channels 40 um at most      channels 37.8 um
+DRC, LVS, antennas                  clean                       LVS and antennas clean at both levels and        station-9, top-12,
+                                                                after both ECOs; DRC clean in the partition,     station-9-eco, top-12-eco2
+                                                                and in each top one TM2.bR space of 4.44 um
+                                                                against 5.0 um (Ettringite-HSA, Status)
+Static IR drop, ``func``            1.5% + 1.5% per rail        partition 0.044%, top 0.058% (typical corner)    station-9-eco, top-12-eco2
+==================================  ==========================  ===============================================  ============================
+
+
+The cell counts at freeze are those of release 1.0's RTL. The gated registers, rings and their multiplexers of release 1.1 added 919 cells to the partition's synthesis and 993 to the top's, and the self-test of release 1.3 added 471 to the partition's and 10 to the top's. The patched RTL synthesises to 6,464 cells at the top and 12,072 in the partition, which serve only as the ECOs' references for equivalence.
+
 Release 1.4
 -----------
 
@@ -105,8 +158,10 @@ Cells, top                          about 5,400 (at freeze)     6,434 synthesize
 Partition outline                   die 1.13 to 1.25 mm2        1,330.56 x 895.86 um die, 1.192 mm2              station-9
 Top outline                         die 6.1 to 6.3 mm2,         1,687.20 x 3,711.96 um die, 6.263 mm2 (2.20:1),  top-12
                                     channels 40 um at most      channels 37.8 um
-DRC, LVS, antennas                  clean                       clean at both levels and after the ECO           station-9, top-12,
-                                                                                                                 top-12-eco
+DRC, LVS, antennas                  clean                       LVS and antennas clean at both levels and        station-9, top-12,
+                                                                after the ECO; DRC clean in the partition, and   top-12-eco
+                                                                in each top one TM2.bR space of 4.44 um
+                                                                against 5.0 um (Ettringite-HSA, Status)
 Static IR drop, ``func``            1.5% + 1.5% per rail        partition 0.044%, top 0.058% (typical corner)    station-9, top-12-eco
 ==================================  ==========================  ===============================================  ============================
 

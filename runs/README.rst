@@ -79,6 +79,8 @@ top-13        6dfc080  placement      -0.191   -0.19  +0.092    not run    --   
 top-13        6dfc080  global route   +1.308   0      +0.076    0 (1820)   --    --
 top-13        6dfc080  GDS            +1.424   0      +0.039    0 (1820)   0     --
 top-13-eco    6dfc080  ECO, GDS       +1.424   0      +0.043    --         0     --
+top-14        b1a93f1  reset, GDS     +1.955   0      +0.039    0 (1820)   0     81%
+top-14-eco    b1a93f1  ECO, GDS       +1.954   0      +0.039    --         0     81%
 ============= ======== ============== ======== ====== ========= ========== ===== ==================
 
 Runs station-5 to station-7 and top-7 to top-9 are the power recovery of release 1.1 (``power_recovery.rst``). Station-4t is a trial of the 1.0 RTL with the new clock-tree settings, timed by the sign-off command's slack check alone. Where the first routes' overflow is not given, it was not kept; every run ended global routing at 0, since the flow stops otherwise. Station-5 and top-7 were built with the clock-tree settings of 1.0.
@@ -89,7 +91,9 @@ Runs top-11r and top-11s are trials of top-11's netlist for the top's grid, take
 
 Runs station-9-eco and top-12-eco2 are release 1.4 (``eco_quality.rst``): the quality-0 rule made in metal on station-9 with six of its spare cells, then top-12 with the station mask's ECO made again and the views of station-9-eco in all four places. Their rows give the finish stage's figures. The placement, tree and global route are station-9's and top-12's.
 
-Runs top-13 and top-13-eco rebuild the top with each channel's TopMetal2 strap drawn by the grid script at least 5.0 um from its neighbours (kit rule TM2.bR), which top-12's broke, and the station mask ECO made again on it. The new straps changed the placement. They were run in the project's build, not from a clean checkout, and are not released (Ettringite-HSA, Top-13).
+Runs top-13 and top-13-eco rebuild the top with each channel's TopMetal2 strap drawn by the grid script at least 5.0 um from its neighbours (kit rule TM2.bR), which top-12's broke, and the station mask ECO made again on it. The new straps changed the placement, and the global router's tightest area, in the frame builder's core at (1,569.6, 1,627.2) um, rose from 99% to 102% of what detailed routing can fill, which then routed with no violation. They were run in the project's build, not from a clean checkout. Flat timing of top-13 in ``func`` at the slow corner put ``rst_n`` 3.398 ns (``u_station3``) and 3.196 ns (``u_station0``) after the copies' mean clock, where the partition is closed with 3.124 ns: the tree that the repair built to the frame builder's registers carried the partitions' pins at its ends, the branch to ``u_station3`` running east along the channel to x = 1,000 um and back.
+
+Runs top-14 and top-14-eco are release 1.4.2: top-13's routed layout with the reset repeater stage (``flow/reset.tcl``, 15 repeaters on free sites, 20 nets rerouted), then the station mask ECO made again on it. The top row's stage is the finish stage after the reset stage. Their floorplan, placement, tree and global route are top-13's.
 
 Records of the runs that decided something:
 
