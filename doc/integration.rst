@@ -75,7 +75,7 @@ Clock, reset and modes
 
 ``clk`` is the only clock: 8.316 ns (120.24 MHz) in functional mode and in the memory self-test, and 40 ns in scan shift. The constraints count 250 ps of setup and 50 ps of hold uncertainty on it in every mode, with 5% early and late derates on cells and nets.
 
-The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9-eco (``build/hsa_station_eco/views/hsa_station_<corner>.lib``) and top-14-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). Both ECOs left every cell and wire of the clock tree in place, and the partition's figures are within 1 ps of release 1.3's. Top-14's tree was built anew on its placement, and its latest path is 0.12 ns longer at the slow corner than top-12's. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.48 to 0.50 ns longer at the slow corner. The figures were read from the views written in the project's build at commit 08e174a.
+The timing views give the insertion delay from the ``clk`` pin to the registers as the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin. Below are their values in ns at the lowest input slew of the tables, 0 ns, read from the hand-off views of station-9-eco (``build/hsa_station_eco/views/hsa_station_<corner>.lib``) and top-14-eco (``build/hsa_top_eco/views/hsa_top_<corner>.lib``). Both ECOs left every cell and wire of the clock tree in place, and the partition's figures are within 1 ps of release 1.3's. Top-14's tree was built anew on its placement, and its latest path is 0.12 ns longer at the slow corner than top-12's. The views leave out any driver at the pin, so the delay counts from the pin with the slew that the chip's tree gives it. It grows with that slew, and at the tables' largest slew of 2.5 ns it is 0.48 to 0.50 ns longer at the slow corner. The figures were read from the views of the release run of commit 685e7cb (``runs/release_run.txt``).
 
 ===========  =============  =======  =========  =========  =========  =========
 Level        Run            Corner   Min, rise  Min, fall  Max, rise  Max, fall
@@ -238,7 +238,7 @@ bist   fast    1.964 ``scan_in[3]``          1.292 ``scan_out[1]``         0.020
                u_station0                    u_station0                    u_station3                    u_station1
 =====  ======  ============================  ============================  ============================  ============================
 
-The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.020 ns in every mode, and the next the hold side of ``surv_data[26]`` of ``u_station1`` at the slow corner, 0.030 ns, so a rebuilt partition or top must be timed flat again before the budgets are relied on. ``rst_n`` reaches the four copies 1.767, 1.339, 0.956 and 1.514 ns after their mean clock in ``func`` at the slow corner (``u_station0`` to ``u_station3``, top-14 with station-9), through the reset repeaters, against the partition's 3.124 ns. The flat design's worst slack is 1.312 ns for setup (``func`` and ``bist``, slow), on the quality gating inside the partition, and 0.033 ns for hold (fast), inside the partition. The typical corner was not timed flat. The base top-14 with four copies of station-9 is timed flat the same way by ``make checks``. Its worst setup slack is 1.395 ns and its worst hold slack 0.033 ns, and its margins are within 0.002 ns of the table's, at times at another port, but one: output late in ``shift`` at the slow corner, 0.807 ns (``scan_out[3]``, ``u_station1``). These figures come from the flat timing runs in the project's build at commit 08e174a.
+The thinnest margin is the hold side of ``scan_in[1]`` of ``u_station3`` at the fast corner, 0.020 ns in every mode, and the next the hold side of ``surv_data[26]`` of ``u_station1`` at the slow corner, 0.030 ns, so a rebuilt partition or top must be timed flat again before the budgets are relied on. ``rst_n`` reaches the four copies 1.767, 1.339, 0.956 and 1.514 ns after their mean clock in ``func`` at the slow corner (``u_station0`` to ``u_station3``, top-14 with station-9), through the reset repeaters, against the partition's 3.124 ns. The flat design's worst slack is 1.312 ns for setup (``func`` and ``bist``, slow), on the quality gating inside the partition, and 0.033 ns for hold (fast), inside the partition. The typical corner was not timed flat. The base top-14 with four copies of station-9 is timed flat the same way by ``make checks``. Its worst setup slack is 1.395 ns and its worst hold slack 0.033 ns, and its margins are within 0.002 ns of the table's, at times at another port, but one: output late in ``shift`` at the slow corner, 0.807 ns (``scan_out[3]``, ``u_station1``). These figures come from the release run of commit 685e7cb (``runs/flat_timing_top.txt``).
 
 Hand-off constraints
 --------------------
@@ -249,7 +249,7 @@ The project's constraints place the port delays at the registers' mean clock arr
 
 ``make handoff-check``, which ``make handoff`` runs, reads each file in a new session of the router from the hand-off folder alone. It fails when the file does not read (a sourced file or a warning included), when a port other than ``clk`` or a port held by case analysis lacks a minimum or maximum delay with a reference pin, when ``check_setup`` finds anything untimed, or when a slack differs from the final reports in the same folder by more than 1 ps, which is the resolution of those reports. It compares the worst slack and the slack of every path in the report: setup at the slow corner, hold at the fast. ``make handoff-check-fails`` plants three faults in a copy of the partition's functional constraints (``tests/cases/broken_handoff_sdc.sh``), and the check refused each of them: a dropped maximum output delay on ``surv_valid``, a ``source`` line, and 50 ps more setup uncertainty (setup WNS 1.260 ns against 1.310 ns on station-9-eco in the release run of release 1.4).
 
-The check was run by ``make handoff`` on station-9-eco and top-14-eco in the project's build at commit 08e174a. The reference pins above belong to those netlists. The partition's is the same as in release 1.3, and the top's changed with top-14's placement.
+The check was run by ``make handoff`` on station-9-eco and top-14-eco in the release run of commit 685e7cb, from a clean checkout (``runs/release_run.txt``), and the hand-off READMEs name that commit. The reference pins above belong to those netlists. The partition's is the same as in release 1.3, and the top's changed with top-14's placement.
 
 ===========  =====  ======  =====  =====  ===============  =================
 Level        Mode   Corner  Check  Paths  Report WNS (ns)  Hand-off WNS (ns)
@@ -275,7 +275,7 @@ Other timers may time a reference pin differently. Read in OpenSTA 3.1.0 with th
 Power and IR drop
 -----------------
 
-Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-14-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations of the same layouts (``build/signoff/hsa_station_eco_bist``, ``build/signoff/hsa_top_eco_bist``), over one whole self-test run. The bases' own self-test configurations give the same figures within 0.01 mW, since the quality ECO's six gates are idle in the self-test and the mask's gates nearly so. The figures come from the runs in the project's build at commit 08e174a. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
+Power and static drop in ``func`` are those of the whole sign-off runs of station-9-eco (``build/signoff/hsa_station_eco/report.json``) and top-14-eco (``build/signoff/hsa_top_eco/report.json``), at the typical corner and at the activity of the workload run, in which every link runs at full rate. Those in ``bist`` come from the self-test configurations of the same layouts (``build/signoff/hsa_station_eco_bist``, ``build/signoff/hsa_top_eco_bist``), over one whole self-test run. The bases' own self-test configurations give the same figures within 0.01 mW, since the quality ECO's six gates are idle in the self-test and the mask's gates nearly so. The figures come from the release run of commit 685e7cb. The static IR-drop limit is 3% per rail. The drops of the two levels add, so the limit is shared as 1.5% in the partition and 1.5% at the top (Ettringite-HSA specification, Routing layers and power grid). Each level is analysed with ideal supplies at its own pins, the partition at its TopMetal1 straps and the top at its TopMetal2 straps, and the top takes the partitions as blocks.
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              ``hsa_station``     ``hsa_station``     ``hsa_top``         ``hsa_top``

@@ -107,15 +107,16 @@ Records of the runs that decided something:
 * ``top_first_layout.rst``: the top with four placed partitions, from the channel congestion of the first global route to GDS.
 * ``station_signoff_1.rst``: the first whole sign-off of the partition, the reset failure of gate-level simulation and its fix.
 * ``rtl_freeze.rst``: the RTL freeze, its commit, the cell counts of both levels and the partition's placed utilization.
-* ``signoff_station.txt``: the report lines of the partition's latest whole sign-off run, on station-9, the base of releases 1.3 to 1.4.1, in the release run of commit 851b7f2 (release 1.4.1). Its first whole run, on station-3, failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
-* ``release_run.txt``: the release runs, newest first, each with ``make signoff`` as one job from a clean checkout of its commit, ``make handoff`` and the bad inputs on the same build: release 1.4.1 (commit 851b7f2) and release 1.4 (commit 92e962a), each with both bases, both ECOs, all four self-test configurations and the project's checks on the bases and the shipped layouts. Below them, release 1.3, ``make signoff`` as one job from a clean checkout of commit 0ce01ec and then ``make handoff``: the base of both levels with the memory self-test rebuilt to GDS with the timing of station-9 and top-12, the ECO applied with the figures of top-12-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the self-test configurations' bench, gate-level simulation, power and drop passed, the project's checks in all three modes, the lockstep comparison, the self-test testbench on the routed netlists and the hand-off check passed; after it, the project's checks on bad inputs on the same build, one of which needed its case corrected. Below it, release 1.2, ``make signoff`` as one job from a clean checkout of commit caaebe4 and then ``make handoff``: the base of both levels rebuilt to GDS with the timing of station-8 and top-11, the ECO applied with the figures of top-11-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the project's checks, the lockstep comparison and the hand-off check passed. Below it, release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
-* ``signoff_top.txt``: the report lines of the top's latest whole sign-off run, on top-12, the base of releases 1.3 to 1.4.1, in the release run of commit 851b7f2 (release 1.4.1). The first whole runs, on top-4, passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
-* ``signoff_top_eco.txt``: the report lines of the latest whole sign-off run of the ECO'd top, top-12-eco2, with its frozen check against top-12, in the release run of commit 851b7f2 (release 1.4.1). At release 1.3 it ran on top-12-eco, and at release 1.2 on top-11-eco. Its first run failed only the design check, because the patched bench had twenty runs where the command allows twelve; the bench was then arranged to run its scenarios in twelve runs.
+* ``signoff_station.txt``: the report lines of the partition's latest whole sign-off run, on station-9, the base of releases 1.3 to 1.4.2, in the release run of commit 685e7cb (release 1.4.2). Its first whole run, on station-3, failed only the mutants bar (25 of 30 caught against 26); a rules-run stream in which a displaced owner must keep its record of the bank's other layer raised it to 26 of 30, and the next whole run passed.
+* ``release_run.txt``: the release runs, newest first, each with ``make signoff`` as one job from a clean checkout of its commit, ``make handoff`` and the bad inputs on the same build: release 1.4.2 (commit 685e7cb, the top rebuilt as top-14 and top-14-eco), release 1.4.1 (commit 851b7f2) and release 1.4 (commit 92e962a), each with both bases, both ECOs, all four self-test configurations and the project's checks on the bases and the shipped layouts. Below them, release 1.3, ``make signoff`` as one job from a clean checkout of commit 0ce01ec and then ``make handoff``: the base of both levels with the memory self-test rebuilt to GDS with the timing of station-9 and top-12, the ECO applied with the figures of top-12-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the self-test configurations' bench, gate-level simulation, power and drop passed, the project's checks in all three modes, the lockstep comparison, the self-test testbench on the routed netlists and the hand-off check passed; after it, the project's checks on bad inputs on the same build, one of which needed its case corrected. Below it, release 1.2, ``make signoff`` as one job from a clean checkout of commit caaebe4 and then ``make handoff``: the base of both levels rebuilt to GDS with the timing of station-8 and top-11, the ECO applied with the figures of top-11-eco, ``SIGNOFF PASS`` for the partition, the top's base and the ECO'd top, the project's checks, the lockstep comparison and the hand-off check passed. Below it, release 1.1, ``make signoff`` as one job from a clean checkout of commit e8862a5 and then ``make handoff``: both levels rebuilt to GDS with the timing of station-7 and top-9, ``SIGNOFF PASS`` at both levels with the power goals, the project's checks and the hand-off check passed. Below it, release 1.0, ``make signoff`` as one job from a clean checkout of commit 2ee517a and then ``make handoff``: both levels rebuilt to GDS with the timing of station-4 and top-6, ``SIGNOFF PASS`` at both levels, the project's checks and the hand-off check passed.
+* ``signoff_top.txt``: the report lines of the top's latest whole sign-off run, on top-14, the base of release 1.4.2, in the release run of commit 685e7cb (release 1.4.2). Releases 1.3 to 1.4.1 ran it on top-12. The first whole runs, on top-4, passed every check but ``levels``, which waited on the partition's mutants, and the second passed whole.
+* ``signoff_top_eco.txt``: the report lines of the latest whole sign-off run of the ECO'd top, top-14-eco, with its frozen check against top-14, in the release run of commit 685e7cb (release 1.4.2). At releases 1.4 and 1.4.1 it ran on top-12-eco2, at release 1.3 it ran on top-12-eco, and at release 1.2 on top-11-eco. Its first run failed only the design check, because the patched bench had twenty runs where the command allows twelve; the bench was then arranged to run its scenarios in twelve runs.
 * ``global_route_overflow.rst``: where the overflow of station-3 and top-4 sat, the trials at global route and the top's Metal4 fix (top-6).
 * Run station-4m5, a trial of station-4 with Metal5 straps in the core grid, is described with its figures in the Ettringite-HSA specification (Routing layers and power grid). The grid was kept.
 * ``power_recovery.rst``: the power of release 1.0 by class, unit and register group, the levers with their estimates, the RTL and clock-tree changes of release 1.1 with what each saved, the survivor budget that flat timing then called for, and the release runs station-7 and top-9.
 * ``flat_timing_corners.rst``: flat timing with each level extracted at the corner's RC, before and after, on station-4 and top-6. Every budget holds in all four copies.
-* ``signoff_station_eco.txt``: the report lines of the whole sign-off run of the ECO'd partition, station-9-eco, with its frozen check against station-9, in the release run of commit 851b7f2 (release 1.4.1).
-* ``diagnosis.txt``: the lines of ``make diagnosis`` on station-9 and station-9-eco in the release run of commit 851b7f2.
-* ``signoff_bist.txt``: the report lines of the four self-test configurations (bench, gate-level simulation, power and drop in ``bist``) on station-9, top-12, station-9-eco and top-12-eco2, in the release run of commit 851b7f2.
-* ``flat_timing_top.txt``, ``flat_timing_station.txt``, ``scan_sim_station.txt``, ``scan_sim_top.txt``, ``xcheck.txt`` and ``latency.txt``: the lines of the project's checks on the bases and the shipped layouts in the release run of commit 851b7f2, with the bad inputs run after it on the same build. Flat timing of the top first decided the scan ports' budgets, after they were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.
+* ``signoff_station_eco.txt``: the report lines of the whole sign-off run of the ECO'd partition, station-9-eco, with its frozen check against station-9, in the release run of commit 685e7cb (release 1.4.2).
+* ``diagnosis.txt``: the lines of ``make diagnosis`` on station-9 and station-9-eco in the release run of commit 685e7cb.
+* ``signoff_bist.txt``: the report lines of the four self-test configurations (bench, gate-level simulation, power and drop in ``bist``) on station-9, top-14, station-9-eco and top-14-eco, in the release run of commit 685e7cb.
+* ``wide_space.txt``: the lines of ``make wide-space`` and ``make eco-wide-space`` (TopMetal2 space beside wide lines, kit rule TM2.bR) on top-14 and top-14-eco in the release run of commit 685e7cb.
+* ``flat_timing_top.txt``, ``flat_timing_station.txt``, ``scan_sim_station.txt``, ``scan_sim_top.txt``, ``xcheck.txt`` and ``latency.txt``: the lines of the project's checks on the bases and the shipped layouts in the release run of commit 685e7cb, with the bad inputs run after it on the same build. Flat timing of the top first decided the scan ports' budgets, after they were rebudgeted (station-3 and top-4). The partition's scan input and output budgets were 2.5 and 3.5 ns in ``func`` and 10 ns in ``shift``. In place, the scan pins of ``u_station0`` were reached 1.0 ns later and required 0.7 ns earlier than that, because the top's scan pins are on its south edge. The budgets became 5.0 ns in ``func`` and 12.0 ns in ``shift``, and every copy then meets them in both modes at both corners.

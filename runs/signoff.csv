@@ -1,5 +1,5 @@
 name,figure,value
-written by flow/release_records.py from the reports of make signoff from a clean clone of commit 851b7f2 (release 1.4.1); rows of hsa_top and hsa_top_eco renewed by the sign-off command's --record from whole runs on top-14 and top-14-eco in the project's build (commit 4a271ee),rows,78
+written by flow/release_records.py from the reports of make signoff from a clean clone of commit 685e7cb (release 1.4.2),rows,78
 hsa_station,bench_end_to_end_cycles,69
 hsa_station,bench_slots,24
 hsa_station,bench_throughput_mcps,240.5
@@ -57,7 +57,7 @@ hsa_top,wire_length_um,1.04908e+06
 hsa_top_bist,bench_bist_cycles,11270
 hsa_top_bist,bench_bist_done_ns,93873.1
 hsa_top_bist,bench_bist_start_ns,151.8
-hsa_top_bist,power_mw,41.5611
+hsa_top_bist,power_mw,42.0278
 hsa_top_eco,bench_end_to_end_cycles,69
 hsa_top_eco,bench_slots,24
 hsa_top_eco,bench_throughput_mcps,240.5
@@ -77,4 +77,4 @@ hsa_top_eco,wire_length_um,1.06011e+06
 hsa_top_eco_bist,bench_bist_cycles,11270
 hsa_top_eco_bist,bench_bist_done_ns,93873.1
 hsa_top_eco_bist,bench_bist_start_ns,151.8
-hsa_top_eco_bist,power_mw,41.5642
+hsa_top_eco_bist,power_mw,42.0314
